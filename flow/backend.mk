@@ -4,13 +4,16 @@ PARTITION_VIEWS := $(PARTITION_DIR)/views/spmv_partition.lef \
 	$(PARTITION_DIR)/views/spmv_partition_typical.lib \
 	$(PARTITION_DIR)/views/spmv_partition_fast.lib
 
-.PHONY: cts-partition route-partition finish-partition gds-partition views-partition backend-partition
+.PHONY: cts-partition global-route-partition route-partition finish-partition gds-partition views-partition backend-partition
 
 # CLOCK TREE AND ROUTING
 $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/place.odb flow/cts.tcl $(PARTITION_BACKEND) $(PARTITION_SDC)
 	$(call run_openroad,spmv_partition,flow/cts.tcl,cts)
 
-$(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/cts.odb flow/route.tcl $(PARTITION_BACKEND)
+$(PARTITION_DIR)/global_route.odb: $(PARTITION_DIR)/cts.odb flow/global_route.tcl $(PARTITION_BACKEND)
+	$(call run_openroad,spmv_partition,flow/global_route.tcl,global_route)
+
+$(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/global_route.odb flow/route.tcl $(PARTITION_BACKEND)
 	$(call run_openroad,spmv_partition,flow/route.tcl,route)
 
 $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.spef &: $(PARTITION_DIR)/route.odb flow/finish.tcl $(PARTITION_BACKEND)
@@ -30,6 +33,7 @@ $(PARTITION_DIR)/views/spmv_partition_%.lib: $(PARTITION_DIR)/final.odb $(PARTIT
 	VIEW=$* $(call run_openroad,spmv_partition,flow/views.tcl,views_$*)
 
 cts-partition: $(PARTITION_DIR)/cts.odb
+global-route-partition: $(PARTITION_DIR)/global_route.odb
 route-partition: $(PARTITION_DIR)/route.odb
 finish-partition: $(PARTITION_DIR)/final.odb
 gds-partition: $(PARTITION_DIR)/final.gds

@@ -7,46 +7,14 @@ suppress_message STA 1212
 suppress_message STA 1111    ;# arcs that differ between the SS and FF views
 suppress_message STA 1140    ;# the register files' one view, read for each corner
 
-load_clocked_stage $::env(OUT)/cts.odb $macros constraints/$design.flow.sdc {slow fast}
+load_clocked_stage $::env(OUT)/global_route.odb $macros constraints/$design.flow.sdc {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set reports $::env(OUT)/reports
 file mkdir $reports
 
-# GLOBAL ROUTE
-# Global routing stops on any overflow (GRT-0116), so a congested block never
-# reaches the detailed router.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage global_route_initial
-
-# REPAIR AT GLOBAL ROUTE
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-check_legal_placement
-global_connect
-check_supply_pins
-
-estimate_parasitics -global_routing
-check_constraints
-report_stage global_route
-write_db $::env(OUT)/global_route.odb
-
-# Setup must be within 5% of the period here. Detailed routing on a block
-# that misses by more only hides the cause.
-set slow_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
-if {$slow_setup < -50.0} {
-    stage_failed [format "setup slack at global route is %.1f ps" $slow_setup]
-}
-
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+    -droute_end_iter $route_end_iteration
 
 # Violations left here are reported and kept, so that sign-off shows them.
 set violations [detailed_route_num_drvs]

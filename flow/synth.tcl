@@ -69,6 +69,31 @@ puts $handle "set_load 3.9"
 close $handle
 abc -D 800 -constr $constraints {*}$liberty_args {*}$dont_use_args
 
+# CONSTANT CLOCK GATES
+# ABC can reduce a gate's enable to a constant 1 (the top's egress has such
+# gates). OpenSTA passes no clock edge through a gate whose enable is held
+# high, which leaves its registers untimed in the flow, so those registers
+# take the gate's clock directly and the gate goes.
+# The enable shows as a constant only after a purge, which also renames
+# nets, so the gates are found on a copy and bypassed in the design itself.
+design -save mapped
+opt_clean -purge
+set constant_gates {}
+foreach name [split [string trim [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]] "\n"] {
+    if {[regexp -line {^\s*connect \\ENA 1'1\s*$} [tee -q -s result.string dump $name]]} {
+        lappend constant_gates $name
+    }
+}
+design -load mapped
+foreach name $constant_gates {
+    set cell_text [tee -q -s result.string dump $name]
+    regexp -line {^\s*connect \\CLK (\S+)\s*$} $cell_text -> clock
+    regexp -line {^\s*connect \\GCLK (\S+)\s*$} $cell_text -> gated
+    delete $name
+    connect -set $gated $clock [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+log "Bypassed [llength $constant_gates] clock gates with a constant enable"
+
 # CLEAN UP
 splitnets
 opt_clean -purge

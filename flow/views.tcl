@@ -5,9 +5,12 @@ source flow/$::env(LEVEL)/setup.tcl
 suppress_message STA 1212
 
 set view $::env(VIEW)
-set views $::env(OUT)/views
+# A top can start from views of an earlier stage of the block (VIEW_STAGE,
+# cts for one), timed from placement estimates instead of the final SPEF.
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+set views [expr {$stage eq "final" ? "$::env(OUT)/views" : "$::env(OUT)/views_$stage"}]
 file mkdir $views
-read_db $::env(OUT)/final.odb
+read_db $::env(OUT)/$stage.odb
 
 # ABSTRACT
 # Every layer that the block uses is blocked whole, so the top routes over
@@ -37,6 +40,17 @@ read_corner_libs $macros [list $view]
 set ::clock_tree_built 1
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(OUT)/final.spef
+if {$stage eq "final"} {
+    read_spef $::env(OUT)/final.spef
+} else {
+    set_kit_rc
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 puts "VIEWS $views/${design}_$view.lib written"
+
+# The registers' mean clock arrival from the clock pin, which a top balances
+# its own registers to.
+set handle [open $views/${design}_${view}_clock.txt w]
+puts $handle [format "register clock mean %s %.1f ps" $view [mean_register_arrival]]
+close $handle

@@ -26,6 +26,9 @@ proc read_corner_libs {macros corners} {
         foreach macro $macros {
             read_liberty -corner $corner $libdir/$macro.lib
         }
+        foreach lib [block_views $corner] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -57,6 +60,7 @@ proc report_stage {stage} {
         [format "hold tns fast %.1f ps" [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}]]]
     lassign [register_clock_spread] early late
     lappend lines [format "register clock slow %.1f to %.1f ps, spread %.1f ps" $early $late [expr {$late - $early}]]
+    lappend lines [format "register clock mean slow %.1f ps" [mean_register_arrival]]
     set handle [open $reports/${stage}_summary.rpt w]
     foreach line $lines {
         puts "STAGE $stage $line"
@@ -72,10 +76,11 @@ proc report_stage {stage} {
 # The tree builder puts macros on a tree of their own, whose arrival bears no
 # relation to the registers'. Their clock pins are taken off before the tree
 # is built and hung on the register tree afterwards.
-proc detach_macro_clocks {pins} {
+proc detach_macro_clocks {pins {masters *}} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
+        if {![string match $masters [[$inst getMaster] getName]]} continue
         foreach pin $pins {
             set iterm [$inst findITerm $pin]
             lappend detached [$inst getName] $pin [[$iterm getNet] getName]
@@ -230,12 +235,17 @@ proc earliest_arrival {pins} {
 # The tree builder balances gated branches against the rest only coarsely.
 # Each gate whose earliest register leads the registers' mean by more than
 # window ps gets up to three buffers in front of its clock pin.
-proc balance_gated_branches {window buffer_cell} {
+proc balance_gated_branches {window buffer_cell {exclude {}}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_cell]
     set floor [expr {[mean_register_arrival] - $window}]
     set added 0
     dict for {name pins} [gated_groups] {
+        set skip 0
+        foreach pattern $exclude {
+            if {[string match $pattern $name]} { set skip 1 }
+        }
+        if {$skip} continue
         set gate [$block findInst $name]
         for {set step 0} {$step < 3} {incr step} {
             if {[earliest_arrival $pins] >= $floor} break
@@ -270,4 +280,24 @@ proc register_clock_spread {} {
         if {$late eq "" || $arrival > $late} { set late $arrival }
     }
     return [list $early $late]
+}
+
+# DELAY AHEAD OF A PIN
+# One buffer between a clock pin and its net, named after the pin.
+proc delay_clock_pin {iterm buffer_cell tag} {
+    set block [ord::get_db_block]
+    set inst [$iterm getInst]
+    set buffer_name [string map {\\ {} [ _ ] _ / _ . _} [$inst getName]]_$tag
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $buffer_name]
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${buffer_name}_net]
+    $net setSigType CLOCK
+    set source [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    return $buffer
 }

@@ -39,6 +39,24 @@ proc read_kit_libs {macros} {
     foreach macro $macros {
         read_liberty $libdir/$macro.lib
     }
+    foreach lib [block_views slow] {
+        read_liberty $lib
+    }
+}
+
+# Hardened blocks' timing views, one file a corner, from BLOCK_VIEWS_<CORNER>
+# (a top level only).
+proc block_views {corner} {
+    set name BLOCK_VIEWS_[string toupper $corner]
+    if {![info exists ::env($name)]} {
+        return {}
+    }
+    foreach lib $::env($name) {
+        if {![file exists $lib]} {
+            stage_failed "no timing view $lib"
+        }
+    }
+    return $::env($name)
 }
 
 proc set_kit_rc {} {

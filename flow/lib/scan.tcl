@@ -109,13 +109,28 @@ proc scan::swap {scan_enable exclude} {
     }
 }
 
+proc scan::pin_net {block name} {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
 # STITCH
 # Flops are cut into equal vertical stripes, one a chain. A chain runs down
 # the left half of its stripe and back up the right half, so that it starts
 # and ends near the top edge, where the scan ports are. Each chain ends in a
 # lockup latch that is open while the clock is low, and never on a
 # synchroniser's first stage.
-proc scan::stitch {chains lockup clock exclude no_end report} {
+# A top level's own segment starts at a hardened block's scan output: source
+# then names that pin with %d for the chain, for example u_part0/scan_out[%d].
+proc scan::stitch {chains lockup clock exclude no_end report {source ""}} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
@@ -150,12 +165,18 @@ proc scan::stitch {chains lockup clock exclude no_end report} {
         }
         set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] [list [lindex $order $last]]]
 
-        set port_in [$block findBTerm "scan_in\[$chain\]"]
         set port_out [$block findBTerm "scan_out\[$chain\]"]
-        if {$port_in eq "NULL" || $port_out eq "NULL"} {
-            stage_failed "no scan ports for chain $chain"
+        if {$source eq ""} {
+            set chain_in "scan_in\[$chain\]"
+            set port_in [$block findBTerm $chain_in]
+            set previous [expr {$port_in eq "NULL" ? "NULL" : [$port_in getNet]}]
+        } else {
+            set chain_in [format $source $chain]
+            set previous [scan::pin_net $block $chain_in]
         }
-        set previous [$port_in getNet]
+        if {$previous eq "NULL" || $port_out eq "NULL"} {
+            stage_failed "no scan source or output for chain $chain"
+        }
         foreach flop $order {
             set inst [$block findInst [lindex $flop 0]]
             [$inst findITerm SI] connect $previous
@@ -185,7 +206,7 @@ proc scan::stitch {chains lockup clock exclude no_end report} {
         [$latch findITerm Q] connect $out_net
 
         # SDFH gives the inverted state on QN, so every flop inverts the data.
-        puts $handle "chain $chain in scan_in\[$chain\] out scan_out\[$chain\] flops [llength $order] inverted [expr {[llength $order] % 2}] lockup scan_lockup_$chain"
+        puts $handle "chain $chain in $chain_in out scan_out\[$chain\] flops [llength $order] inverted [expr {[llength $order] % 2}] lockup scan_lockup_$chain"
         foreach flop $order {
             puts $handle "  [lindex $flop 0]"
         }

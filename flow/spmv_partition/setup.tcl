@@ -35,3 +35,8 @@ set scan_exclude {}
 set scan_no_end {}
 set scan_enable scan_en
 set scan_clock clk
+# Track reserve for global routing by layer. The first routed run with 0.25
+# everywhere put 81% of the wire on M2 and M3 and left 8,545 violations after
+# the detailed router's first pass (runs/partition_route_1.rst).
+set layer_adjustments {M2 0.55 M3 0.45 M4 0.15 M5 0.15 M6 0.15}
+set route_end_iteration 40

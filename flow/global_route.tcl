@@ -1,0 +1,50 @@
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/backend.tcl
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/clock.tcl
+suppress_message STA 1212
+suppress_message STA 1111    ;# arcs that differ between the SS and FF views
+suppress_message STA 1140    ;# the register files' one view, read for each corner
+
+load_clocked_stage $::env(OUT)/cts.odb $macros constraints/$design.flow.sdc {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set reports $::env(OUT)/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# Global routing stops on any overflow (GRT-0116), so a congested block never
+# reaches the detailed router. The lower layers keep more of their tracks in
+# reserve (setup.tcl), which moves long wires up and leaves the detailed
+# router room for pin access on M2 and M3.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route_initial
+
+# REPAIR AT GLOBAL ROUTE
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_legal_placement
+global_connect
+check_supply_pins
+
+estimate_parasitics -global_routing
+check_constraints
+report_stage global_route
+write_db $::env(OUT)/global_route.odb
+
+# Setup must be within 5% of the period here. Detailed routing on a block
+# that misses by more only hides the cause.
+set slow_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+if {$slow_setup < -50.0} {
+    stage_failed [format "setup slack at global route is %.1f ps" $slow_setup]
+}

@@ -1,0 +1,59 @@
+Partition routing, track reserve by layer
+=========================================
+
+Run: ``make global-route-partition route-partition`` from the balanced clock
+tree of partition_backend_1.rst (commit 9d347b7's database), eight threads.
+
+The rerun of partition_backend_1.rst reached detailed routing with the stock
+0.25 track reserve on every layer. Global routing then put 81% of the wire on
+M2 and M3 and left M6 almost empty, and the detailed router's first pass took
+19 minutes and ended with 8,545 violations, most of them end-of-line keep-out
+on M2 next to cell pins:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)
+   M2              213290         75959           35.61%
+   M3              298543        134043           44.90%
+   M4              228773         20523            8.97%
+   M5              235420         25825           10.97%
+   M6              161759            53            0.03%
+
+   Viol/Layer     M2     M3
+   eolKeepOut   3096    330
+   Recheck      1446    891
+   Short         681    211
+
+That run ended with the session, in its second pass. Global routing now keeps
+55% of the M2 tracks and 45% of M3 in reserve, and 15% above (setup.tcl,
+``layer_adjustments``), so long wires move to M4 and M5 and the detailed
+router keeps room for pin access. Global and detailed routing are now two
+stages with a database between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 0.25 on every layer
+     - 0.55, 0.45, then 0.15
+   * - M2 / M3 / M4 / M5 demand (global route)
+     - 75,959 / 134,043 / 20,523 / 25,825
+     - 55,558 / 107,200 / 40,252 / 54,241
+   * - overflow
+     - 0
+     - 0
+   * - setup WNS / TNS, slow, after repair (ps)
+     - -5.2 / -17.5
+     - -3.0 / -5.9
+   * - hold WNS, fast (ps)
+     - +7.2
+     - +6.5
+   * - register clock spread, slow (ps)
+     - 68.8
+     - 69.1
+   * - violations after the first detailed pass
+     - 8,545 (19 min)
+     - 6,684 (17 min)
+
+M6 still carries almost nothing (107 units of demand), because the block's
+M6 straps on a 5.4 um pitch leave short horizontal runs only.
