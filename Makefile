@@ -37,12 +37,13 @@ depth-synthesis:
 -include flow/engine.mk
 -include flow/checks.mk
 -include flow/targets.mk
+-include flow/ir.mk
 
 # WHOLE REBUILD AND HAND-OFF
 signoff:
 	bash scripts/signoff_all.sh
 
-views: backend-partition
+views: backend-partition views-engine
 	bash scripts/views.sh
 
 # PICTURES FOR THE README AND RUN RECORDS

@@ -5,7 +5,7 @@ ENGINE_SDC := constraints/spmv_engine.flow.sdc
 PARTITION_VIEW_LEF := $(PARTITION_DIR)/views/spmv_partition.lef
 PARTITION_EARLY_LEF := $(ENGINE_DIR)/partition_early.lef
 PARTITION_LEF := $(if $(wildcard $(PARTITION_VIEW_LEF)),$(PARTITION_VIEW_LEF),$(PARTITION_EARLY_LEF))
-PARTITION_VIEW_LIB := $(PARTITION_DIR)/views/spmv_partition.SS.lib
+PARTITION_VIEW_LIB := $(PARTITION_DIR)/views/spmv_partition_slow.lib
 PARTITION_EARLY_LIB := $(ENGINE_DIR)/partition_early.lib
 PARTITION_LIB := $(if $(wildcard $(PARTITION_VIEW_LIB)),$(PARTITION_VIEW_LIB),$(PARTITION_EARLY_LIB))
 
@@ -39,3 +39,79 @@ $(ENGINE_DIR)/place_early.odb: $(ENGINE_DIR)/pdn.odb $(PARTITION_LIB) flow/spmv_
 	PARTITION_LIB=$(PARTITION_LIB) $(call run_openroad,spmv_engine,flow/spmv_engine/place_early.tcl,place_early)
 
 place-early-engine: $(ENGINE_DIR)/place_early.odb
+
+# PARTITION TIMING VIEWS FOR THE TOP
+# The top's back end times the partitions with their final views, one per
+# corner, and balances its registers to the partition's insertion in the
+# slow view's clock file. Until the partition is routed, views written from
+# its clock-tree database (placement estimates) stand in.
+PARTITION_TIMING_DIR := $(if $(wildcard $(PARTITION_DIR)/views/spmv_partition_slow.lib),$(PARTITION_DIR)/views,$(PARTITION_DIR)/views_cts)
+PARTITION_TIMING := $(PARTITION_TIMING_DIR)/spmv_partition_slow.lib $(PARTITION_TIMING_DIR)/spmv_partition_fast.lib
+PARTITION_CLOCK := $(PARTITION_TIMING_DIR)/spmv_partition_slow_clock.txt
+run_engine = BLOCK_VIEWS_SLOW=$(PARTITION_TIMING_DIR)/spmv_partition_slow.lib \
+	BLOCK_VIEWS_FAST=$(PARTITION_TIMING_DIR)/spmv_partition_fast.lib PARTITION_CLOCK=$(PARTITION_CLOCK) \
+	$(call run_openroad,spmv_engine,$(1),$(2))
+ENGINE_BACKEND := flow/lib/backend.tcl flow/spmv_engine/clock.tcl $(ENGINE_SETUP)
+
+$(PARTITION_DIR)/views_cts/spmv_partition_%.lib: $(PARTITION_DIR)/cts.odb flow/views.tcl $(PARTITION_SDC)
+	VIEW=$* VIEW_STAGE=cts $(call run_openroad,spmv_partition,flow/views.tcl,views_cts_$*)
+
+.PHONY: scan-engine place-engine cts-engine global-route-engine route-engine finish-engine gds-engine backend-engine
+
+# SCAN, PLACEMENT
+$(ENGINE_DIR)/scan.odb: $(ENGINE_DIR)/pdn.odb flow/scan.tcl flow/lib/scan.tcl
+	$(call run_openroad,spmv_engine,flow/scan.tcl,scan)
+
+$(ENGINE_DIR)/place_global.odb: $(ENGINE_DIR)/scan.odb flow/spmv_engine/place_global.tcl flow/lib/scan.tcl $(PARTITION_TIMING)
+	$(call run_engine,flow/spmv_engine/place_global.tcl,place_global)
+
+$(ENGINE_DIR)/place.odb: $(ENGINE_DIR)/place_global.odb flow/place.tcl
+	$(call run_engine,flow/place.tcl,place)
+
+# CLOCK TREE AND ROUTING
+$(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/place.odb flow/spmv_engine/cts.tcl $(ENGINE_BACKEND) $(ENGINE_SDC) $(PARTITION_TIMING)
+	$(call run_engine,flow/spmv_engine/cts.tcl,cts)
+
+$(ENGINE_DIR)/global_route.odb: $(ENGINE_DIR)/cts.odb flow/global_route.tcl $(ENGINE_BACKEND)
+	$(call run_engine,flow/global_route.tcl,global_route)
+
+$(ENGINE_DIR)/route.odb: $(ENGINE_DIR)/global_route.odb flow/route.tcl $(ENGINE_BACKEND)
+	$(call run_engine,flow/route.tcl,route)
+
+$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef &: $(ENGINE_DIR)/route.odb flow/finish.tcl $(ENGINE_BACKEND)
+	$(call run_engine,flow/finish.tcl,finish)
+
+# STREAM OUT
+# The partitions' own GDS is merged in.
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.def $(PARTITION_DIR)/final.gds flow/gds.py
+	DESIGN=spmv_engine MACROS="$(ENGINE_MACROS)" BLOCKS="$(PARTITION_DIR)/final.gds" OUT=$(ENGINE_DIR) \
+	klayout -zz -r flow/gds.py > $(ENGINE_DIR)/logs/gds.log 2>&1 \
+	|| { tail -n 20 $(ENGINE_DIR)/logs/gds.log; exit 1; }; grep '^GDS' $(ENGINE_DIR)/logs/gds.log
+
+scan-engine: $(ENGINE_DIR)/scan.odb
+place-engine: $(ENGINE_DIR)/place.odb
+cts-engine: $(ENGINE_DIR)/cts.odb
+global-route-engine: $(ENGINE_DIR)/global_route.odb
+route-engine: $(ENGINE_DIR)/route.odb
+finish-engine: $(ENGINE_DIR)/final.odb
+gds-engine: $(ENGINE_DIR)/final.gds
+backend-engine: gds-engine
+
+# VIEWS
+# The top's own timing views read the partitions' final views of the same
+# corner.
+ENGINE_VIEWS := $(ENGINE_DIR)/views/spmv_engine.lef \
+	$(ENGINE_DIR)/views/spmv_engine_slow.lib \
+	$(ENGINE_DIR)/views/spmv_engine_typical.lib \
+	$(ENGINE_DIR)/views/spmv_engine_fast.lib
+
+$(ENGINE_DIR)/views/spmv_engine.lef: $(ENGINE_DIR)/final.odb flow/views.tcl
+	VIEW=lef $(call run_openroad,spmv_engine,flow/views.tcl,views_lef)
+
+$(ENGINE_DIR)/views/spmv_engine_%.lib: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef flow/views.tcl $(ENGINE_SDC) \
+		$(PARTITION_DIR)/views/spmv_partition_%.lib
+	VIEW=$* BLOCK_VIEWS_$(shell echo $* | tr a-z A-Z)=$(PARTITION_DIR)/views/spmv_partition_$*.lib \
+	$(call run_openroad,spmv_engine,flow/views.tcl,views_$*)
+
+.PHONY: views-engine
+views-engine: $(ENGINE_VIEWS)

@@ -32,8 +32,15 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 
+# Hardened blocks bring their own GDS. It is read first, and the kit's cell
+# layouts then overwrite the copies of the cells that the block holds, so each
+# cell is drawn once.
+for block in os.environ.get("BLOCKS", "").split():
+    layout.read(block)
+kit_options = pya.LoadLayoutOptions()
+kit_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for tag in ("R", "L", "SL"):
-    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds"))
+    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds"), kit_options)
 
 # Copy the design's own tree, which leaves the unused library cells behind.
 result = pya.Layout()

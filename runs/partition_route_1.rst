@@ -57,3 +57,13 @@ stages with a database between them.
 
 M6 still carries almost nothing (107 units of demand), because the block's
 M6 straps on a 5.4 um pitch leave short horizontal runs only.
+
+The detailed route converged in five passes and 63 minutes:
+
+.. code-block:: text
+
+   pass          0      1     2     3     4
+   violations  6,684   785   433    13     0
+   minutes        17    25    14     7     1
+
+   ROUTE detailed route violations 0

@@ -35,6 +35,10 @@ verdict "early checks of spmv_partition" build/ci/early_partition.log $?
 make synth-engine > build/ci/synth_engine.log 2>&1
 verdict "synthesis of spmv_engine" build/ci/synth_engine.log $?
 
+# No register may sit between two partitions' scan ports.
+make scan-structure-engine > build/ci/scan_structure.log 2>&1
+verdict "no register between partition scan ports" build/ci/scan_structure.log $?
+
 signoff run signoff/spmv_engine.toml --early build/flow/spmv_engine/synth.v \
     --out build/signoff/ci_early_engine > build/ci/early_engine.log 2>&1
 verdict "early checks of spmv_engine" build/ci/early_engine.log $?

@@ -27,10 +27,15 @@ step partition_scan_shift make scan-shift-partition
 step partition_targets make targets-partition
 
 # TOP
-# The top's flow ends at the floorplan, grid and early placement, so its whole
-# sign-off run judges what exists and fails on the rest.
-step engine_floorplan make place-early-engine grid-ir-engine
+# A make of its own, so that the top picks up the partition's final views.
+step engine_backend make backend-engine
 step engine_signoff signoff run signoff/spmv_engine.toml --out build/signoff/spmv_engine
+step engine_scan_shift make scan-shift-engine
+step engine_targets make targets-engine
+
+# ACROSS THE LEVELS
+step flat_timing make flat-timing
+step ir_125 make ir-125
 step reset_x make reset-x
 
 echo "signoff: $passed passed, $failed failed"

@@ -14,6 +14,12 @@ cp constraints/spmv_partition.func.sdc constraints/spmv_partition.shift.sdc cons
     "$out/spmv_partition/"
 ls -l "$out/spmv_partition"
 
-# The top has no routed database yet, so it has no views to hand off.
-echo "views: spmv_engine has no routed database; no top-level views written"
-exit 1
+mkdir -p "$out/spmv_engine"
+engine=build/flow/spmv_engine
+for file in final.gds final.v final.spef final.def views/spmv_engine.lef \
+    views/spmv_engine_slow.lib views/spmv_engine_typical.lib views/spmv_engine_fast.lib; do
+    cp "$engine/$file" "$out/spmv_engine/"
+done
+cp constraints/spmv_engine.func.sdc constraints/spmv_engine.shift.sdc constraints/spmv_engine.capture.sdc \
+    "$out/spmv_engine/"
+ls -l "$out/spmv_engine"

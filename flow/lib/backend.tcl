@@ -301,3 +301,15 @@ proc delay_clock_pin {iterm buffer_cell tag} {
     $iterm connect $net
     return $buffer
 }
+
+proc remove_clock_delay {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}

@@ -130,7 +130,9 @@ proc scan::pin_net {block name} {
 # synchroniser's first stage.
 # A top level's own segment starts at a hardened block's scan output: source
 # then names that pin with %d for the chain, for example u_part0/scan_out[%d].
-proc scan::stitch {chains lockup clock exclude no_end report {source ""}} {
+# With out_enable, each scan output is ANDed with that net, so that it stays
+# low outside shift.
+proc scan::stitch {chains lockup clock exclude no_end report {source ""} {out_enable ""}} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
@@ -203,7 +205,22 @@ proc scan::stitch {chains lockup clock exclude no_end report {source ""}} {
                 }
             }
         }
-        [$latch findITerm Q] connect $out_net
+        if {$out_enable eq ""} {
+            [$latch findITerm Q] connect $out_net
+        } else {
+            set enable_net [$block findNet $out_enable]
+            if {$enable_net eq "NULL"} {
+                stage_failed "no scan output enable net $out_enable"
+            }
+            set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            [$latch findITerm Q] connect $latch_net
+            set gate [odb::dbInst_create $block [scan::master AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+            $gate setLocation {*}[$last getLocation]
+            $gate setPlacementStatus PLACED
+            [$gate findITerm A] connect $latch_net
+            [$gate findITerm B] connect $enable_net
+            [$gate findITerm Y] connect $out_net
+        }
 
         # SDFH gives the inverted state on QN, so every flop inverts the data.
         puts $handle "chain $chain in $chain_in out scan_out\[$chain\] flops [llength $order] inverted [expr {[llength $order] % 2}] lockup scan_lockup_$chain"

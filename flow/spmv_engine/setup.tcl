@@ -13,8 +13,23 @@ set scan_chains 8
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_enable scan_enable
 set scan_clock top_clk
-# The phase counter, the test_mode synchroniser and the scan enable register
-# run on the core clock while the groups shift. The root gates take no test
+# The phase counter, the test_mode synchroniser, the scan enable register,
+# the withheld-frame flag and scan_frame run on the core clock while the
+# groups shift, so they stay out of the chains. The root gates take no test
 # enable.
-set scan_exclude {u_clock_control/phase* u_clock_control/u_test_mode_sync/* u_clock_control/scan_enable_q* u_clock_control/*/u_icg}
+set scan_exclude {u_clock_control/phase* u_clock_control/u_test_mode_sync/* u_clock_control/scan_enable_q*
+    u_clock_control/frame_withheld* u_clock_control/scan_frame* u_clock_control/*/u_icg}
 set scan_no_end {u_clock_control/u_reset_sync/first*}
+# The top's segment of chain k starts at partition 0's scan_out[k].
+set scan_source {u_part0/scan_out[%d]}
+set scan_out_enable scan_enable
+
+# PLACEMENT
+set place_density 0.60
+set place_padding 1
+
+# ROUTING EFFORT
+# Over the partitions the top routes on M7 only; elsewhere the lower layers
+# keep more tracks in reserve, as in the partition.
+set layer_adjustments {M2 0.55 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route_end_iteration 40

@@ -1,0 +1,37 @@
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_R
+set clock_sink_cluster 20
+set clock_sink_diameter 30
+
+# GATED BRANCHES
+# Functional clock gates behind the top group's gate are balanced as in the
+# partition. The five root gates in clock_control are left alone.
+set clock_gate_window 25           ;# ps ahead of the registers' mean, slow corner
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set root_gates {u_clock_control/*}
+
+# GROUPS
+# The top's registers are balanced to the partitions' registers: the
+# partition clock pin's arrival plus the partition's own mean insertion,
+# from its timing view's clock file.
+# The root gates are found as the drivers of top_clk and of each partition's
+# clock pin.
+set partition_clock_pin clk
+set top_clock_net top_clk
+set group_window 10                ;# ps, slow corner, aim
+set group_limit 50                 ;# ps, half the hierarchy's skew target
+set group_delay_buffer BUFx4_ASAP7_75t_R
+set group_delay_limit 12
+
+# SRAM CLOCKS
+# The SRAMs are clocked ahead of the top's registers for their input hold,
+# as the partition's register files are.
+set macro_clock_masters fakeram*
+set macro_clock_pins {clk}
+set macro_clock_lead 50            ;# ps, slow corner
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+set macro_clock_root top_clk
+
+# REPAIR
+set hold_margin 10                 ;# ps
+set setup_margin 5                 ;# ps

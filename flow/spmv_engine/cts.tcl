@@ -1,0 +1,142 @@
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/backend.tcl
+source flow/spmv_engine/setup.tcl
+source flow/spmv_engine/clock.tcl
+suppress_message STA 1212
+suppress_message STA 1111    ;# arcs that differ between the SS and FF views
+suppress_message STA 1140    ;# the SRAMs' one view, read for each corner
+
+set sdc constraints/$design.flow.sdc
+read_db $::env(OUT)/place.odb
+read_corner_libs $macros {slow fast}
+read_constraints $sdc
+set_kit_rc
+set_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# ROOT GATES
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    stage_failed "net [$net getName] has no driving cell"
+}
+
+set top_gate [net_driver [$block findNet $top_clock_net]]
+set partition_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    lappend partition_gates [$inst getName] [net_driver [[$inst findITerm $partition_clock_pin] getNet]]
+}
+if {[llength $partition_gates] != 8} {
+    stage_failed "expected four partitions, found [expr {[llength $partition_gates] / 2}]"
+}
+foreach {name gate} $partition_gates {
+    puts "CLOCK $name on root gate [$gate getName]"
+}
+puts "CLOCK top registers on root gate [$top_gate getName]"
+
+# The partitions' own insertion, slow corner.
+set handle [open $::env(PARTITION_CLOCK)]
+set line [read $handle]
+close $handle
+if {![regexp {register clock mean slow ([0-9.]+) ps} $line -> partition_insertion]} {
+    stage_failed "no slow mean clock arrival in $::env(PARTITION_CLOCK)"
+}
+
+# TREE
+# An SRAM is hung back on the tree below macro_clock_root, so it must have
+# been on that net.
+set detached [detach_macro_clocks $macro_clock_pins $macro_clock_masters]
+foreach {inst pin net} $detached {
+    if {$net ne $macro_clock_root} {
+        stage_failed "$inst/$pin is on $net, not on $macro_clock_root"
+    }
+}
+puts "CLOCK [expr {[llength $detached] / 3}] SRAM clock pins taken off the tree"
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_sink_cluster \
+    -sink_clustering_max_diameter $clock_sink_diameter \
+    -repair_clock_nets \
+    -dont_use_dummy_load
+
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# GATED BRANCHES
+balance_gated_branches $clock_gate_window $clock_delay_buffer $root_gates
+
+# GROUPS
+# The later side gets nothing; the earlier side's root gates get buffers on
+# their clock input until the top's mean register arrival is within
+# group_window of the partitions'.
+proc partition_arrival {partition_gates pin insertion} {
+    set total 0.0
+    foreach {name gate} $partition_gates {
+        set total [expr {$total + [late_arrival $name/$pin]}]
+    }
+    return [expr {$total / ([llength $partition_gates] / 2) + $insertion}]
+}
+
+# A buffer that leaves the groups further apart than before is taken out
+# again, and the groups stay as they are.
+set top [mean_register_arrival]
+set partitions [partition_arrival $partition_gates $partition_clock_pin $partition_insertion]
+for {set step 0} {$step < $group_delay_limit} {incr step} {
+    puts [format "CLOCK groups: top registers %.1f ps, partition registers %.1f ps" $top $partitions]
+    set apart [expr {abs($top - $partitions)}]
+    if {$apart <= $group_window} break
+    set added {}
+    if {$top < $partitions} {
+        lappend added [delay_clock_pin [$top_gate findITerm CLK] $group_delay_buffer group_delay$step]
+    } else {
+        foreach {name gate} $partition_gates {
+            lappend added [delay_clock_pin [$gate findITerm CLK] $group_delay_buffer group_delay$step]
+        }
+    }
+    estimate_parasitics -placement
+    set new_top [mean_register_arrival]
+    set new_partitions [partition_arrival $partition_gates $partition_clock_pin $partition_insertion]
+    if {abs($new_top - $new_partitions) >= $apart} {
+        foreach buffer $added {
+            remove_clock_delay $buffer
+        }
+        estimate_parasitics -placement
+        break
+    }
+    set top $new_top
+    set partitions $new_partitions
+}
+puts [format "CLOCK groups balanced: top registers %.1f ps, partition registers %.1f ps" $top $partitions]
+if {abs($top - $partitions) > $group_limit} {
+    stage_failed [format "top and partition registers are %.1f ps apart" [expr {$top - $partitions}]]
+}
+
+# SRAM CLOCKS
+attach_macro_clocks $detached $macro_clock_root $macro_clock_lead $macro_clock_buffer
+detailed_placement
+estimate_parasitics -placement
+report_stage cts_tree
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_legal_placement
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+check_constraints
+report_stage cts
+
+write_db $::env(OUT)/cts.odb
