@@ -52,6 +52,10 @@ pictures:
 		openroad -no_init -no_splash -exit flow/picture.tcl > build/picture_engine.log 2>&1
 	ODB=build/flow/spmv_partition/place.odb PNG=runs/partition_place.png RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > build/picture_partition.log 2>&1
+	ODB=build/flow/spmv_partition/final.odb PNG=runs/partition_final.png RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > build/picture_partition_final.log 2>&1
+	ODB=build/flow/spmv_engine/final.odb PNG=runs/engine_final.png RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > build/picture_engine_final.log 2>&1
 
 clean:
 	rm -rf build/*

@@ -555,10 +555,4 @@ module spmv_engine (
     .summary_sent    (summary_sent)
   );
 
-  // The distributor copies each update queue's occupancy, so its depth must
-  // be the partition's own default.
-  initial begin
-    assert (u_distributor.UPDATE_QUEUE_DEPTH == u_part0.UPDATE_QUEUE_DEPTH);
-  end
-
 endmodule

@@ -67,3 +67,23 @@ The detailed route converged in five passes and 63 minutes:
    minutes        17    25    14     7     1
 
    ROUTE detailed route violations 0
+
+Finish (fill, extraction with the platform's rules, both corners read from
+the SPEF) and stream-out followed:
+
+.. code-block:: text
+
+   STAGE final setup wns slow 22.2 ps
+   STAGE final hold wns fast 4.1 ps
+   STAGE final register clock slow 320.5 to 390.9 ps, spread 70.4 ps
+   Design area 5145 um^2 54% utilization.
+   GDS 140 cells written to build/flow/spmv_partition/final.gds
+
+Setup came out 25 ps better than at global route. The timing views were
+written one corner a session, each from the flow SDC without the clock
+port's driving cell. Their registers' mean clock arrival from the clock pin
+is 307.5 ps slow, 222.5 ps typical and 172.6 ps fast, about 40 ps under the
+flow's own figure, which counts that driving cell. The abstract is the same,
+byte for byte, as the early one the top's floorplan was built on.
+
+The picture is runs/partition_final.png.

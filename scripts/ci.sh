@@ -35,6 +35,9 @@ verdict "early checks of spmv_partition" build/ci/early_partition.log $?
 make synth-engine > build/ci/synth_engine.log 2>&1
 verdict "synthesis of spmv_engine" build/ci/synth_engine.log $?
 
+python3 scripts/check_depth.py > build/ci/check_depth.log 2>&1
+verdict "update queue depth equal in the partition and the distributor" build/ci/check_depth.log $?
+
 # No register may sit between two partitions' scan ports.
 make scan-structure-engine > build/ci/scan_structure.log 2>&1
 verdict "no register between partition scan ports" build/ci/scan_structure.log $?

@@ -89,3 +89,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched after placement, so the RTL has the ports with the outputs tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch that is open while the clock is low, so the next group's first flop takes the data half a cycle later"
