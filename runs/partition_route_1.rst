@@ -87,3 +87,26 @@ flow's own figure, which counts that driving cell. The abstract is the same,
 byte for byte, as the early one the top's floorplan was built on.
 
 The picture is runs/partition_final.png.
+
+ECO attempt
+-----------
+
+Sign-off found one hold miss of 1.3 ps (``ctl_sweep_start`` into
+``sweep_start``, fast corner) and four inputs without a port buffer. A
+scripted ECO on the routed database extracted the wires, opened incremental
+global routing, added five input buffers (``buffer_ports -inputs``) and one
+hold buffer (margin 5 ps), destroyed the wires of the 14 nets it touched and
+ran the detailed router. The router took the whole block as new work:
+
+.. code-block:: text
+
+   RSZ-0027 Inserted 5 BUFx2_ASAP7_75t_R input buffers.
+   RSZ-0032 Inserted 1 hold buffers.
+   ECO 14 nets to reroute
+   Completing 80% with 653878 violations.   (after 21 minutes of the first pass)
+
+We stopped it there. The incremental global route, opened on a database read
+from disk, gave every net new guides, so the existing wires no longer matched
+them. The ECO script was removed, and the partition's final database is the
+routed one above, with the hold miss and the unbuffered inputs listed in
+signoff/pending.
