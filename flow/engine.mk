@@ -72,6 +72,9 @@ $(ENGINE_DIR)/place.odb: $(ENGINE_DIR)/place_global.odb flow/place.tcl
 $(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/place.odb flow/spmv_engine/cts.tcl $(ENGINE_BACKEND) $(ENGINE_SDC) $(PARTITION_TIMING)
 	$(call run_engine,flow/spmv_engine/cts.tcl,cts)
 
+# Routing the top is most of its run, so it takes twelve threads.
+$(ENGINE_DIR)/global_route.odb $(ENGINE_DIR)/route.odb: FLOW_THREADS := 12
+
 $(ENGINE_DIR)/global_route.odb: $(ENGINE_DIR)/cts.odb flow/global_route.tcl $(ENGINE_BACKEND)
 	$(call run_engine,flow/global_route.tcl,global_route)
 

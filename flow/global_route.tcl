@@ -27,7 +27,7 @@ report_stage global_route_initial
 
 # REPAIR AT GLOBAL ROUTE
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
@@ -42,9 +42,10 @@ check_constraints
 report_stage global_route
 write_db $::env(OUT)/global_route.odb
 
-# Setup must be within 5% of the period here. Detailed routing on a block
-# that misses by more only hides the cause.
+# Setup must be within route_setup_floor ps here (5% of the period on the
+# partition). Detailed routing on a block that misses by more only hides the
+# cause.
 set slow_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
-if {$slow_setup < -50.0} {
+if {$slow_setup < $route_setup_floor} {
     stage_failed [format "setup slack at global route is %.1f ps" $slow_setup]
 }

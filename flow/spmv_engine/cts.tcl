@@ -127,7 +127,7 @@ report_stage cts_tree
 
 # TIMING REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -30,6 +30,12 @@ set place_padding 1
 
 # ROUTING EFFORT
 # Over the partitions the top routes on M7 only; elsewhere the lower layers
-# keep more tracks in reserve, as in the partition.
+# keep more tracks in reserve, as in the partition. The first pass stops the
+# detailed router after 12 passes and keeps what is left for sign-off.
 set layer_adjustments {M2 0.55 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
-set route_end_iteration 40
+set route_end_iteration 12
+# The first pass routes the top with its timing open, so that a whole
+# sign-off run shows every miss (runs/engine_backend_1.rst). Repair at global
+# route works on the worst tenth of the endpoints only.
+set route_setup_floor -1000.0      ;# ps, slow corner, at global route
+set repair_tns 10                  ;# percent of violating endpoints repaired
