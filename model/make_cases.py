@@ -40,6 +40,7 @@ OP_WATCHDOG = 0x0E
 OP_WAIT_FIFO = 0x0F
 OP_MEMORY = 0x10
 OP_FLOOR = 0x11
+OP_RESULT_FLOOR = 0x12
 
 # HOLD PORTS
 HOLD_EDGE = 1
@@ -58,6 +59,15 @@ FIGURE_CROWDED = 6
 # takes one update a cycle, so a stretch runs at about two edges a cycle. An
 # occupancy copy that holds updates back without need drops below 90% of that.
 FLOORS = {FIGURE_CROWDED: 1800}
+
+# The sweep tile fills rows 0 to 15 of every partition, whose 1,024 results
+# fill the next frontier queue, and entries 8 to 11 of every later row.
+# Compacting two results a cycle, the sweep sends such a row in two cycles and
+# the step runs near 6,000 results a kilocycle at the port. A sweep that needs
+# a third cycle for each of those rows falls below 5,000.
+SWEEP_FULL_ROWS = 16
+SWEEP_ENTRIES = (8, 9, 10, 11)
+SWEEP_RESULT_FLOOR = 5300
 
 
 class Run:
@@ -90,6 +100,10 @@ class Run:
         self.regions.append((tile.number, edge_base, len(tile.edge_beats), 0))
         if rowptr_base is not None:
             self.regions.append((tile.number, rowptr_base, len(tile.rowptr_beats), len(tile.edge_beats)))
+
+    def use_tile(self, tile):
+        """Maps a tile placed earlier back into the bench memory."""
+        self.op(OP_MEMORY, tile.number)
 
     # EDGE STREAM
 
@@ -155,11 +169,14 @@ class Run:
         self.results.extend((vertex << 16) | value for vertex, value in sorted(results.items()))
         self.steps += 1
 
-    def start_step(self, tile=None, streamed=None, figure=0, wait_fetch=True, clear_visited=False):
+    def start_step(self, tile=None, streamed=None, figure=0, wait_fetch=True, clear_visited=False,
+                   result_floor=0):
         """Sends the start packet, answers the fetches and queues the expected results.
 
         With clear_visited, the VISITED_CLEAR write goes in the beat just before the start."""
         tile = tile or self.tile
+        if result_floor:
+            self.op(OP_RESULT_FLOOR, result_floor)
         if clear_visited:
             self.engine.write_register(VISITED_CLEAR, 0)
         direction = self.engine.direction()
@@ -329,6 +346,17 @@ def crowded_edges(rng, count):
     return [(source, destination, rng.randrange(256)) for source, destination in sorted(pairs)]
 
 
+def sweep_edges(rng, sources_each):
+    """Edges to every destination of the full sweep rows and to the chosen entries of the others,
+    the same rows in every partition."""
+    edges = []
+    for destination in range(VERTICES):
+        if (destination % 2048) // 16 < SWEEP_FULL_ROWS or destination % 16 in SWEEP_ENTRIES:
+            edges.extend((source, destination, rng.randrange(256))
+                         for source in rng.sample(range(VERTICES), sources_each))
+    return edges
+
+
 def streamed_beats(rng, edges, frontier):
     """The frontier's edges in random order, closed by a step end inside the last beat."""
     records = [edge_record(*edge) for edge in edges if edge[0] in frontier]
@@ -351,15 +379,16 @@ def random_values(rng, semiring, low=0, high=0x7FFF):
 
 # RUNS
 
-def pull_run(name, seed, tile, figures):
+def pull_run(name, seed, tile, figures, result_floors=None):
     run = Run(name, seed, watchdog_cycles=100000)
+    result_floors = result_floors or [0] * len(figures)
     vector_rng = random.Random(100)
     values = random_values(vector_rng, MIN_PLUS)
     for vertex in vector_rng.sample(range(VERTICES), 80):
         values[vertex] = zero(MIN_PLUS)
 
     run.reset(8)
-    for index, (tile, figure) in enumerate(zip(tile, figures)):
+    for index, (tile, figure, result_floor) in enumerate(zip(tile, figures, result_floors)):
         edge_base = 0x12345607 + 0x100000 * index
         run.place_tile(tile, edge_base)
         if index == 0:
@@ -368,7 +397,7 @@ def pull_run(name, seed, tile, figures):
         run.configure(edge_base=edge_base, edge_beats=len(tile.edge_beats))
         run.load_frontier(range(VERTICES))
         run.load_vector(values)
-        run.start_step(tile, figure=figure)
+        run.start_step(tile, figure=figure, result_floor=result_floor)
         run.wait_results()
     run.end()
     return run
@@ -572,7 +601,7 @@ def packet_wait_run(tile, edges):
     return run
 
 
-def reset_run(name, seed, tile, low_cycles):
+def reset_run(name, seed, tile, low_cycles, crowded):
     run = Run(name, seed, watchdog_cycles=80000)
     run.tile = tile
     edge_base, rowptr_base = 0x00100000, 0x00200000
@@ -638,6 +667,30 @@ def reset_run(name, seed, tile, low_cycles):
     run.reset(low_cycles)
     fresh_start(PLUS_TIMES, PULL, run.rng.sample(range(VERTICES), 700))
     run.start_step()
+    run.wait_results()
+
+    # Reset with the stream flowing and no port held. Sources 512 to 1023 of the
+    # crowded tile send half their records to bank 1 of partition 0, so that
+    # bank has an update in every pipeline stage when the reset lands. The
+    # barrier count must restart from zero: the next step is a single record
+    # to a row that the sweep reads first, which a barrier passed one record
+    # early would miss.
+    crowded_base = 0x00500000
+    run.place_tile(crowded, crowded_base)
+    run.configure(semiring=PLUS_TIMES, direction=PULL, edge_base=crowded_base,
+                  edge_beats=len(crowded.edge_beats))
+    run.load_frontier(range(VERTICES))
+    run.load_vector(random_values(run.rng, PLUS_TIMES, 1, 900))
+    run.start_step(crowded, wait_fetch=False)
+    run.op(OP_WAIT_RESPONSES, len(crowded.edge_beats) * 3 // 32)
+    run.reset(low_cycles, abandon=True)
+    run.use_tile(tile)
+    single = sorted(source for source, (first, degree) in tile.lists.items()
+                    if degree == 1 and (edge_fields(tile.records[first])[1] >> 4) & 0x7F < 4
+                    and edge_fields(tile.records[first])[2] != 0)
+    fresh_start(PLUS_TIMES, PUSH, [run.rng.choice(single)])
+    _, results = run.start_step()
+    assert len(results) == 1
     run.end()
     return run
 
@@ -685,6 +738,7 @@ def main():
     sparse = Tile.grouped(sparse_edges)
     medium = pull_only(Tile.grouped(uniform_edges(random.Random(8), 8 * VERTICES)))
     crowded = pull_only(Tile.grouped(crowded_edges(random.Random(12), 4096)))
+    swept = pull_only(Tile.grouped(sweep_edges(random.Random(13), 2)))
     mixed, wide = push_tile(random.Random(3))
     barrier, barrier_vertex, follower = barrier_tile(random.Random(9))
 
@@ -692,20 +746,21 @@ def main():
         shutil.rmtree(CASES)
     tiles = CASES / "tiles"
     tiles.mkdir(parents=True)
-    for number, tile in enumerate([grouped, shuffled, sparse, medium, mixed, barrier, crowded], start=1):
+    for number, tile in enumerate([grouped, shuffled, sparse, medium, mixed, barrier, crowded, swept], start=1):
         tile.number = number
         write_tile(tiles / f"tile{number}.hex", tile.edge_beats + (tile.rowptr_beats or []))
 
     runs = [
         pull_run("workload", 1, [grouped], [FIGURE_PULL]),
         pull_run("random_order", 2, [shuffled], [FIGURE_PULL_RANDOM_ORDER]),
-        pull_run("degrees", 11, [sparse, medium, crowded], [FIGURE_DEGREE_4, FIGURE_DEGREE_8, FIGURE_CROWDED]),
+        pull_run("degrees", 11, [sparse, medium, crowded, swept], [FIGURE_DEGREE_4, FIGURE_DEGREE_8, FIGURE_CROWDED, 0],
+                 [0, 0, 0, SWEEP_RESULT_FLOOR]),
         push_run(mixed, wide),
         barrier_run(barrier, barrier_vertex, follower),
         semiring_run(mixed),
         bfs_run(sparse, sparse_edges),
-        reset_run("reset_short", 6, mixed, 1),
-        reset_run("reset_long", 7, mixed, 4),
+        reset_run("reset_short", 6, mixed, 1, crowded),
+        reset_run("reset_long", 7, mixed, 4, crowded),
         packet_wait_run(mixed, tile_edges(mixed)),
         test_mode_run(mixed),
     ]

@@ -34,6 +34,7 @@ module spmv_tb;
   localparam logic [7:0] OP_WAIT_FIFO = 8'h0F;
   localparam logic [7:0] OP_MEMORY = 8'h10;
   localparam logic [7:0] OP_FLOOR = 8'h11;
+  localparam logic [7:0] OP_RESULT_FLOOR = 8'h12;
 
   // RECORD KINDS
   localparam logic [3:0] KIND_PADDING = 4'd0;
@@ -182,6 +183,10 @@ module spmv_tb;
   int unsigned  expect_next;
   int unsigned  result_next;
   int unsigned  step_result_beats;
+  int unsigned  step_result_records;
+  int unsigned  first_result_cycle;
+  int unsigned  last_result_cycle;
+  int unsigned  result_floor;
   int           step_base;
   logic         step_base_known;
 
@@ -388,11 +393,24 @@ module spmv_tb;
 
     $display("step %0d: %0d results, %s, %0d edges applied, %0d result beats", steps_done, count,
              summary[14] ? "push" : "pull", summary[47:16], step_result_beats + 1);
+    if (result_floor != 0) print_result_figure();
     received.delete();
     expect_next += 2;
     result_next += count;
     steps_done++;
     step_result_beats = 0;
+    step_result_records = 0;
+  endfunction
+
+  // Results per kilocycle from the first to the last beat that carries results
+  function automatic void print_result_figure();
+    int unsigned span = last_result_cycle - first_result_cycle + 1;
+    int unsigned rate = step_result_records == 0 ? 0 : (step_result_records * 1000) / span;
+    $display("%0d result records in %0d cycles of the result stream", step_result_records, span);
+    $display("FIGURE sweep_results_per_kcycle %0d", rate);
+    if (rate < result_floor)
+      fail($sformatf("sweep_results_per_kcycle %0d is below its floor of %0d", rate, result_floor));
+    result_floor = 0;
   endfunction
 
   // A reset drops the step in progress. What it sent so far must still be correct.
@@ -416,10 +434,12 @@ module spmv_tb;
     result_next += count;
     steps_done++;
     step_result_beats = 0;
+    step_result_records = 0;
   endfunction
 
   function automatic void take_result_beat();
     int unsigned summaries = 0;
+    int unsigned records = 0;
     logic [63:0] summary = '0;
     for (int slot = 0; slot < 8; slot++) begin
       logic [63:0] record = result_tdata[64 * slot +: 64];
@@ -430,6 +450,7 @@ module spmv_tb;
           if (record[59:29] != 0) fail($sformatf("result record %h has unused bits set", record));
           if (received.exists(vertex)) fail($sformatf("vertex %0d reported twice in one step", vertex));
           received[vertex] = record[28:13];
+          records++;
         end
         KIND_SUMMARY: begin
           summaries++;
@@ -440,6 +461,11 @@ module spmv_tb;
     end
     if (result_tlast && summaries != 1) fail($sformatf("beat with result_tlast holds %0d summaries", summaries));
     if (!result_tlast && summaries != 0) fail("summary record in a beat without result_tlast");
+    if (records != 0) begin
+      if (step_result_records == 0) first_result_cycle = cycle;
+      last_result_cycle = cycle;
+      step_result_records += records;
+    end
     if (result_tlast) finish_step(summary);
     else step_result_beats++;
   endfunction
@@ -768,6 +794,10 @@ module spmv_tb;
     expect_next = 0;
     result_next = 0;
     step_result_beats = 0;
+    step_result_records = 0;
+    first_result_cycle = 0;
+    last_result_cycle = 0;
+    result_floor = 0;
     step_base = 0;
     step_base_known = 1'b0;
     result_waiting = 1'b0;
@@ -878,6 +908,7 @@ module spmv_tb;
           $readmemh($sformatf("tests/cases/tiles/tile%0d.hex", memory_tile), memory_mem);
         end
         OP_FLOOR: figure_floor = argument[31:0];
+        OP_RESULT_FLOOR: result_floor = argument[31:0];
         default: stop_run($sformatf("unknown script word %h", word));
       endcase
       script_pc++;
