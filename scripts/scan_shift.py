@@ -45,6 +45,7 @@ BALANCE = 0.10
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rdata_out", "rd_out"}
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP = re.compile(r"^DLL")
+OUTPUT_GATE = re.compile(r"^AND2x")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
@@ -219,6 +220,7 @@ def trace(netlist, chain, start):
     flops = []
     inversions = 0
     lockup = None
+    output_gate = None
     seen = set()
     net = port_out
     while True:
@@ -235,6 +237,10 @@ def trace(netlist, chain, start):
             raise Failure(f"chain {chain}: loop at {name}")
         seen.add(name)
         cell = netlist.cells[name][0]
+        if OUTPUT_GATE.match(cell) and not flops and lockup is None and output_gate is None:
+            output_gate = name
+            net = netlist.pin(name, "A")
+            continue
         if LOCKUP.match(cell):
             if flops or lockup:
                 raise Failure(f"chain {chain}: latch {name} ({cell}) inside the chain")
@@ -253,6 +259,13 @@ def trace(netlist, chain, start):
     flops.reverse()
     if lockup is None:
         raise Failure(f"chain {chain}: no lockup latch before {port_out}")
+
+    # The top holds scan_out low outside shift with an AND of the lockup
+    # latch and the internal scan enable, which drives every SE pin.
+    if output_gate is not None and flops:
+        enable = netlist.pin(output_gate, "B")
+        if netlist.source(enable)[0] != netlist.source(netlist.pin(flops[0], "SE"))[0]:
+            raise Failure(f"chain {chain}: {output_gate} is not gated by the scan enable")
     return flops, inversions % 2, lockup
 
 
