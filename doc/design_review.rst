@@ -68,9 +68,11 @@ Findings on the plan
        unscanned register, and the frame after a change is withheld, with
        multicycles that state this reason.
      - the assertions ``scan_enable_slot`` and ``scan_enable_withheld`` in
-       every bench run and the port opening in ``test=test_mode``. Shift
-       timing at the top and flat, and the top-level netlist shift simulation:
-       not run yet
+       every bench run and the port opening in ``test=test_mode``; the
+       top-level netlist shift simulation (scripts/scan_shift.py on the placed
+       top with the final partitions), whose four capture runs change
+       ``scan_en`` at its port timing and see the withheld frames and two
+       capture pulses. Shift timing at the top and flat: not run yet
    * - R6
      - A top-side register between two partitions' scan ports let a bit pass
        two groups in one frame, so every chain shifted four places short.
@@ -78,9 +80,10 @@ Findings on the plan
      - Test ports are exempt from the registered-port rule, and each chain hop
        runs from a lockup latch straight to the next partition's first scan
        flop.
-     - partition scan shift simulation with chain lengths counted from the
-       netlist (scripts/scan_shift.py) and the CI floorplan and scan check.
-       Top-level chains through the partitions: not inserted yet
+     - partition and top scan shift simulation with chain lengths counted
+       from the netlists (scripts/scan_shift.py: whole chains of 3,235 to
+       3,239 flops), and ``make scan-structure-engine`` in CI, which fails if
+       any register sits between two partitions' scan ports
    * - R7
      - At power-up the phase counter could start in any of eight states, and a
        reset from scanned registers held it at 0 every other frame, giving the
@@ -89,8 +92,10 @@ Findings on the plan
      - The counter is held at 0 while ``test_mode`` is low, counts from its
        rise, sends states 5 to 7 to 0 and takes no functional reset.
      - ``test=test_mode`` checks ``scan_frame`` and the port opening against
-       a model of the group clocks. Netlist shift simulation from random
-       counter starts: not run yet, because it needs the top's scan chains
+       a model of the group clocks, and the top-level netlist shift
+       simulation starts from ten random states of the phase counter, scan
+       enable and synchroniser (phases 1, 3 to 7) and sees exactly one pulse
+       per group per frame in every run
    * - R8
      - When ``rst_n`` fell with the ports open, valid and ready stayed high for
        two to four cycles, so one edge beat was accepted and lost, and the
@@ -120,8 +125,10 @@ Findings on the plan
      - M8 and M9 are dense, each bump feeds the straps over its whole pad, and
        a grid-only analysis before placement sets the strap widths.
      - grid-only analysis at the floorplan stage (runs/engine_floorplan_1.rst:
-       1.07% VDD and 1.50% VSS at 1.25 times against 2.5%). Sign-off ``ir``
-       and the 1.25 times figures for pull and shift: not run yet
+       1.07% VDD and 1.50% VSS at 1.25 times against 2.5%). Sign-off ``ir`` of
+       the partition: 0.70% VDD and 0.73% VSS at the workload's power against
+       0.4%, a miss (runs/partition_signoff_1.rst). The top's ``ir`` and the
+       1.25 times figures (``make ir-125``): not run yet
 
 Cases on the revised plan
 -------------------------
@@ -143,8 +150,11 @@ the test named with it passes on the current RTL unless it says otherwise.
        flops in shift.
      - Fixed. The register is cleared while the synchronised ``test_mode`` is
        low.
-     - ``test=test_mode``, which leaves and re-enters test mode. The netlist
-       run from all ones is part of sign-off ``gatesim``: not run yet
+     - ``test=test_mode``, which leaves and re-enters test mode. Sign-off
+       ``gatesim`` of the partition runs from all ones and stops at 2.5 ns on
+       ``step_control``'s latency assertion, which judges power-up state
+       before the reset has reached it (runs/partition_signoff_1.rst); the
+       rest of each run passes
    * - P2
      - In push mode two queued vertices whose edge lists share a beat had that
        beat's edges applied twice.
