@@ -27,8 +27,10 @@ report_stage global_route_initial
 
 # REPAIR AT GLOBAL ROUTE
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin
+if {$timing_repair} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 global_route -start_incremental
 detailed_placement

@@ -42,3 +42,45 @@ flow's SDC times at the core clock (the latch opens half a period in, and
 the ports sit on the bottom edge). Inside the design, the distributor's
 arbitration into its lane buffers misses by up to 126 ps on 1,304 endpoints:
 26 levels of mostly RVT logic that had +23 ps at synthesis without wires.
+
+Clock tree
+----------
+
+The tree starts at ``clk`` and passes the five root gates of
+``clock_control``. The tree builder balanced the gated branches against the
+registers on ``top_clk`` with 78 delay buffers of its own, and the flow added
+36 ahead of clock gates whose branch came out early. The top's registers then
+had a mean insertion of 735 ps at the slow corner, and the partitions' clock
+pins 434 ps, to which the partition's own 307.5 ps adds. One delay buffer
+ahead of each partition's root gate brought the two groups within 6 ps:
+
+.. code-block:: text
+
+   CLOCK groups: top registers 735.1 ps, partition registers 674.9 ps
+   CLOCK groups: top registers 735.1 ps, partition registers 707.7 ps
+   CLOCK groups: top registers 735.1 ps, partition registers 741.0 ps
+   CLOCK groups balanced: top registers 735.1 ps, partition registers 741.0 ps
+
+On an earlier try with a 10 ps window and no undo, each step of about 33 ps
+overshot and the two groups climbed past 960 ps. The loop now takes a buffer
+out again when it leaves the groups further apart.
+
+Each SRAM hangs on its own BUFx12 from the tree net that puts its clock pin
+24 to 56 ps ahead of the registers' mean. Before repair:
+
+.. code-block:: text
+
+   STAGE cts_tree setup wns slow -436.4 ps
+   STAGE cts_tree setup tns slow -224176.9 ps
+   STAGE cts_tree hold wns fast -104.6 ps
+   STAGE cts_tree register clock slow 695.0 to 845.3 ps, spread 150.3 ps
+
+The tree is the top's main problem. Its insertion is more than twice the
+partition's, the spread within the top group is 150 ps against 80, and the
+worst setup paths are clock-gating checks: a gate near the root sees its
+clock about 350 ps before the leaf registers that compute its enable (worst
+``u_egress/_13865_/ENA``). Hold misses by up to 105 ps between registers of
+one unit whose branches differ in depth. Setup repair on the worst tenth of
+the 2,445 failing endpoints made no step in 25 minutes, so this first pass
+builds the tree again without timing repair and routes the top with its
+timing open, to put a whole sign-off run on record.

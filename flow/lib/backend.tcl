@@ -132,8 +132,8 @@ proc clock_tree_drivers {root} {
 # Each register file gets a buffer of its own beside its clock pins, fed from
 # the tree net that puts the pins closest to lead ps ahead of the registers'
 # mean. Wire and buffer delay are not known until the buffer is in, so the
-# ten best candidates are tried in turn.
-proc attach_macro_clocks {detached root lead buffer_cell} {
+# best candidates (ten unless tries says otherwise) are tried in turn.
+proc attach_macro_clocks {detached root lead buffer_cell {tries 10}} {
     set block [ord::get_db_block]
     set target [expr {[mean_register_arrival] - $lead}]
     set drivers {}
@@ -172,7 +172,7 @@ proc attach_macro_clocks {detached root lead buffer_cell} {
             lappend ranked [list [expr {abs($arrival + $buffer_delay - $target) + 0.2 * $distance}] $output $arrival]
         }
         set best ""
-        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
+        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
             lassign $candidate score output arrival
             [$buffer findITerm A] connect [$output getNet]
             estimate_parasitics -placement

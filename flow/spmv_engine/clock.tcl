@@ -31,6 +31,7 @@ set macro_clock_pins {clk}
 set macro_clock_lead 50            ;# ps, slow corner
 set macro_clock_buffer BUFx12_ASAP7_75t_R
 set macro_clock_root top_clk
+set macro_clock_tries 3
 
 # REPAIR
 set hold_margin 10                 ;# ps

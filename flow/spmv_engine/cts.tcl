@@ -120,15 +120,17 @@ if {abs($top - $partitions) > $group_limit} {
 }
 
 # SRAM CLOCKS
-attach_macro_clocks $detached $macro_clock_root $macro_clock_lead $macro_clock_buffer
+attach_macro_clocks $detached $macro_clock_root $macro_clock_lead $macro_clock_buffer $macro_clock_tries
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree
 
 # TIMING REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin
+if {$timing_repair} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 optimize_mirroring
 check_legal_placement

@@ -33,8 +33,9 @@ set place_padding 1
 # detailed router after 12 passes and keeps what is left for sign-off.
 set layer_adjustments {M2 0.55 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_end_iteration 12
-# The first pass routes the top with its timing open, so that a whole
-# sign-off run shows every miss (runs/engine_backend_1.rst). Repair at global
-# route works on the worst tenth of the endpoints only.
+# The first pass routes the top with its timing open and without timing
+# repair, so that a whole sign-off run shows every miss. Setup repair after
+# the tree made no progress in 25 minutes at -436 ps (runs/engine_backend_1.rst).
 set route_setup_floor -1000.0      ;# ps, slow corner, at global route
+set timing_repair 0
 set repair_tns 10                  ;# percent of violating endpoints repaired

@@ -41,4 +41,5 @@ set scan_clock clk
 set layer_adjustments {M2 0.55 M3 0.45 M4 0.15 M5 0.15 M6 0.15}
 set route_end_iteration 40
 set route_setup_floor -50.0        ;# ps, slow corner, at global route
+set timing_repair 1
 set repair_tns 100                 ;# percent of violating endpoints repaired
