@@ -727,7 +727,10 @@ Bench runs
    * - ``test=random_order``
      - the same tile with its records in random order
    * - ``test=degrees``
-     - pull steps on uniform tiles of 4 and 8 edges a vertex
+     - pull steps on uniform tiles of 4 and 8 edges a vertex, then a sweep in
+       which most rows hold two results, which must leave at no less than
+       5,300 results per kilocycle (``FIGURE sweep_results_per_kcycle``),
+       because the sweep compacts up to two results a cycle
    * - ``test=push``
      - push steps with degree-16 vertices and edge lists that share beats,
        under plus-times
@@ -742,10 +745,13 @@ Bench runs
        a streamed pull step and ``VISITED_CLEAR``
    * - ``test=reset_short``
      - 1-cycle reset in mid-traffic with all three ports stalled, then a
-       transfer in the first legal cycle on each port
+       transfer in the first legal cycle on each port; then a reset during a
+       pull step on the crowded tile with no port held, followed by a push
+       step of one degree-1 vertex whose result is checked
    * - ``test=reset_long``
      - 4-cycle reset in mid-traffic, stale fetch beats after release, then
-       the restart packet and a full step
+       the restart packet and a full step, and the same reset during a pull
+       step as in ``reset_short``
    * - ``test=packet_wait``
      - a waiting packet that changes ``SEMIRING`` while ``result_tready`` holds
        the sweep
@@ -781,17 +787,61 @@ These cover what the sign-off command does not measure:
 
 * scan shift simulation through every chain on the final netlists with
   staggered clocks, from random phase counter starts and with a pattern that
-  sets the reset copy
+  sets the reset copy (scripts/scan_shift.py, ``make scan-shift-partition``
+  and ``make scan-shift-engine``; ``make scan-structure-engine`` in CI holds
+  the hops between partition scan ports)
 * a four-state reset simulation (Icarus) in which no control output is unknown
-  after reset
-* flat timing across the hierarchy in all three modes, with skew
+  after reset (scripts/reset_x.py)
+* flat timing across the hierarchy in all three modes at the slow and fast
+  corners (scripts/flat_timing.sh, both final netlists and their SPEF in sta)
 * a CI check of the placed design and the flow's settings against the
   floorplan and scan targets (utilisation, keep-outs, pin sides, macro
   orientation, chains with no register between partition scan ports, routing
   layers)
 * SLVT share, hold-buffer area and chain balance per level
 * static IR at 1.25 times the power of the pull workload and of random-pattern
-  shift
+  shift (``make ir-125``), with the SRAMs at 2.0 mW and 0.2 mW, the top fed
+  at its bumps and the partition where the top's M7 straps cross its M6 pins
+* the distributor's copy of ``UPDATE_QUEUE_DEPTH`` against the partition's
+  (scripts/check_depth.py, in CI)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1906b83, whose last change replaced a
+hierarchical parameter check by a CI script (scripts/check_depth.py), because
+the hardened partition's netlist has no parameters. Later RTL changes need a
+reason from a report, a review or a failing test. The partition's figures
+below are from its routed database (runs/partition_signoff_1.rst), and the
+top's from its synthesis and its first routed pass (runs/engine_backend_1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - logic cells
+     - cell area at synthesis (um2)
+     - final cells
+     - final cell area (um2)
+     - die (um2)
+   * - partition
+     - 24,826
+     - 22,103
+     - 3,224
+     - 25,814
+     - 3,748
+     - 10,050
+   * - top, own logic
+     - 45,673
+     - 41,006
+     - 5,903
+     - not final yet
+     - not final yet
+     - 76,008 (L)
+
+The partition's outline, 82.35 x 122.04 um at 53.5% utilisation, is the goal
+on ``die_area_um2`` in signoff/spmv_partition.toml.
 
 Figures from runs
 -----------------

@@ -84,3 +84,15 @@ one unit whose branches differ in depth. Setup repair on the worst tenth of
 the 2,445 failing endpoints made no step in 25 minutes, so this first pass
 builds the tree again without timing repair and routes the top with its
 timing open, to put a whole sign-off run on record.
+
+Without timing repair the tree stage ended at:
+
+.. code-block:: text
+
+   STAGE cts setup wns slow -428.5 ps
+   STAGE cts setup tns slow -215778.0 ps
+   STAGE cts hold wns fast -94.7 ps
+   STAGE cts register clock slow 689.6 to 872.3 ps, spread 182.7 ps
+
+With three tries each instead of ten, the SRAM clock pins came out between
+0.8 ps behind and 86 ps ahead of the registers' mean.

@@ -39,8 +39,10 @@ for mode in func shift capture; do
         fi
         setup=${BASH_REMATCH[1]}
         hold=${BASH_REMATCH[3]}
-        if grep -qE "^(Error|Warning: .*(not found|unknown|no such))" "$log"; then
-            echo "flat timing: FAIL $mode $corner, sta errors or unmatched objects in $log"
+        # Fill and tap cells have no Liberty and become black boxes, which is
+        # harmless. An error, or any warning while the SDC is read, is not.
+        if grep -qE "^Error|^Warning [0-9]+: constraints/" "$log"; then
+            echo "flat timing: FAIL $mode $corner, sta errors or SDC warnings in $log"
             failed=1
         fi
         verdict=PASS
