@@ -96,3 +96,35 @@ Without timing repair the tree stage ended at:
 
 With three tries each instead of ten, the SRAM clock pins came out between
 0.8 ps behind and 86 ps ahead of the registers' mean.
+
+Routing
+-------
+
+Global routing (track reserve 0.55 on M2, 0.45 on M3, 0.15 above, twelve
+threads) finished without overflow and without timing repair:
+
+.. code-block:: text
+
+   M2 34.1%  M3 33.0%  M4 29.4%  M5 18.4%  M6 26.9%  M7 3.7%, overflow 0
+   GRT-0018 Total wirelength: 682575 um
+   STAGE global_route setup wns slow -408.1 ps
+   STAGE global_route setup tns slow -431609.9 ps
+   STAGE global_route hold wns fast -137.7 ps
+   STAGE global_route register clock slow 711.2 to 909.1 ps, spread 197.9 ps
+
+The detailed router converged slowly and was stopped in its fourth pass,
+so the top has no routed database, GDS or sign-off run from this pass:
+
+.. code-block:: text
+
+   pass          0       1      2      3
+   violations  17,297  2,067  1,336   (stopped)
+   minutes        38      55     28
+
+Most of what was left is end-of-line keep-out and spacing on M2 and M3 beside
+cell pins (456 and 185 of the 1,336), as in the partition's first route.
+The top's cells are denser in the arm next to the notch than elsewhere (the
+placement picture), and the timing repair that is still to come will add
+cells there. The next pass starts from a rebuilt clock tree, and its routing
+should be judged again at global route with the congestion map of that
+region before the detailed router starts.

@@ -71,7 +71,35 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 
      - 
      - 5,668 to 5,910 um2
+   * - partition_route_1
+     - partition, 9d347b7 database, commits a9e041d to 1906b83
+     - detailed route, finish, GDS, views
+     - +22.2 (flow), +11.2 (sign-off)
+     - 0
+     - +4.1 (flow), -1.3 (sign-off)
+     - 0
+     - 0 router violations
+     - 3,748 um2, 53.5%
+   * - partition_signoff_1
+     - partition, 96240a5
+     - whole sign-off run, OPEN
+     - +11.2 func, -74.8 shift
+     - 
+     - -1.3
+     - 
+     - DRC pass (36 of 117 windows)
+     - die 10,050 um2
+   * - engine_backend_1
+     - top, b24f96c
+     - detailed route stopped in pass 4
+     - -408.1 (global route)
+     - -431,610
+     - -137.7
+     - 0
+     - 17,297, 2,067, 1,336 router violations
+     - 48.7% of the free area placed
 
-Other records: queue_model.csv (queue model), depth_sweep.csv and
+Other records: mutants_1.rst and mutants_2.rst (mutants of the top and of
+the partition), queue_model.csv (queue model), depth_sweep.csv and
 partition_depth_synthesis.csv (the depth choice), reset_x_1.rst (four-state
 reset simulation), signoff.csv (figures recorded by ``signoff run --record``).

@@ -32,7 +32,7 @@ typical-only views or an abstract.
 | conflict-free update latency at most 14 cycles | 13, checked by an RTL assertion in every bench run | bench, `doc/spec.rst` |
 | bench, mutants, coverage (top) | 11 runs pass; mutants 29 of 30 and 16 of 20; lines 99.8%, branches 99.6% | CI |
 | partition mutants | 28 of 30 and 17 of 20, five survivors | `runs/partition_signoff_1.rst` |
-| partition routed at 1 GHz | setup +11.2 ps (slow), hold -1.3 ps (fast, one input), 0 router violations, DRC and LVS clean | `runs/partition_signoff_1.rst` |
+| partition routed at 1 GHz | setup +11.2 ps (slow), hold -1.3 ps (fast, one input), 0 router violations; sign-off DRC (36 of 117 windows drawn) and LVS (metal traced to pins, ASAP7 has no device deck) pass | `runs/partition_signoff_1.rst` |
 | partition utilisation 53% | 53.5%, die 10,050 um2 | `runs/partition_signoff_1.rst` |
 | skew within a group 80 ps | partition 70.4 ps (final, extracted); top 197.9 ps at global route | `make targets-partition`, `runs/engine_backend_1.rst` |
 | hold buffers under 8% of cell area | partition 3.0% | `make targets-partition` |
@@ -41,7 +41,7 @@ typical-only views or an abstract.
 | four-state reset: no unknown control output | both levels pass (eight-cycle power-up reset) | `runs/reset_x_1.rst` |
 | static IR 0.5% in the partition at 1.25 times (0.4% at the workload) | 0.70% VDD, 0.73% VSS at the workload's 42.95 mW (estimate: register files at their set power) | `runs/partition_signoff_1.rst` |
 | static IR, top share 2.5% at 1.25 times | grid-only estimate 1.14% VDD, 1.25% VSS | `runs/engine_floorplan_2.rst` |
-| top timing at 1 GHz | -408 ps setup, -138 ps hold at global route, no timing repair (first pass) | `runs/engine_backend_1.rst` |
+| top timing at 1 GHz | -408 ps setup, -138 ps hold at global route, no timing repair (first pass); detailed route stopped with 1,336 violations | `runs/engine_backend_1.rst` |
 | sign-off in func, shift and capture | partition: whole run on record, OPEN (24 checks pass, the rest listed); top: not yet on record | `runs/signoff.csv`, `signoff/pending` |
 
 ## Status
@@ -82,8 +82,11 @@ What is open (each miss stands in `signoff/pending` with its figure):
   timing repair to put a whole sign-off run on record; the tree needs to be
   rebuilt (gates cloned towards their registers, the tree builder's latency
   balancing held in check) before timing can close.
-- Top: detailed routing, GDS, sign-off, flat timing, the top's IR at 1.25
-  times and its hand-off views are not on record yet.
+- Top: the first detailed route was stopped in its fourth pass with 1,336
+  violations left (17,297, 2,067, 1,336), so the top has no routed
+  database, GDS, whole sign-off run, flat timing, IR at 1.25 times or
+  hand-off views yet (`runs/engine_backend_1.rst`). `make views` and
+  `make signoff` therefore still fail on the top.
 - Capture in scan takes unknown values from SRAM and register-file read data
   (six of eight whole chains), which a test-mode hold of the read data would
   remove.
