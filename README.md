@@ -31,7 +31,7 @@ typical-only views or an abstract.
 | top about 15,000 cells (ceiling 30,000, synthesis up to 1.5 times) | 41,006 logic cells, 45,673 cells, 5,903 um2 | `make synth-engine` |
 | conflict-free update latency at most 14 cycles | 13, checked by an RTL assertion in every bench run | bench, `doc/spec.rst` |
 | bench, mutants, coverage (top) | 11 runs pass; mutants 29 of 30 and 16 of 20; lines 99.8%, branches 99.6% | CI |
-| partition mutants | 28 of 30 and 17 of 20, five survivors | `runs/partition_signoff_1.rst` |
+| partition mutants | 29 of 30 and 18 of 20; the three survivors change no engine output | `runs/mutants_2.rst` |
 | partition routed at 1 GHz | setup +11.2 ps (slow), hold -1.3 ps (fast, one input), 0 router violations; sign-off DRC (36 of 117 windows drawn) and LVS (metal traced to pins, ASAP7 has no device deck) pass | `runs/partition_signoff_1.rst` |
 | partition utilisation 53% | 53.5%, die 10,050 um2 | `runs/partition_signoff_1.rst` |
 | skew within a group 80 ps | partition 70.4 ps (final, extracted); top 197.9 ps at global route | `make targets-partition`, `runs/engine_backend_1.rst` |
