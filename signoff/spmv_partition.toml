@@ -106,10 +106,3 @@ reason = "scan chains are swapped and stitched after placement, so the RTL has t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch that is open while the clock is low, so the next group's first flop takes the data half a cycle later"
-
-# OUTLINE AT RTL FREEZE
-# The core that 53% utilisation gives after scan, with the macros and a
-# 1.08 um margin (doc/spec.rst, Areas).
-[[goal]]
-figure = "die_area_um2"
-max = 10050
