@@ -2,6 +2,7 @@
 module accumulator_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_shift,
   input  logic [1:0]  semiring,
   input  logic        update_valid,
@@ -190,6 +191,7 @@ module accumulator_bank (
   // REGISTER FILE
   regfile_128x64 u_regfile (
     .clk           (clk),
+    .test_mode     (test_mode),
     .scan_shift    (scan_shift),
     .read_enable   (read_update || read_sweep),
     .read_address  (read_row),

@@ -2,6 +2,7 @@
 module frontier (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         scan_shift,
 
   input  logic [7:0]   offer_valid,             // two lanes a partition, ascending within each
@@ -335,6 +336,7 @@ module frontier (
 
     sram_128x64 u_bitmap (
       .clk        (clk),
+      .test_mode  (test_mode),
       .scan_shift (scan_shift),
       .enable     ((is_current && !clearing_both) ? bitmap_read : bitmap_write),
       .write      (!is_current || clearing_both),
@@ -345,6 +347,7 @@ module frontier (
 
     sram_256x64 u_queue (
       .clk        (clk),
+      .test_mode  (test_mode),
       .scan_shift (scan_shift),
       .enable     (is_current ? queue_read : queue_write),
       .write      (!is_current),

@@ -2,6 +2,7 @@
 module gather (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         scan_shift,
   input  logic [1:0]   semiring,
 
@@ -211,6 +212,7 @@ module gather (
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     sram_256x64 u_bank (
       .clk        (clk),
+      .test_mode  (test_mode),
       .scan_shift (scan_shift),
       .enable     (read_enable[bank] || vector_write),
       .write      (vector_write),

@@ -183,6 +183,7 @@ module spmv_engine (
   gather u_gather (
     .clk             (top_clk),
     .rst_n           (reset_sync),
+    .test_mode       (test_mode_sync),
     .scan_shift      (scan_shift),
     .semiring        (semiring),
     .in_valid        (gather_valid),
@@ -451,6 +452,7 @@ module spmv_engine (
   frontier u_frontier (
     .clk            (top_clk),
     .rst_n          (reset_sync),
+    .test_mode      (test_mode_sync),
     .scan_shift     (scan_shift),
     .offer_valid    (offer_valid),
     .offer_vertex   (offer_vertex),

@@ -126,6 +126,7 @@ module spmv_partition #(
     accumulator_bank u_bank (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .scan_shift   (scan_shift),
       .semiring     (semiring),
       .update_valid (head_valid),
@@ -144,6 +145,7 @@ module spmv_partition #(
   sweep u_sweep (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode    (test_mode),
     .scan_shift    (scan_shift),
     .semiring      (semiring),
     .mask          (mask),

@@ -2,6 +2,7 @@
 module sweep (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         scan_shift,
   input  logic [1:0]   semiring,
   input  logic         mask,
@@ -178,6 +179,7 @@ module sweep (
 
   regfile_64x64 u_visited (
     .clk           (clk),
+    .test_mode     (test_mode),
     .scan_shift    (scan_shift),
     .read_enable   (visited_read),
     .read_address  (visited_read_address),
