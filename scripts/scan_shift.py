@@ -45,9 +45,6 @@ BALANCE = 0.10
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rdata_out", "rd_out"}
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP = re.compile(r"^DLL")
-LATCH = re.compile(r"^(DLL|DHL)")
-CLOCK_GATE = re.compile(r"^ICG")
-MACRO = re.compile(r"^fake(ram|regfile)")
 OUTPUT_GATE = re.compile(r"^AND2x")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -371,74 +368,31 @@ def compare_list(listed, chain, flops, inverted, lockup):
     return []
 
 
-# MEMORY READ DATA
-# No pattern writes the macros, so their read data is unknown in capture, as
-# it is in any ATPG view of this design. A capture bit that the read data can
-# reach within the capture pulses is masked and counted. An unknown bit
-# anywhere else fails the chain.
-def add_cone_graph(netlist, graph, prefix="", partition=None):
-    fanout = graph["fanout"]
-    for cell, name, pins in netlist.instances:
-        if cell == PARTITION:
-            # Join the block's port bits to its own netlist, which is read
-            # under the instance name.
-            outputs = partition["outputs"]
-            for pin, bits in pins.items():
-                _, low = partition["netlist"].widths.get(pin, (0, 0))
-                for index, bit in enumerate(reversed(bits)):
-                    inner = f"{prefix}{name}/{pin}[{low + index}]" if pin in partition["netlist"].widths \
-                        else f"{prefix}{name}/{pin}"
-                    if pin in outputs:
-                        fanout.setdefault(inner, []).append(prefix + bit)
-                    else:
-                        fanout.setdefault(prefix + bit, []).append(inner)
-            continue
-        inputs = [prefix + bit for pin, bits in pins.items() if pin not in OUTPUT_PINS for bit in bits]
-        outputs = [prefix + bit for pin, bits in pins.items() if pin in OUTPUT_PINS for bit in bits]
-        if MACRO.match(cell):
-            graph["sources"].update(outputs)
-        elif CLOCK_GATE.match(cell) or LATCH.match(cell) or not REGISTER.match(cell):
-            # Clock gates and latches pass an unknown on within the pulse
-            for net in inputs:
-                fanout.setdefault(net, []).extend(outputs)
-            if CLOCK_GATE.match(cell) and not ROOT_GATE.match(prefix + name):
-                graph["gated"].update(outputs)
-        else:
-            # The scan input is not selected in capture.
-            used = [prefix + bit for pin in ("D", "SE", "CLK") for bit in pins.get(pin, [])]
-            graph["registers"].append((prefix + name, used, outputs))
-    for left, right in netlist.assigns:
-        fanout.setdefault(prefix + right, []).append(prefix + left)
+# CAPTURE
+# In test mode every memory wrapper returns its own test register instead of
+# the macro's read data, so no captured bit may be unknown at either level.
+def report_unknown(unknown, chains, out):
+    counts = []
+    for chain in sorted(chains):
+        names = unknown.get(chain, [])
+        counts.append(str(len(names)))
+        with open(os.path.join(out, f"unknown_chain{chain}.txt"), "w") as handle:
+            handle.write("".join(f"{name}\n" for name in names))
+    total = sum(len(names) for names in unknown.values())
+    print(f"scan_shift capture: {'FAIL' if total else 'PASS'} {total} unknown capture bits in the unload "
+          f"(chains 0 to {CHAINS - 1}: {', '.join(counts)})")
+    return total != 0
 
 
-def reach(fanout, start):
-    found = set(start)
-    pending = list(start)
-    while pending:
-        for net in fanout.get(pending.pop(), ()):
-            if net not in found:
-                found.add(net)
-                pending.append(net)
-    return found
+def first_names(names):
+    return ", ".join(names[:3]) + (" and others" if len(names) > 3 else "")
 
 
-def memory_fed(netlist, pulses, partition=None):
-    # Registers whose value after the capture pulses can depend on macro read
-    # data. One behind a functional clock gate may keep its value from an
-    # earlier pulse.
-    graph = {"fanout": {}, "sources": set(), "gated": set(), "registers": []}
-    add_cone_graph(netlist, graph, partition=partition)
-    if partition is not None:
-        for name in PARTITIONS:
-            add_cone_graph(partition["netlist"], graph, prefix=name + "/")
-    gated_clocks = reach(graph["fanout"], graph["gated"])
-    held = {name for name, used, _ in graph["registers"] if any(net in gated_clocks for net in used)}
-    fed = set()
-    for _ in range(pulses):
-        unknown = reach(graph["fanout"], graph["sources"] |
-                        {net for name, _, outputs in graph["registers"] if name in fed for net in outputs})
-        fed = {name for name, used, _ in graph["registers"] if any(net in unknown for net in used)} | (fed & held)
-    return fed
+def varying_positions(unloads):
+    # Positions, from scan_out, whose bit is x or differs between the runs
+    length = len(unloads[0])
+    return [length - 1 - index for index in range(length)
+            if len({unload[index] for unload in unloads}) > 1 or any(unload[index] == "x" for unload in unloads)]
 
 
 # NETLISTS
@@ -612,8 +566,6 @@ def run_partition(level, args, out):
         raise Failure(f"chains {', '.join(map(str, broken))} cannot be traced, so nothing was simulated")
     failed |= not check_cover(netlist, [flops for flops, _, _ in chains.values()])
     failed |= not check_balance([len(flops) for flops, _, _ in chains.values()])
-    masked = report_mask(memory_fed(netlist, 1), {chain: flops for chain, (flops, _, _) in chains.items()},
-                         "one capture edge", out)
 
     netlist_copy = flavour_copy(source, os.path.join(out, PARTITION + "_rvt.v"))
     lengths = {chain: len(flops) for chain, (flops, _, _) in chains.items()}
@@ -640,9 +592,10 @@ def run_partition(level, args, out):
           f"design scope scan_activity_partition_tb.dut")
     icarus = bench_results(run_icarus(level, netlist_copy, arguments, out))
 
+    unknown = {}
     for chain, (flops, inverted, lockup) in sorted(chains.items()):
         problems = compare_list(listed, chain, flops, inverted, lockup)
-        unknown = {}
+        names = set()
         for simulator, results in (("verilator", verilator), ("icarus", icarus)):
             result = results.get(chain)
             if result is None:
@@ -656,34 +609,18 @@ def run_partition(level, args, out):
             positions = [position for number, position in results["unknown"] if number == chain]
             if len(positions) != result["unload_unknown"]:
                 problems.append(f"{simulator} named {len(positions)} of {result['unload_unknown']} unknown bits")
-            outside = [flops[position] for position in positions if flops[position] not in masked]
-            if outside:
-                problems.append(f"{simulator} {len(outside)} unknown bits in the unload that no register-file "
-                                f"read data reaches (captured by {', '.join(outside[:3])} and others)")
-            unknown[simulator] = len(positions) - len(outside)
+            if positions:
+                problems.append(f"{simulator} {len(positions)} unknown bits in the unload (captured by "
+                                f"{first_names([flops[position] for position in positions])})")
+            names.update(flops[position] for position in positions)
+        unknown[chain] = sorted(names)
         failed |= bool(problems)
-        fed = sum(name in masked for name in flops)
         detail = "; ".join(problems) if problems else \
-            (f"every bit at scan_out after exactly the chain length, capture unloaded with no X outside "
-             f"the {fed} masked bits ({unknown['icarus']} of them X in icarus)")
+            "every bit at scan_out after exactly the chain length, capture unloaded with no X in either simulator"
         print(f"scan_shift chain {chain}: {'FAIL' if problems else 'PASS'} {len(flops)} flops traced from "
               f"scan_in[{chain}], inverted {inverted}, lockup {lockup}: {detail}")
+    failed |= report_unknown(unknown, chains, out)
     return failed
-
-
-def report_mask(fed, chains, pulses, out):
-    # The capture bits that macro read data reaches, by chain
-    masked = set()
-    counts = []
-    for chain, names in sorted(chains.items()):
-        names = [name for name in names if name in fed]
-        masked.update(names)
-        counts.append(str(len(names)))
-        with open(os.path.join(out, f"masked_chain{chain}.txt"), "w") as handle:
-            handle.write("".join(f"{name}\n" for name in names))
-    print(f"scan_shift mask: {len(masked)} capture bits can take macro read data within {pulses} and are "
-          f"masked in the unload (chains 0 to {CHAINS - 1}: {', '.join(counts)})")
-    return masked
 
 
 def check_cover(netlist, segments, prefix=""):
@@ -802,9 +739,6 @@ def run_engine(level, args, out):
     failed |= not check_cover(partition, [chain["partition"] for chain in chains.values()],
                               " partition")
     failed |= not check_balance([len(chain["names"]) for chain in chains.values()])
-    fed = memory_fed(netlist, 2, {"netlist": partition, "outputs": block_outputs(PARTITION_RTL)})
-    masked = report_mask(fed, {chain: entry["names"] for chain, entry in chains.items()}, "the two capture pulses",
-                         out)
 
     # SIMULATION
     state_header(netlist, os.path.join(out, "scan_shift_engine_state.svh"))
@@ -896,6 +830,7 @@ def run_engine(level, args, out):
             failed = True
 
     # CHAIN RESULTS
+    unknown = {}
     for chain, entry in sorted(chains.items()):
         problems = list(entry["problems"])
         length = len(entry["names"])
@@ -908,26 +843,23 @@ def run_engine(level, args, out):
                 problems.append(f"{name} {result['shift_errors']} of {result['checked']} bits wrong, first in frame "
                                 f"{result['first_error']}, data seen after {result['measured']} shifts")
         unloads = [results[name]["unload"].get(chain) for name in captures]
-        unknown = []
+        positions = []
         if any(unload is None or len(unload) != length for unload in unloads):
             problems.append("no unload after the capture")
         else:
-            unknown = [length - 1 - index for index in range(length)
-                       if len({unload[index] for unload in unloads}) > 1 or unloads[0][index] == "x"]
-            outside = [entry["names"][position] for position in unknown if entry["names"][position] not in masked]
-            if outside:
-                problems.append(f"{len(outside)} captured bits that no macro read data reaches depend on the "
-                                f"initial state ({', '.join(outside[:3])} and others)")
-        with open(os.path.join(out, f"unknown_chain{chain}.txt"), "w") as handle:
-            handle.write("".join(f"{entry['names'][position]}\n" for position in unknown))
+            positions = varying_positions(unloads)
+            if positions:
+                problems.append(f"{len(positions)} captured bits depend on the initial state "
+                                f"({first_names([entry['names'][position] for position in positions])})")
+        unknown[chain] = [entry["names"][position] for position in positions]
         failed |= bool(problems)
         part, top = entry["segments"]
-        fed = sum(name in masked for name in entry["names"])
         detail = "; ".join(problems) if problems else \
-            (f"every bit at scan_out after exactly the chain length, capture unloaded with no unknown bit "
-             f"outside the {fed} masked bits ({len(unknown)} of them seen to vary)")
+            (f"every bit at scan_out after exactly the chain length, capture unloaded with every bit equal "
+             f"in the {len(captures)} random starts")
         print(f"scan_shift chain {chain}: {'FAIL' if problems else 'PASS'} {length} flops "
               f"(4 x {part} in the partitions, {top} at the top), inverted {entry['inverted']}: {detail}")
+    failed |= report_unknown(unknown, chains, out)
     return failed
 
 
