@@ -35,6 +35,10 @@ verdict "early checks of spmv_partition" build/ci/early_partition.log $?
 make synth-engine > build/ci/synth_engine.log 2>&1
 verdict "synthesis of spmv_engine" build/ci/synth_engine.log $?
 
+# Every memory wrapper in test mode: no unknown read data, four-state.
+bash tb/wrapper_test_mode.sh build/ci/wrapper_test_mode > build/ci/wrapper_test_mode.log 2>&1
+verdict "memory wrappers return their test registers in test mode" build/ci/wrapper_test_mode.log $?
+
 python3 scripts/check_depth.py > build/ci/check_depth.log 2>&1
 verdict "update queue depth equal in the partition and the distributor" build/ci/check_depth.log $?
 
