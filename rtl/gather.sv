@@ -296,36 +296,25 @@ module gather (
     end
   end
 
-  // Every entry is compared with the zero as it leaves the macro, and the
-  // flag follows the value. The drop then waits only for a one-bit select,
-  // because the room and barrier counts downstream depend on it.
-  logic [3:0] entry_zero [8];
-  logic       lane_zero [8];
-  logic       zero_held [8];
+  // Each lane's zero flag is registered with the read data, so the drop
+  // waits for no select, because the room and barrier counts downstream
+  // depend on it. A lane with no read in a beat keeps its flag. A lane is
+  // served only by an issued read, so the served mask alone enables the
+  // hold registers.
+  logic lane_zero [8];
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 8; bank++) begin
-      for (int entry = 0; entry < 4; entry++) begin
-        entry_zero[bank][entry] <= (read_data[bank][16*entry +: 16] == zero);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (array_served[lane]) begin
+        lane_zero[lane] <= (read_data[array_lanes[lane].bank][16*array_lanes[lane].entry +: 16] == zero);
       end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       if (data_served[lane]) begin
-        lane_zero[lane] = entry_zero[data_lanes[lane].bank][data_lanes[lane].entry];
-      end else begin
-        lane_zero[lane] = zero_held[lane];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      if (data_valid && data_served[lane]) begin
         value_held[lane] <= lane_value[lane];
-        zero_held[lane] <= lane_zero[lane];
       end
     end
   end
