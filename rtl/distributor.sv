@@ -48,6 +48,7 @@ module distributor #(
   logic [7:0]            pop;
   update_t               arriving [8];
   logic [3:0]            head_part [8];         // partition of a non-empty lane's head, one-hot
+  logic [3:0]            head_bank [8];         // update queue bank of the head, one-hot
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -93,21 +94,32 @@ module distributor #(
     room_next = issue_last ? room_added : room_kept;
   end
 
-  // The arbitration starts from a decoded copy of each head's partition,
-  // kept for both pop outcomes, so that it waits for no fill compare.
+  // The arbitration starts from decoded copies of each head's partition
+  // and bank, kept for both pop outcomes, so that it waits for no fill
+  // compare.
   logic [3:0] head_kept [8];
   logic [3:0] head_popped [8];
+  logic [3:0] bank_kept [8];
+  logic [3:0] bank_popped [8];
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       logic [3:0] arriving_part;
       logic [3:0] stored_part;
       logic [3:0] next_part;
+      logic [3:0] arriving_bank;
+      logic [3:0] stored_bank;
+      logic [3:0] next_bank;
       arriving_part = in_update[lane] ? (4'd1 << arriving[lane].destination[12:11]) : 4'd0;
       stored_part = 4'd1 << buffer[lane][0].destination[12:11];
       next_part = 4'd1 << buffer[lane][1].destination[12:11];
+      arriving_bank = 4'd1 << arriving[lane].destination[3:2];
+      stored_bank = 4'd1 << buffer[lane][0].destination[3:2];
+      next_bank = 4'd1 << buffer[lane][1].destination[3:2];
       head_kept[lane] = (fill[lane] == '0) ? arriving_part : stored_part;
       head_popped[lane] = (fill[lane] == COUNT_BITS'(1)) ? arriving_part : next_part;
+      bank_kept[lane] = (fill[lane] == '0) ? arriving_bank : stored_bank;
+      bank_popped[lane] = (fill[lane] == COUNT_BITS'(1)) ? arriving_bank : next_bank;
     end
   end
 
@@ -118,6 +130,7 @@ module distributor #(
         fill[lane] <= '0;
         reserved[lane] <= '0;
         head_part[lane] <= 4'd0;
+        head_bank[lane] <= 4'd0;
       end
     end else begin
       room <= room_next;
@@ -125,6 +138,7 @@ module distributor #(
         fill[lane] <= fill[lane] + COUNT_BITS'(in_update[lane]) - COUNT_BITS'(pop[lane]);
         reserved[lane] <= reserved_next[lane];
         head_part[lane] <= pop[lane] ? head_popped[lane] : head_kept[lane];
+        head_bank[lane] <= pop[lane] ? bank_popped[lane] : bank_kept[lane];
       end
     end
   end
@@ -135,15 +149,17 @@ module distributor #(
   // a bank whose queue copy is full. The lanes at or above the pointer are
   // searched first and the rest after them, which is the rotated order
   // without a barrel shift. The pointer is kept as the mask of those lanes,
-  // so that no decode sits in front of the search.
+  // so that no decode sits in front of the search. The full flags are
+  // registered beside the occupancy copy.
   logic [OCCUPANCY_BITS-1:0] occupancy [4][4];
+  logic [3:0]                full [4];
   logic [7:0]                upper_lanes [4];   // lanes at or after the pointer
   logic [7:0]                first [4];
   logic [7:0]                second [4];
   logic                      send_first [4];
   logic                      send_second [4];
-  logic [1:0]                first_bank [4];
-  logic [1:0]                second_bank [4];
+  logic [3:0]                first_bank [4];    // one-hot
+  logic [3:0]                second_bank [4];
 
   function automatic logic [7:0] lowest(logic [7:0] lanes);
     return lanes & (~lanes + 8'd1);
@@ -162,16 +178,15 @@ module distributor #(
       first[part] = (upper != 8'h00) ? lowest(upper) : lowest(asking);
       rest = asking & ~first[part];
       second[part] = ((rest & upper) != 8'h00) ? lowest(rest & upper) : lowest(rest);
-      first_bank[part] = 2'd0;
-      second_bank[part] = 2'd0;
+      first_bank[part] = 4'd0;
+      second_bank[part] = 4'd0;
       for (int lane = 0; lane < 8; lane++) begin
-        first_bank[part] = first_bank[part] | ({2{first[part][lane]}} & buffer[lane][0].destination[3:2]);
-        second_bank[part] = second_bank[part] | ({2{second[part][lane]}} & buffer[lane][0].destination[3:2]);
+        first_bank[part] = first_bank[part] | ({4{first[part][lane]}} & head_bank[lane]);
+        second_bank[part] = second_bank[part] | ({4{second[part][lane]}} & head_bank[lane]);
       end
       send_first[part] = (asking != 8'h00);
       send_second[part] = (second[part] != 8'h00)
-                       && !((first_bank[part] == second_bank[part])
-                            && (occupancy[part][first_bank[part]] == OCCUPANCY_BITS'(UPDATE_QUEUE_DEPTH)));
+                       && ((first_bank[part] & second_bank[part] & full[part]) == 4'd0);
       pop = pop | first[part] | (send_second[part] ? second[part] : 8'h00);
     end
   end
@@ -184,12 +199,16 @@ module distributor #(
       for (int bank = 0; bank < 4; bank++) begin
         logic [OCCUPANCY_BITS:0] total;
         total = (OCCUPANCY_BITS + 1)'(occupancy[part][bank])
-              + (OCCUPANCY_BITS + 1)'(send_first[part] && (first_bank[part] == 2'(bank)))
-              + (OCCUPANCY_BITS + 1)'(send_second[part] && (second_bank[part] == 2'(bank)));
+              + (OCCUPANCY_BITS + 1)'(send_first[part] && first_bank[part][bank])
+              + (OCCUPANCY_BITS + 1)'(send_second[part] && second_bank[part][bank]);
         if (!reset_n) begin
           occupancy[part][bank] <= '0;
-        end else if (total != '0) begin
-          occupancy[part][bank] <= OCCUPANCY_BITS'(total - 1'b1);
+          full[part][bank] <= 1'b0;
+        end else begin
+          if (total != '0) begin
+            occupancy[part][bank] <= OCCUPANCY_BITS'(total - 1'b1);
+          end
+          full[part][bank] <= (total == (OCCUPANCY_BITS + 1)'(UPDATE_QUEUE_DEPTH + 1));
         end
       end
     end
