@@ -8,10 +8,9 @@ module egress (
   input  logic [127:0] res_value,
   output logic [7:0]   res_credit,
 
-  output logic [7:0]   offer_valid,
+  output logic [7:0]   offer_valid,             // transfer stage to the frontier
   output logic [103:0] offer_vertex,
-  output logic         sink_ready,
-  input  logic [7:0]   take,
+  input  logic [7:0]   offer_credit,            // the frontier's takes, one cycle late
 
   input  logic         summary_request,
   input  logic [59:0]  summary_record,          // summary fields below the kind
@@ -51,7 +50,6 @@ module egress (
   result_t    head [4][2];
 
   always_comb begin
-    drained = 1'b1;
     for (int part = 0; part < 4; part++) begin
       result_t bank_head [2];
       for (int bank = 0; bank < 2; bank++) begin
@@ -59,81 +57,68 @@ module egress (
       end
       head[part][0] = bank_head[oldest_bank[part]];
       head[part][1] = bank_head[!oldest_bank[part]];
-      drained = drained && (fill[part] == 5'd0);
     end
   end
 
-  // OFFER REGISTERS
-  // The two oldest vertices are offered from registers. Their next values
-  // are picked from the first four queue positions, arrivals included,
-  // before take is known, so take only selects among them. This keeps the
-  // store read out of the loop through the frontier.
+  // TRANSFER STAGE
+  // The two oldest results of a partition move to the frontier's offer
+  // queue through a register at each end, against credits for its entries,
+  // so no path runs from here through the frontier's take logic. The
+  // frontier returns a credit for each result it takes, one cycle after the
+  // take. Eight credits cover the four-cycle loop at two results a cycle.
+  localparam logic [3:0] OFFER_CREDITS = 4'd8;  // equal to the frontier's OFFER_DEPTH
+
+  logic [3:0]  credit [4];
+  logic [7:0]  send;
+  logic        beat_open;
+  logic [10:0] transfer_vertex [4][2];
   logic [1:0]  arrived [4];
   logic [4:0]  filled [4];
-  logic [10:0] position [4][4];
-  logic [10:0] offered [4][2];
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      logic [10:0] first_arrival;
-      logic [10:0] second_arrival;
-      logic [10:0] following [2];
-      for (int bank = 0; bank < 2; bank++) begin
-        following[bank] = store[part][bank][bank_read[part][bank] + 3'd1].vertex;
-      end
+      send[2*part] = beat_open && (fill[part] != 5'd0) && (credit[part] != 4'd0);
+      send[2*part+1] = send[2*part] && (fill[part] > 5'd1) && (credit[part] > 4'd1);
       arrived[part] = 2'(res_valid[2*part]) + 2'(res_valid[2*part+1]);
       filled[part] = fill[part] + 5'(arrived[part]);
-      first_arrival = res_valid[2*part] ? res_vertex[22*part +: 11] : res_vertex[22*part+11 +: 11];
-      second_arrival = res_vertex[22*part+11 +: 11];
-      for (int slot = 0; slot < 4; slot++) begin
-        logic [10:0] stored;
-        if (slot < 2) begin
-          stored = head[part][slot].vertex;
-        end else begin
-          stored = following[oldest_bank[part] ^ 1'(slot)];
-        end
-        if (fill[part] > 5'(slot)) begin
-          position[part][slot] = stored;
-        end else if (fill[part] == 5'(slot)) begin
-          position[part][slot] = first_arrival;
-        end else begin
-          position[part][slot] = second_arrival;
-        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      offer_valid <= 8'h00;
+      for (int part = 0; part < 4; part++) begin
+        credit[part] <= OFFER_CREDITS;
+      end
+    end else begin
+      offer_valid <= send;
+      for (int part = 0; part < 4; part++) begin
+        credit[part] <= credit[part] - 4'(send[2*part]) - 4'(send[2*part+1])
+                      + 4'(offer_credit[2*part]) + 4'(offer_credit[2*part+1]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
-      if (!reset_n) begin
-        offer_valid[2*part +: 2] <= 2'b00;
-      end else if (take[2*part+1]) begin
-        offer_valid[2*part] <= (filled[part] > 5'd2);
-        offer_valid[2*part+1] <= (filled[part] > 5'd3);
-      end else if (take[2*part]) begin
-        offer_valid[2*part] <= (filled[part] > 5'd1);
-        offer_valid[2*part+1] <= (filled[part] > 5'd2);
-      end else begin
-        offer_valid[2*part] <= (filled[part] != 5'd0);
-        offer_valid[2*part+1] <= (filled[part] > 5'd1);
-      end
-      if (take[2*part+1]) begin
-        offered[part][0] <= position[part][2];
-        offered[part][1] <= position[part][3];
-      end else if (take[2*part]) begin
-        offered[part][0] <= position[part][1];
-        offered[part][1] <= position[part][2];
-      end else begin
-        offered[part][0] <= position[part][0];
-        offered[part][1] <= position[part][1];
-      end
+      transfer_vertex[part][0] <= head[part][0].vertex;
+      transfer_vertex[part][1] <= head[part][1].vertex;
     end
   end
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      offer_vertex[26*part +: 13] = {2'(part), offered[part][0]};
-      offer_vertex[26*part+13 +: 13] = {2'(part), offered[part][1]};
+      offer_vertex[26*part +: 13] = {2'(part), transfer_vertex[part][0]};
+      offer_vertex[26*part+13 +: 13] = {2'(part), transfer_vertex[part][1]};
+    end
+  end
+
+  // A step's results are all in the next frontier once the buffers, the
+  // transfer stage and the offer queues are empty.
+  always_comb begin
+    drained = (offer_valid == 8'h00);
+    for (int part = 0; part < 4; part++) begin
+      drained = drained && (fill[part] == 5'd0) && (credit[part] == OFFER_CREDITS);
     end
   end
 
@@ -162,8 +147,7 @@ module egress (
     end
   end
 
-  // take comes late from the frontier, so it only selects among sums formed
-  // from registers. A take on lane 1 always comes with one on lane 0.
+  // A send on lane 1 always comes with one on lane 0
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
       if (!reset_n) begin
@@ -174,11 +158,11 @@ module egress (
         fill[part] <= 5'd0;
       end else begin
         write_sequence[part] <= write_sequence[part] + 4'(arrived[part]);
-        if (take[2*part+1]) begin
+        if (send[2*part+1]) begin
           bank_read[part][0] <= bank_read[part][0] + 3'd1;
           bank_read[part][1] <= bank_read[part][1] + 3'd1;
           fill[part] <= filled[part] - 5'd2;
-        end else if (take[2*part]) begin
+        end else if (send[2*part]) begin
           oldest_bank[part] <= !oldest_bank[part];
           bank_read[part][oldest_bank[part]] <= bank_read[part][oldest_bank[part]] + 3'd1;
           fill[part] <= filled[part] - 5'd1;
@@ -189,7 +173,7 @@ module egress (
     end
   end
 
-  assign res_credit = take;
+  assign res_credit = send;
 
   // RESULT BEAT
   // Only the variable fields are registered. Kinds and the zero fields of
@@ -206,11 +190,11 @@ module egress (
   beat_t offered_beat;
   logic  offering;
 
-  assign summary_sent = summary_request && sink_ready && drained;
-  assign offering = (take != 8'h00) || summary_sent;
+  assign summary_sent = summary_request && beat_open && drained;
+  assign offering = (send != 8'h00) || summary_sent;
 
   always_comb begin
-    offered_beat.slot_valid = summary_sent ? 8'h01 : take;
+    offered_beat.slot_valid = summary_sent ? 8'h01 : send;
     offered_beat.last = summary_sent;
     offered_beat.first_fields = summary_sent ? summary_record : {31'd0, head[0][0].value, 2'd0, head[0][0].vertex};
     for (int slot = 1; slot < 8; slot++) begin
@@ -218,47 +202,67 @@ module egress (
     end
   end
 
-  // OUTPUT AND SPARE REGISTERS
-  // A beat offered while the output register is stalled waits in the spare
-  // register. sink_ready then depends on registers alone, which keeps
-  // result_tready and rst_n out of the frontier's take logic.
-  beat_t result_beat;
-  beat_t spare_beat;
-  logic  result_valid;
-  logic  result_valid_next;
-  logic  spare_valid;
-  logic  out_free;
+  // OUTPUT BEATS
+  // Two beat registers in a ring. A free register loads the offered beat in
+  // every cycle and keeps the one of the cycle that offers it, so each
+  // register's load enable is a registered free flag and never waits for
+  // result_tready or a send. beat_open depends on registers alone.
+  beat_t      beats [2];
+  logic [1:0] beat_valid;
+  logic [1:0] beat_free;                        // inverse of beat_valid, the load enables
+  logic       write_beat;
+  logic       read_beat;
+  logic       result_valid;
+  logic       consumed;
+  logic [1:0] valid_next;
+  logic       read_next;
 
-  assign sink_ready = !spare_valid;
-  assign out_free = !result_valid || result_tready;
-  assign result_valid_next = out_free ? (spare_valid || offering) : 1'b1;
+  assign beat_open = (beat_valid != 2'b11);
+  assign result_valid = beat_valid[read_beat];
+  assign consumed = result_valid && result_tready;
+  assign read_next = read_beat ^ consumed;
 
-  // result_open is a copy of result_valid with the port's open term folded
-  // in, so that only rst_n gates it at the pin.
+  always_comb begin
+    valid_next = beat_valid;
+    if (consumed) begin
+      valid_next[read_beat] = 1'b0;
+    end
+    if (offering) begin
+      valid_next[write_beat] = 1'b1;
+    end
+  end
+
+  // result_open is a copy of the output beat's valid with the port's open
+  // term folded in, so that only rst_n gates it at the pin.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      result_valid <= 1'b0;
+      beat_valid <= 2'b00;
+      beat_free <= 2'b11;
+      write_beat <= 1'b0;
+      read_beat <= 1'b0;
       result_open <= 1'b0;
-      spare_valid <= 1'b0;
     end else begin
-      result_valid <= result_valid_next;
-      result_open <= result_valid_next && port_open_next;
-      spare_valid <= !out_free && (spare_valid || offering);
+      beat_valid <= valid_next;
+      beat_free <= ~valid_next;
+      write_beat <= write_beat ^ offering;
+      read_beat <= read_next;
+      result_open <= valid_next[read_next] && port_open_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free && spare_valid) begin
-      result_beat <= spare_beat;
-    end else if (out_free && offering) begin
-      result_beat <= offered_beat;
-    end
-    if (!out_free && !spare_valid) begin
-      spare_beat <= offered_beat;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (beat_free[slot]) begin
+        beats[slot] <= offered_beat;
+      end
     end
   end
 
-  // The beat register takes no reset, so tlast is masked while no beat is
+  beat_t result_beat;
+
+  assign result_beat = beats[read_beat];
+
+  // The beat registers take no reset, so tlast is masked while no beat is
   // valid to keep it known after reset.
   assign result_tlast = result_beat.last && result_valid;
 

@@ -5,10 +5,9 @@ module frontier (
   input  logic         test_mode,
   input  logic         scan_shift,
 
-  input  logic [7:0]   offer_valid,             // two lanes a partition, ascending within each
+  input  logic [7:0]   offer_valid,             // egress transfer stage, two lanes a partition, ascending within each
   input  logic [103:0] offer_vertex,
-  input  logic         sink_ready,
-  output logic [7:0]   take,
+  output logic [7:0]   offer_credit,            // takes of the last cycle
 
   input  logic         load_valid,
   input  logic [12:0]  load_vertex,
@@ -51,6 +50,65 @@ module frontier (
   logic       current;                          // which bitmap and queue are current
   logic [6:0] clear_address;
 
+  // OFFER QUEUES
+  // Results arrive from the egress transfer stage, up to two a partition a
+  // cycle, and wait here for the take logic, so the take decision starts
+  // from registers of this unit. The egress sends against credits, so a
+  // queue never overflows. Only the free entries at the write pointer load,
+  // and they load in every cycle, so their enables are registered.
+  localparam int OFFER_DEPTH = 8;
+
+  logic [10:0]  offer_entry [4][OFFER_DEPTH];
+  logic [2:0]   offer_write [4];
+  logic [2:0]   offer_read [4];
+  logic [3:0]   offer_count [4];
+  logic [7:0]   offer_open [4];                 // entries that load in this cycle
+  logic [7:0]   head_valid;
+  logic [103:0] head_vertex;
+  logic [7:0]   take;
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      head_valid[2*part] = (offer_count[part] != 4'd0);
+      head_valid[2*part+1] = (offer_count[part] > 4'd1);
+      head_vertex[26*part +: 13] = {2'(part), offer_entry[part][offer_read[part]]};
+      head_vertex[26*part+13 +: 13] = {2'(part), offer_entry[part][offer_read[part] + 3'd1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      for (int entry = 0; entry < OFFER_DEPTH; entry++) begin
+        if (offer_open[part][entry]) begin
+          offer_entry[part][entry] <= (offer_write[part] == 3'(entry)) ? offer_vertex[26*part +: 11]
+                                                                      : offer_vertex[26*part+13 +: 11];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      logic [2:0] write_next;
+      logic [3:0] count_next;
+      write_next = offer_write[part] + 3'(offer_valid[2*part]) + 3'(offer_valid[2*part+1]);
+      count_next = offer_count[part] + 4'(offer_valid[2*part]) + 4'(offer_valid[2*part+1])
+                 - 4'(take[2*part]) - 4'(take[2*part+1]);
+      if (!reset_n) begin
+        offer_write[part] <= 3'd0;
+        offer_read[part] <= 3'd0;
+        offer_count[part] <= 4'd0;
+        offer_open[part] <= 8'b0000_0011;
+      end else begin
+        offer_write[part] <= write_next;
+        offer_read[part] <= offer_read[part] + 3'(take[2*part]) + 3'(take[2*part+1]);
+        offer_count[part] <= count_next;
+        offer_open[part] <= ((count_next < 4'd8) ? (8'd1 << write_next) : 8'd0)
+                          | ((count_next < 4'd7) ? (8'd1 << 3'(write_next + 3'd1)) : 8'd0);
+      end
+    end
+  end
+
   // OFFERS
   // A frontier load arrives one vertex a cycle as lane 0 of its partition.
   // Loads and results never overlap, because a load is taken only between
@@ -63,8 +121,8 @@ module frontier (
   always_comb begin
     for (int part = 0; part < 4; part++) begin
       load_part[part] = load_valid && (load_vertex[12:11] == 2'(part));
-      candidate[2*part] = load_valid ? load_vertex : offer_vertex[26*part +: 13];
-      candidate[2*part+1] = offer_vertex[26*part+13 +: 13];
+      candidate[2*part] = load_valid ? load_vertex : head_vertex[26*part +: 13];
+      candidate[2*part+1] = head_vertex[26*part+13 +: 13];
     end
   end
 
@@ -79,7 +137,7 @@ module frontier (
   logic        accepting;
 
   assign filling = (next_count < QUEUE_ENTRIES);
-  assign accepting = (state == STATE_COLLECT) && (sink_ready || load_valid);
+  assign accepting = (state == STATE_COLLECT);
 
   // The take decision for the egress offers is formed from registers alone
   // and joined with the load's take only afterwards. A load goes to one
@@ -92,22 +150,22 @@ module frontier (
   logic [3:0] grant;
   logic [7:0] taken;
 
-  assign offer_accepting = (state == STATE_COLLECT) && sink_ready && !load_valid;
+  assign offer_accepting = (state == STATE_COLLECT) && !load_valid;
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      offer_flush[part] = offer_valid[2*part] && word_valid[part]
-                       && (word_index[part] != offer_vertex[26*part+6 +: 7]);
+      offer_flush[part] = head_valid[2*part] && word_valid[part]
+                       && (word_index[part] != head_vertex[26*part+6 +: 7]);
       load_flush[part] = load_part[part] && word_valid[part]
                       && (word_index[part] != load_vertex[12:6]);
     end
     offer_grant = offer_flush & (~offer_flush + 4'd1);
     for (int part = 0; part < 4; part++) begin
-      take[2*part] = offer_accepting && offer_valid[2*part] && (!offer_flush[part] || offer_grant[part]);
+      take[2*part] = offer_accepting && head_valid[2*part] && (!offer_flush[part] || offer_grant[part]);
       // While the queue fills, one result a partition keeps the append at
       // four a cycle
-      take[2*part+1] = take[2*part] && offer_valid[2*part+1] && !filling
-                    && (offer_vertex[26*part+19 +: 7] == offer_vertex[26*part+6 +: 7]);
+      take[2*part+1] = take[2*part] && head_valid[2*part+1] && !filling
+                    && (head_vertex[26*part+19 +: 7] == head_vertex[26*part+6 +: 7]);
       taken[2*part] = take[2*part] || (load_take && load_part[part]);
       taken[2*part+1] = take[2*part+1];
     end
@@ -205,6 +263,8 @@ module frontier (
       append_vertex[part] <= candidate[2*part];
     end
   end
+
+  assign offer_credit = append_take;
 
   // A load takes one vertex at a time, and the egress takes are counted
   // from their own copy after the append register.

@@ -441,8 +441,7 @@ module spmv_engine (
   // FRONTIER
   logic [7:0]   offer_valid;
   logic [103:0] offer_vertex;
-  logic         sink_ready;
-  logic [7:0]   take;
+  logic [7:0]   offer_credit;
   logic         flush;
   logic         flush_done;
   logic         swap;
@@ -456,8 +455,7 @@ module spmv_engine (
     .scan_shift     (scan_shift),
     .offer_valid    (offer_valid),
     .offer_vertex   (offer_vertex),
-    .sink_ready     (sink_ready),
-    .take           (take),
+    .offer_credit   (offer_credit),
     .load_valid     (load_valid),
     .load_vertex    (load_vertex),
     .load_take      (load_take),
@@ -506,8 +504,7 @@ module spmv_engine (
     .res_credit      (result_credit),
     .offer_valid     (offer_valid),
     .offer_vertex    (offer_vertex),
-    .sink_ready      (sink_ready),
-    .take            (take),
+    .offer_credit    (offer_credit),
     .summary_request (summary_request),
     .summary_record  (summary_record),
     .summary_sent    (summary_sent),
