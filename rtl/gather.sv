@@ -161,33 +161,49 @@ module gather (
   assign store = in_valid && (from_queue || !issue_last);
   assign count_next = count + 2'(store) - 2'(from_queue && issue_last);
 
+  // A slot that holds no beat loads the incoming beat in every cycle, and
+  // keeps it once the store counts it, so the load enables are registered
+  // flags. The pending mask of a held beat also loads while it is the head.
+  // The ingress sends no beat while both slots are held.
+  logic       read_slot_next;
+  logic [1:0] slot_open;
+  logic [1:0] pending_open;
+
+  assign read_slot_next = read_slot ^ (from_queue && issue_last);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count <= 2'd0;
       from_queue <= 1'b0;
       read_slot <= 1'b0;
       write_slot <= 1'b0;
+      slot_open <= 2'b11;
+      pending_open <= 2'b11;
     end else begin
       count <= count_next;
       from_queue <= (count_next != 2'd0);
-      if (from_queue && issue_last) begin
-        read_slot <= !read_slot;
-      end
+      read_slot <= read_slot_next;
       if (store) begin
         write_slot <= !write_slot;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_open[slot] <= (count_next == 2'd0) || ((count_next == 2'd1) && (read_slot_next != 1'(slot)));
+        pending_open[slot] <= (count_next != 2'd2) || (read_slot_next == 1'(slot));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store) begin
-      slots[write_slot] <= incoming;
-    end
     for (int slot = 0; slot < 2; slot++) begin
-      if (store && (write_slot == 1'(slot))) begin
-        slot_pending[slot] <= from_queue ? incoming.pending : remaining;
-      end else if (from_queue && (read_slot == 1'(slot))) begin
-        slot_pending[slot] <= remaining;
+      if (slot_open[slot]) begin
+        slots[slot] <= incoming;
+      end
+      if (pending_open[slot]) begin
+        if (from_queue && (read_slot == 1'(slot))) begin
+          slot_pending[slot] <= remaining;
+        end else begin
+          slot_pending[slot] <= from_queue ? incoming.pending : remaining;
+        end
       end
     end
   end
