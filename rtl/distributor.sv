@@ -38,11 +38,19 @@ module distributor #(
   } update_t;
 
   // LANE BUFFERS
-  // Shift registers with the head in entry 0. A beat reserves one entry in
+  // Rings with one-hot read and write pointers. A beat reserves one entry in
   // every lane when its last source read issues, because nothing stalls it
   // after that, and the entry is released when the update leaves or the
-  // lane turns out empty.
+  // lane turns out empty. The free entry at the write pointer loads in every
+  // cycle and keeps the update that arrives, so each entry's load enable is
+  // a registered flag. No update arrives while a lane is full, because the
+  // reservation stops it.
   update_t               buffer [8][LANE_DEPTH];
+  logic [LANE_DEPTH-1:0] read_entry [8];
+  logic [LANE_DEPTH-1:0] write_entry [8];
+  logic [LANE_DEPTH-1:0] entry_open [8];
+  update_t               head_entry [8];
+  update_t               next_entry [8];
   logic [COUNT_BITS-1:0] fill [8];
   logic [COUNT_BITS-1:0] reserved [8];
   logic [7:0]            pop;
@@ -58,15 +66,28 @@ module distributor #(
     end
   end
 
+  function automatic logic [LANE_DEPTH-1:0] advance(logic [LANE_DEPTH-1:0] pointer);
+    return {pointer[LANE_DEPTH-2:0], pointer[LANE_DEPTH-1]};
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [LANE_DEPTH-1:0] following;
+      following = advance(read_entry[lane]);
+      head_entry[lane] = '0;
+      next_entry[lane] = '0;
+      for (int entry = 0; entry < LANE_DEPTH; entry++) begin
+        head_entry[lane] = head_entry[lane] | ({$bits(update_t){read_entry[lane][entry]}} & buffer[lane][entry]);
+        next_entry[lane] = next_entry[lane] | ({$bits(update_t){following[entry]}} & buffer[lane][entry]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       for (int entry = 0; entry < LANE_DEPTH; entry++) begin
-        logic [COUNT_BITS-1:0] tail;
-        tail = fill[lane] - COUNT_BITS'(pop[lane]);
-        if (in_update[lane] && (COUNT_BITS'(entry) == tail)) begin
+        if (entry_open[lane][entry]) begin
           buffer[lane][entry] <= arriving[lane];
-        end else if (pop[lane] && (entry < LANE_DEPTH - 1)) begin
-          buffer[lane][entry] <= buffer[lane][(entry + 1) % LANE_DEPTH];
         end
       end
     end
@@ -111,11 +132,11 @@ module distributor #(
       logic [3:0] stored_bank;
       logic [3:0] next_bank;
       arriving_part = in_update[lane] ? (4'd1 << arriving[lane].destination[12:11]) : 4'd0;
-      stored_part = 4'd1 << buffer[lane][0].destination[12:11];
-      next_part = 4'd1 << buffer[lane][1].destination[12:11];
+      stored_part = 4'd1 << head_entry[lane].destination[12:11];
+      next_part = 4'd1 << next_entry[lane].destination[12:11];
       arriving_bank = 4'd1 << arriving[lane].destination[3:2];
-      stored_bank = 4'd1 << buffer[lane][0].destination[3:2];
-      next_bank = 4'd1 << buffer[lane][1].destination[3:2];
+      stored_bank = 4'd1 << head_entry[lane].destination[3:2];
+      next_bank = 4'd1 << next_entry[lane].destination[3:2];
       head_kept[lane] = (fill[lane] == '0) ? arriving_part : stored_part;
       head_popped[lane] = (fill[lane] == COUNT_BITS'(1)) ? arriving_part : next_part;
       bank_kept[lane] = (fill[lane] == '0) ? arriving_bank : stored_bank;
@@ -131,11 +152,21 @@ module distributor #(
         reserved[lane] <= '0;
         head_part[lane] <= 4'd0;
         head_bank[lane] <= 4'd0;
+        read_entry[lane] <= LANE_DEPTH'(1);
+        write_entry[lane] <= LANE_DEPTH'(1);
+        entry_open[lane] <= LANE_DEPTH'(1);
       end
     end else begin
       room <= room_next;
       for (int lane = 0; lane < 8; lane++) begin
-        fill[lane] <= fill[lane] + COUNT_BITS'(in_update[lane]) - COUNT_BITS'(pop[lane]);
+        logic [COUNT_BITS-1:0] fill_next;
+        logic [LANE_DEPTH-1:0] write_next;
+        fill_next = fill[lane] + COUNT_BITS'(in_update[lane]) - COUNT_BITS'(pop[lane]);
+        write_next = in_update[lane] ? advance(write_entry[lane]) : write_entry[lane];
+        fill[lane] <= fill_next;
+        read_entry[lane] <= pop[lane] ? advance(read_entry[lane]) : read_entry[lane];
+        write_entry[lane] <= write_next;
+        entry_open[lane] <= (fill_next < COUNT_BITS'(LANE_DEPTH)) ? write_next : '0;
         reserved[lane] <= reserved_next[lane];
         head_part[lane] <= pop[lane] ? head_popped[lane] : head_kept[lane];
         head_bank[lane] <= pop[lane] ? bank_popped[lane] : bank_kept[lane];
@@ -237,10 +268,10 @@ module distributor #(
       chosen_second = '0;
       for (int lane = 0; lane < 8; lane++) begin
         if (first[part][lane]) begin
-          chosen_first = chosen_first | buffer[lane][0];
+          chosen_first = chosen_first | head_entry[lane];
         end
         if (second[part][lane]) begin
-          chosen_second = chosen_second | buffer[lane][0];
+          chosen_second = chosen_second | head_entry[lane];
         end
       end
       if (!reset_n) begin
