@@ -127,85 +127,118 @@ module fetch (
   end
 
   // ADDRESS CHANNEL
-  // A request made while the channel is stalled waits in the spare
-  // register, so that arready reaches only the channel registers and not
-  // the issue choice. arvalid is a copy of request_valid with the port's
-  // open term folded in, so that only rst_n gates it at the pin.
-  logic        channel_free;
-  logic        request_valid_next;
-  logic [35:0] spare_address;
-  logic [7:0]  spare_length;
+  // Two request registers in a ring. A free register loads the issue choice
+  // in every cycle and keeps the request of the cycle that creates it, so
+  // the load enables are registered free flags and arready reaches neither
+  // them nor the issue choice. A new request waits while both are held.
+  // arvalid is a copy of the output register's valid with the port's open
+  // term folded in, so that only rst_n gates it at the pin.
+  logic [35:0] channel_address [2];
+  logic [7:0]  channel_length [2];
+  logic [1:0]  channel_valid;
+  logic [1:0]  channel_open;                    // inverse of channel_valid, the load enables
+  logic        write_channel;
+  logic        read_channel;
+  logic        sent;
+  logic [1:0]  channel_next;
+  logic        read_next;
 
-  assign channel_free = !request_valid || arready;
-  assign request_valid_next = channel_free ? (spare_valid || create) : 1'b1;
+  assign request_valid = channel_valid[read_channel];
+  assign spare_valid = (channel_valid == 2'b11);
+  assign sent = request_valid && arready;
+  assign read_next = read_channel ^ sent;
+  assign araddr = channel_address[read_channel];
+  assign arlen = channel_length[read_channel];
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      request_valid <= 1'b0;
-      spare_valid <= 1'b0;
-      arvalid <= 1'b0;
-    end else begin
-      request_valid <= request_valid_next;
-      spare_valid <= !channel_free && (spare_valid || create);
-      arvalid <= request_valid_next && port_open_next;
+  always_comb begin
+    channel_next = channel_valid;
+    if (sent) begin
+      channel_next[read_channel] = 1'b0;
+    end
+    if (create) begin
+      channel_next[write_channel] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (channel_free && spare_valid) begin
-      araddr <= spare_address;
-      arlen <= spare_length;
-    end else if (channel_free && create) begin
-      araddr <= {create_address, 6'd0};
-      arlen <= {1'b0, create_beats - 7'd1};
+    if (!reset_n) begin
+      channel_valid <= 2'b00;
+      channel_open <= 2'b11;
+      write_channel <= 1'b0;
+      read_channel <= 1'b0;
+      arvalid <= 1'b0;
+    end else begin
+      channel_valid <= channel_next;
+      channel_open <= ~channel_next;
+      write_channel <= write_channel ^ create;
+      read_channel <= read_next;
+      arvalid <= channel_next[read_next] && port_open_next;
     end
-    if (!channel_free && !spare_valid) begin
-      spare_address <= {create_address, 6'd0};
-      spare_length <= {1'b0, create_beats - 7'd1};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < 2; channel++) begin
+      if (channel_open[channel]) begin
+        channel_address[channel] <= {create_address, 6'd0};
+        channel_length[channel] <= {1'b0, create_beats - 7'd1};
+      end
     end
   end
 
   // OUTSTANDING REQUESTS
-  // Responses come back in request order, so a queue in issue order says
-  // what each beat is.
-  request_t    requests [REQUESTS];
-  logic [6:0]  head_received;
-  logic [12:0] request_vertex;
+  // Responses come back in request order, so a ring in issue order says
+  // what each beat is. The free entry at the write pointer loads the issue
+  // choice in every cycle and keeps a created request, so each entry's load
+  // enable is a registered flag and head_pop, which comes late from the
+  // ingress, moves only the read pointer.
+  request_t      requests [REQUESTS];
+  logic [3:0]    request_write;
+  logic [3:0]    request_read;
+  logic [15:0]   request_open;
+  request_t      request_head;
+  request_t      request_second;
+  logic [6:0]    head_received;
+  logic [12:0]   request_vertex;
 
-  assign request_rowptr = requests[0].rowptr;
-  assign request_vertex = requests[0].vertex;
+  assign request_head = requests[request_read];
+  assign request_second = requests[request_read + 4'd1];
+  assign request_rowptr = request_head.rowptr;
+  assign request_vertex = request_head.vertex;
   assign request_slot = request_vertex[2:0];
-  assign head_pop = response_beat && ((head_received + 7'd1) == requests[0].beats);
-  assign head_vertex = {requests[1].vertex, requests[0].vertex};
-  assign head_rowptr = {requests[1].rowptr, requests[0].rowptr};
+  assign head_pop = response_beat && ((head_received + 7'd1) == request_head.beats);
+  assign head_vertex = {request_second.vertex, request_head.vertex};
+  assign head_rowptr = {request_second.rowptr, request_head.rowptr};
 
-  // head_pop comes late from the ingress, so the queue and its count are
-  // formed for both outcomes and head_pop only selects.
   request_t   created;
   logic [4:0] count_kept;
+  logic [4:0] count_next;
+  logic [3:0] write_next;
 
   assign created = {create_rowptr, create_vertex, create_beats};
   assign count_kept = request_count + 5'(create);
+  assign count_next = head_pop ? count_kept - 5'd1 : count_kept;
+  assign write_next = request_write + 4'(create);
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < REQUESTS; entry++) begin
-      request_t kept;
-      request_t shifted;
-      kept = (create && (5'(entry) == request_count)) ? created : requests[entry];
-      shifted = (entry < REQUESTS - 1) ? requests[(entry + 1) % REQUESTS] : requests[entry];
-      if (create && (5'(entry) == request_count - 5'd1)) begin
-        shifted = created;
+      if (request_open[entry]) begin
+        requests[entry] <= created;
       end
-      requests[entry] <= head_pop ? shifted : kept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_count <= 5'd0;
+      request_write <= 4'd0;
+      request_read <= 4'd0;
+      request_open <= 16'd1;
       head_received <= 7'd0;
     end else begin
-      request_count <= head_pop ? count_kept - 5'd1 : count_kept;
+      request_count <= count_next;
+      request_write <= write_next;
+      request_read <= request_read + 4'(head_pop);
+      request_open <= (count_next < 5'(REQUESTS)) ? (16'd1 << write_next) : 16'd0;
       if (head_pop) begin
         head_received <= 7'd0;
       end else if (response_beat) begin
@@ -326,12 +359,11 @@ module fetch (
     end
   end
 
+  // Loaded in every cycle and read only under arrival_valid
   always_ff @(posedge clk) begin
-    if (rowptr_valid) begin
-      arrival_first <= rowptr_first;
-      arrival_degree <= rowptr_degree;
-      arrival_vertex <= request_vertex;
-    end
+    arrival_first <= rowptr_first;
+    arrival_degree <= rowptr_degree;
+    arrival_vertex <= request_vertex;
   end
 
   assign arrival_last = 12'((arrival_first[14:0] + {1'b0, arrival_degree} - 15'd1) >> 3);
