@@ -38,16 +38,25 @@ module distributor #(
   } update_t;
 
   // LANE BUFFERS
-  // Shift registers with the head in entry 0. A beat reserves one entry in
+  // Rings with one-hot read and write pointers. A beat reserves one entry in
   // every lane when its last source read issues, because nothing stalls it
   // after that, and the entry is released when the update leaves or the
-  // lane turns out empty.
+  // lane turns out empty. The free entry at the write pointer loads in every
+  // cycle and keeps the update that arrives, so each entry's load enable is
+  // a registered flag. No update arrives while a lane is full, because the
+  // reservation stops it.
   update_t               buffer [8][LANE_DEPTH];
+  logic [LANE_DEPTH-1:0] read_entry [8];
+  logic [LANE_DEPTH-1:0] write_entry [8];
+  logic [LANE_DEPTH-1:0] entry_open [8];
+  update_t               head_entry [8];
+  update_t               next_entry [8];
   logic [COUNT_BITS-1:0] fill [8];
   logic [COUNT_BITS-1:0] reserved [8];
   logic [7:0]            pop;
   update_t               arriving [8];
   logic [3:0]            head_part [8];         // partition of a non-empty lane's head, one-hot
+  logic [3:0]            head_bank [8];         // update queue bank of the head, one-hot
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -57,15 +66,28 @@ module distributor #(
     end
   end
 
+  function automatic logic [LANE_DEPTH-1:0] advance(logic [LANE_DEPTH-1:0] pointer);
+    return {pointer[LANE_DEPTH-2:0], pointer[LANE_DEPTH-1]};
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [LANE_DEPTH-1:0] following;
+      following = advance(read_entry[lane]);
+      head_entry[lane] = '0;
+      next_entry[lane] = '0;
+      for (int entry = 0; entry < LANE_DEPTH; entry++) begin
+        head_entry[lane] = head_entry[lane] | ({$bits(update_t){read_entry[lane][entry]}} & buffer[lane][entry]);
+        next_entry[lane] = next_entry[lane] | ({$bits(update_t){following[entry]}} & buffer[lane][entry]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       for (int entry = 0; entry < LANE_DEPTH; entry++) begin
-        logic [COUNT_BITS-1:0] tail;
-        tail = fill[lane] - COUNT_BITS'(pop[lane]);
-        if (in_update[lane] && (COUNT_BITS'(entry) == tail)) begin
+        if (entry_open[lane][entry]) begin
           buffer[lane][entry] <= arriving[lane];
-        end else if (pop[lane] && (entry < LANE_DEPTH - 1)) begin
-          buffer[lane][entry] <= buffer[lane][(entry + 1) % LANE_DEPTH];
         end
       end
     end
@@ -93,21 +115,32 @@ module distributor #(
     room_next = issue_last ? room_added : room_kept;
   end
 
-  // The arbitration starts from a decoded copy of each head's partition,
-  // kept for both pop outcomes, so that it waits for no fill compare.
+  // The arbitration starts from decoded copies of each head's partition
+  // and bank, kept for both pop outcomes, so that it waits for no fill
+  // compare.
   logic [3:0] head_kept [8];
   logic [3:0] head_popped [8];
+  logic [3:0] bank_kept [8];
+  logic [3:0] bank_popped [8];
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       logic [3:0] arriving_part;
       logic [3:0] stored_part;
       logic [3:0] next_part;
+      logic [3:0] arriving_bank;
+      logic [3:0] stored_bank;
+      logic [3:0] next_bank;
       arriving_part = in_update[lane] ? (4'd1 << arriving[lane].destination[12:11]) : 4'd0;
-      stored_part = 4'd1 << buffer[lane][0].destination[12:11];
-      next_part = 4'd1 << buffer[lane][1].destination[12:11];
+      stored_part = 4'd1 << head_entry[lane].destination[12:11];
+      next_part = 4'd1 << next_entry[lane].destination[12:11];
+      arriving_bank = 4'd1 << arriving[lane].destination[3:2];
+      stored_bank = 4'd1 << head_entry[lane].destination[3:2];
+      next_bank = 4'd1 << next_entry[lane].destination[3:2];
       head_kept[lane] = (fill[lane] == '0) ? arriving_part : stored_part;
       head_popped[lane] = (fill[lane] == COUNT_BITS'(1)) ? arriving_part : next_part;
+      bank_kept[lane] = (fill[lane] == '0) ? arriving_bank : stored_bank;
+      bank_popped[lane] = (fill[lane] == COUNT_BITS'(1)) ? arriving_bank : next_bank;
     end
   end
 
@@ -118,13 +151,25 @@ module distributor #(
         fill[lane] <= '0;
         reserved[lane] <= '0;
         head_part[lane] <= 4'd0;
+        head_bank[lane] <= 4'd0;
+        read_entry[lane] <= LANE_DEPTH'(1);
+        write_entry[lane] <= LANE_DEPTH'(1);
+        entry_open[lane] <= LANE_DEPTH'(1);
       end
     end else begin
       room <= room_next;
       for (int lane = 0; lane < 8; lane++) begin
-        fill[lane] <= fill[lane] + COUNT_BITS'(in_update[lane]) - COUNT_BITS'(pop[lane]);
+        logic [COUNT_BITS-1:0] fill_next;
+        logic [LANE_DEPTH-1:0] write_next;
+        fill_next = fill[lane] + COUNT_BITS'(in_update[lane]) - COUNT_BITS'(pop[lane]);
+        write_next = in_update[lane] ? advance(write_entry[lane]) : write_entry[lane];
+        fill[lane] <= fill_next;
+        read_entry[lane] <= pop[lane] ? advance(read_entry[lane]) : read_entry[lane];
+        write_entry[lane] <= write_next;
+        entry_open[lane] <= (fill_next < COUNT_BITS'(LANE_DEPTH)) ? write_next : '0;
         reserved[lane] <= reserved_next[lane];
         head_part[lane] <= pop[lane] ? head_popped[lane] : head_kept[lane];
+        head_bank[lane] <= pop[lane] ? bank_popped[lane] : bank_kept[lane];
       end
     end
   end
@@ -135,15 +180,17 @@ module distributor #(
   // a bank whose queue copy is full. The lanes at or above the pointer are
   // searched first and the rest after them, which is the rotated order
   // without a barrel shift. The pointer is kept as the mask of those lanes,
-  // so that no decode sits in front of the search.
+  // so that no decode sits in front of the search. The full flags are
+  // registered beside the occupancy copy.
   logic [OCCUPANCY_BITS-1:0] occupancy [4][4];
+  logic [3:0]                full [4];
   logic [7:0]                upper_lanes [4];   // lanes at or after the pointer
   logic [7:0]                first [4];
   logic [7:0]                second [4];
   logic                      send_first [4];
   logic                      send_second [4];
-  logic [1:0]                first_bank [4];
-  logic [1:0]                second_bank [4];
+  logic [3:0]                first_bank [4];    // one-hot
+  logic [3:0]                second_bank [4];
 
   function automatic logic [7:0] lowest(logic [7:0] lanes);
     return lanes & (~lanes + 8'd1);
@@ -162,16 +209,15 @@ module distributor #(
       first[part] = (upper != 8'h00) ? lowest(upper) : lowest(asking);
       rest = asking & ~first[part];
       second[part] = ((rest & upper) != 8'h00) ? lowest(rest & upper) : lowest(rest);
-      first_bank[part] = 2'd0;
-      second_bank[part] = 2'd0;
+      first_bank[part] = 4'd0;
+      second_bank[part] = 4'd0;
       for (int lane = 0; lane < 8; lane++) begin
-        first_bank[part] = first_bank[part] | ({2{first[part][lane]}} & buffer[lane][0].destination[3:2]);
-        second_bank[part] = second_bank[part] | ({2{second[part][lane]}} & buffer[lane][0].destination[3:2]);
+        first_bank[part] = first_bank[part] | ({4{first[part][lane]}} & head_bank[lane]);
+        second_bank[part] = second_bank[part] | ({4{second[part][lane]}} & head_bank[lane]);
       end
       send_first[part] = (asking != 8'h00);
       send_second[part] = (second[part] != 8'h00)
-                       && !((first_bank[part] == second_bank[part])
-                            && (occupancy[part][first_bank[part]] == OCCUPANCY_BITS'(UPDATE_QUEUE_DEPTH)));
+                       && ((first_bank[part] & second_bank[part] & full[part]) == 4'd0);
       pop = pop | first[part] | (send_second[part] ? second[part] : 8'h00);
     end
   end
@@ -184,12 +230,16 @@ module distributor #(
       for (int bank = 0; bank < 4; bank++) begin
         logic [OCCUPANCY_BITS:0] total;
         total = (OCCUPANCY_BITS + 1)'(occupancy[part][bank])
-              + (OCCUPANCY_BITS + 1)'(send_first[part] && (first_bank[part] == 2'(bank)))
-              + (OCCUPANCY_BITS + 1)'(send_second[part] && (second_bank[part] == 2'(bank)));
+              + (OCCUPANCY_BITS + 1)'(send_first[part] && first_bank[part][bank])
+              + (OCCUPANCY_BITS + 1)'(send_second[part] && second_bank[part][bank]);
         if (!reset_n) begin
           occupancy[part][bank] <= '0;
-        end else if (total != '0) begin
-          occupancy[part][bank] <= OCCUPANCY_BITS'(total - 1'b1);
+          full[part][bank] <= 1'b0;
+        end else begin
+          if (total != '0) begin
+            occupancy[part][bank] <= OCCUPANCY_BITS'(total - 1'b1);
+          end
+          full[part][bank] <= (total == (OCCUPANCY_BITS + 1)'(UPDATE_QUEUE_DEPTH + 1));
         end
       end
     end
@@ -218,10 +268,10 @@ module distributor #(
       chosen_second = '0;
       for (int lane = 0; lane < 8; lane++) begin
         if (first[part][lane]) begin
-          chosen_first = chosen_first | buffer[lane][0];
+          chosen_first = chosen_first | head_entry[lane];
         end
         if (second[part][lane]) begin
-          chosen_second = chosen_second | buffer[lane][0];
+          chosen_second = chosen_second | head_entry[lane];
         end
       end
       if (!reset_n) begin
