@@ -102,13 +102,16 @@ Top units
   its edge-list beats. Every request carries the same ``arid``, so responses
   return in request order and the ingress keeps only the records of the vertex
   that each beat was requested for (plan review P2).
-* ``frontier`` holds the current and next bitmaps and queues, and the frontier
-  count.
+* ``frontier`` holds the current and next bitmaps and queues, the frontier
+  count, and an offer queue of eight results a partition in front of its take
+  logic.
 * ``direction`` applies the direction rule at the start of each step.
 * ``gather`` reads source values for the eight lanes (see Gather and
   distribution).
 * ``distributor`` steers updates to the partitions.
-* ``egress`` merges the partitions' results and returns result credits.
+* ``egress`` merges the partitions' results into result beats, sends them to
+  the frontier through a transfer stage against credits, and returns result
+  credits to the partitions.
 * ``step_control`` runs the step sequence and the barrier count.
 * ``clock_control`` holds the root clock gates, the phase counter, the
   ``scan_en`` register and the reset synchroniser.
@@ -233,9 +236,20 @@ beat, at most one a bank a cycle, so a beat whose sources fall on one bank
 takes as many cycles as it has distinct words there. A beat can therefore
 always be taken, in parts where its reads collide.
 
+An edge whose source value is the semiring's zero is dropped as its beat
+retires. Each lane's zero flag is compared on the macro's read data, with the
+lane's bank and entry, and registered beside the read data, so the drop and
+the distributor's update valid start at a register. We register the flag per
+lane, not per bank entry, because the select of 32 registered entry flags
+that stood behind the read, feeding the distributor, was the worst register
+path of the routed top (-195.5 ps with ideal clocks, runs/top_timing_3.rst).
+The compare now follows the macro's 240 ps in the read cycle.
+
 Beats retire from the gather in order, and a retired beat's updates wait in
-eight lane buffers of five entries in front of the distributor crossbar. A
-lane buffer entry is reserved when a beat's last read issues.
+eight lane buffers of five entries in front of the distributor crossbar. Each
+lane buffer is a ring with one-hot read and write pointers, and the crossbar
+reads its head through the registered read pointer. A lane buffer entry is
+reserved when a beat's last read issues.
 
 Serving one beat at a time costs throughput only when a beat's records fall on
 few banks without sharing words, which is the case of a tile in random record
@@ -247,15 +261,29 @@ order, at the cost of the queues' area.
 
 The distributor sends at most two updates a cycle to each partition, chosen
 among the lane buffers' heads with a priority that rotates past the last
-grant. It
-keeps an exact copy of the occupancy of all 16 update queues. A queue with
-``n`` entries at the start of a cycle and ``a`` arrivals (0 to 2) lets one
-entry leave when ``n + a > 0``, and may hold at most ``UPDATE_QUEUE_DEPTH``
-entries at the end of the cycle. The bank never stalls while
-edges stream, so the real queue is the copy delayed by the fixed link depth,
+grant. It keeps an exact copy of the occupancy of all 16 update queues. A
+queue with ``n`` entries at the start of a cycle and ``a`` arrivals (0 to 2)
+lets one entry leave when ``n + a > 0``, and may hold at most
+``UPDATE_QUEUE_DEPTH`` entries at the end of the cycle. The bank never stalls
+while edges stream, so the real queue is the copy delayed by the fixed link depth,
 and the distributor sends an update only when its copy shows room. No credit
 returns and the links across the spine are plain pipelines (design review R1).
 Each update queue asserts that it never overflows.
+
+The first update of a partition is always sent, because a queue that starts a
+cycle full still lets one entry leave. The second is held back only when both
+go to one bank whose copy holds ``UPDATE_QUEUE_DEPTH`` entries. The arbitration
+therefore starts from registers alone:
+
+* every lane keeps its head's partition and bank as one-hot registers, formed
+  for both outcomes of the cycle's pop,
+* a full flag per partition and bank is registered beside the occupancy copy,
+* the second grant tests the first bank, the second bank and the full flags as
+  three one-hot masks, with no bank select or occupancy compare.
+
+The arbitration was logic depth at the top's placement, with 1,276 failing
+endpoints inside the distributor and a worst slack of -102.1 ps with ideal
+clocks (runs/top_timing_3.rst).
 
 Queue model
 ~~~~~~~~~~~
@@ -297,6 +325,70 @@ does not cover, so the chosen depth is left to the workload runs and the
 partition's area. The further spine register costs one cycle of latency and
 nothing in throughput.
 
+Results and the next frontier
+-----------------------------
+
+Each partition sends up to two results a cycle against 16 result credits. The
+egress holds them in two banks of eight a partition, written and read in turn,
+so results keep the partition's ascending order. In a cycle in which the
+result beat registers have room, it sends the two oldest results of a
+partition, or the one it holds, as far as it holds frontier credits for them.
+A sent result goes into the result beat and through a transfer stage to the
+frontier, and its result credit returns to the partition.
+
+The transfer stage has a register at each end of the path from the egress
+under the notch to the frontier in the arm:
+
+* in the egress, the valid and vertex registers of each partition's two sent
+  results,
+* in the frontier, an offer queue of eight entries a partition, whose head the
+  take logic reads.
+
+The frontier takes results from its own queue heads, as many as its bitmap
+word and queue append allow, and returns its registered takes to the egress as
+credits. It has no ready signal toward the egress, and no path runs from the
+egress's result store through the take logic. Before the stage the egress
+offered results from registers and the frontier's take chose the next offers,
+a loop whose paths ran 578 to 636 um from the egress through the take logic
+(65 failing endpoints, -62.5 ps with ideal clocks, runs/top_timing_3.rst).
+
+A credit is out for four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 1
+     - the egress sends and spends the credit, and the stage registers load
+   * - 2
+     - the offer queue loads
+   * - 3
+     - the take logic takes the result from the queue head, and the take is
+       registered
+   * - 4
+     - the registered take reaches the egress, whose credit count loads
+   * - 5
+     - the credit can be spent again
+
+Two results a partition a cycle therefore need eight credits, and the offer
+queue has eight entries, so it never overflows. While the frontier takes
+fewer, for example one a partition while its queue append fills, the credits
+hold the egress back.
+
+A step's results are all in the next frontier when every result buffer is
+empty, the stage holds nothing and all eight credits of every partition are
+home, which also means that every offer queue is empty and every take has
+been counted. ``step_control`` waits for this and for the four sweeps before
+it starts the flush and the swap, and the egress sends the summary beat only
+when this holds. The whole bench takes 35,674 cycles against 35,671 before the
+stage, and the workload still gives 5,148 edges per kilocycle (``make bench``
+on the merge commit 52136a6, against the run recorded with commit 98abb6d).
+
+The result beat registers are two registers in a ring. A free register loads
+the offered beat in every cycle and keeps it in the cycle that offers one, so
+``result_tready`` reaches neither their load enables nor the send decision.
+
 Latency budget and barrier
 --------------------------
 
@@ -335,6 +427,13 @@ measures 12 (13 with the further spine register).
      - modify with forwarding, write
 
 One cycle stays in reserve for a further spine register if placement needs one.
+
+The registered zero flags, full flags and head banks and the lane buffer
+rings add no stage to this path. The zero flag is registered with the read
+data at the end of cycle 4, and the crossbar reads a lane buffer's head
+through its registered read pointer in cycle 6. ``step_control`` asserts the
+bound in every bench run, counting a lone record from its handshake to its
+write, and the assertion holds on the current RTL.
 
 The barrier does not rely on this table. ``step_control`` keeps a count of
 outstanding edge records, which rises when a record is accepted and falls when
@@ -478,6 +577,70 @@ top's registers and the partitions' in ``func`` and ``capture``, measured flat.
 The top's tree is balanced to the partitions' insertion delay as their timing
 views state it.
 
+Functional clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis puts a clock gate in front of each group of registers that shares a
+load enable, with its test enable on the internal scan enable. Each gate's
+clock pin is reached earlier than its registers' (103 to 227 ps earlier on
+the top's first tree), so its enable must settle earlier than their data. On
+that tree 65 gates with 3,558 registers behind them failed their gating check,
+among them an egress gate of 258 registers enabled from the offer registers
+(-408.1 ps), a distributor gate enabled through the gather's zero flags
+(-360.4 ps) and the gate of the gather's queue slots (308 registers,
+-219.1 ps), as runs/top_timing_3.rst records.
+
+The top's buffers behind such gates therefore take their load enables from
+registers of their own unit. A free entry loads whatever arrives in every
+cycle and keeps it once the write pointer moves past it, so no enable waits
+for a handshake, a pop or the gather's merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - load enable
+   * - ``gather``
+     - two beat slots of the queue
+     - registered open flag, set while the slot holds no beat
+   * - ``gather``
+     - pending mask of each slot
+     - registered flag, set while the slot is free or the head
+   * - ``gather``
+     - zero flag and value hold of each lane
+     - the lane's served mask in the read pipeline
+   * - ``distributor``
+     - eight lane buffers of five entries, rings
+     - registered open flag of the entry at the write pointer, clear while the
+       lane is full
+   * - ``egress``
+     - transfer stage
+     - none, loads in every cycle
+   * - ``egress``
+     - two result beat registers, a ring
+     - registered free flag of each register
+   * - ``frontier``
+     - offer queues of eight entries a partition, rings
+     - registered open flags of the two entries at the write pointer, clear
+       for entries that are not free
+   * - ``fetch``
+     - 16 outstanding request records, a ring
+     - registered open flag of the entry at the write pointer, clear while the
+       ring is full
+   * - ``fetch``
+     - address channel and its spare, two registers in a ring
+     - registered free flag of each register
+   * - ``fetch``
+     - row pointer arrival
+     - none, loads in every cycle and is read only while its valid is set
+
+No update arrives at a full lane buffer, because the reservation stops its
+beat, and fetch makes no request while both channel registers are held.
+Registers that load in every cycle lose the gating that they had while idle,
+and no power figure has been taken on this RTL. Placement and sign-off timing
+of the top with these changes are pending.
+
 Reset
 -----
 
@@ -550,8 +713,14 @@ crowded tile gains (2,009 at depth 4, 2,178 at 14).
 The top's own logic is almost three times its estimate. The gather's source
 crossbar (eight lanes, each choosing one of 32 entries), the distributor's
 lane buffers and the egress result buffers take most of it. We have neither
-padded nor cut function to reach the estimate, so the top stands at 41,011
-logic cells against the specification's ceiling of 45,000 (1.5 times 30,000).
+padded nor cut function to reach the estimate, so the top stood at 41,011
+logic cells in that run against the specification's ceiling of 45,000 (1.5
+times 30,000).
+
+The top's figures above predate the timing changes of commits 2195826 to
+3b2043f (see RTL freeze), which add the transfer stage, the frontier's offer
+queues and the registered flags and remove the gather's 32 entry flags, and
+no later synthesis of the top is on record.
 
 Partition outline. After scan the partition has 3,559 um2 of cells. With 5%
 for the clock tree, hold buffers and repair, the macros' 1,358 um2 and 53%
@@ -578,9 +747,13 @@ Placement
   direction logic. The ingress is placed next to the notch.
 * Gathered updates leave the arm, turn the inner corner through the corner
   register and run along the spine. Results run along the spine to the egress
-  under the notch. The longest one-cycle hops are about 280 um (source banks to
-  the corner register) and 185 um (corner register to the spine register of
-  ``u_part3``), on M5 with repeaters.
+  under the notch, and from there through the transfer stage to the frontier
+  in the arm, with the stage's send registers at the egress and the offer
+  queues at the frontier. The longest one-cycle hops of the plan are about
+  280 um (source banks to the corner register) and 185 um (corner register to
+  the spine register of ``u_part3``), on M5 with repeaters. The transfer
+  stage's hop from the egress to the arm has not been measured on a placed
+  design yet.
 * Partitions are placed R0 or MY only, because FinFET poly allows no rotation.
   Inside a partition the accumulator banks stand on the left and right edges
   with their pins facing inward (left-edge macros mirrored), the visited store
@@ -850,6 +1023,42 @@ top's from its synthesis and its first routed pass (runs/engine_backend_1.rst).
 
 The partition's outline, 82.35 x 122.04 um at 53.5% utilisation, is the goal
 on ``die_area_um2`` in signoff/spmv_partition.toml.
+
+After the freeze, six commits changed the top's own RTL for timing, on the
+reasons in runs/top_timing_3.rst. They leave the partition, the ports and the
+registers of doc/interface.rst as they were. The workload gives 5,148 edges
+per kilocycle after each of them, and the bench passes on their merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - unit
+     - change
+   * - 2195826
+     - ``gather``
+     - one registered zero flag per lane in place of 32 entry flags and their
+       select
+   * - ee95171
+     - ``distributor``
+     - registered full flags and one-hot head banks for the arbitration
+   * - 98abb6d
+     - ``egress``, ``frontier``
+     - transfer stage with eight credits a partition, offer queues of eight
+       entries, result beat ring
+   * - 156ff96
+     - ``gather``
+     - queue slots load under registered open flags
+   * - e844aa2
+     - ``distributor``
+     - lane buffers as rings with registered open flags
+   * - 3b2043f
+     - ``fetch``
+     - request ring, address channel ring, row pointer arrival loaded in every
+       cycle
+
+The top's figures in the table above come from before these commits. Its
+placement and sign-off timing with them are pending.
 
 Figures from runs
 -----------------
