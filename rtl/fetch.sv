@@ -103,6 +103,22 @@ module fetch (
   assign queued_vertex = word[16*queue_index[1:0] +: 13];
   assign rowptr_ready = word_valid && (queue_index != queue_length) && (tracked != 3'(PENDING));
 
+  // ROW POINTER ADDRESS
+  // The vertex adds into the low ten bits only, and the carry picks the
+  // upper bits or a registered copy of them plus one, so no carry runs the
+  // whole 30 bits behind the queue word's select. The copy follows the base
+  // one cycle later, long before a push step's first row pointer request.
+  logic [10:0] rowptr_low;
+  logic [19:0] rowptr_high_next;
+  logic [29:0] rowptr_address;
+
+  assign rowptr_low = {1'b0, rowptr_base[9:0]} + {1'b0, queued_vertex[12:3]};
+  assign rowptr_address = {rowptr_low[10] ? rowptr_high_next : rowptr_base[29:10], rowptr_low[9:0]};
+
+  always_ff @(posedge clk) begin
+    rowptr_high_next <= rowptr_base[29:10] + 20'd1;
+  end
+
   always_comb begin
     create = 1'b0;
     create_rowptr = 1'b0;
@@ -120,7 +136,7 @@ module fetch (
       end else if (rowptr_ready) begin
         create = 1'b1;
         create_rowptr = 1'b1;
-        create_address = rowptr_base + 30'(queued_vertex[12:3]);
+        create_address = rowptr_address;
         create_beats = 7'd1;
       end
     end
@@ -404,5 +420,20 @@ module fetch (
   // COMPLETION
   assign done = active && (pull_remaining == 24'd0) && (queue_index == queue_length)
              && (tracked == 3'd0) && (request_count == 5'd0);
+
+  // CONTROL CHECKS
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_applied && reset_n && create && create_rowptr) begin
+      assert (rowptr_high_next == rowptr_base[29:10] + 20'd1);
+    end
+  end
 
 endmodule

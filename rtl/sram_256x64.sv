@@ -11,11 +11,8 @@ module sram_256x64 (
 );
 
   logic [63:0] macro_read_data;
-  logic [73:0] macro_inputs;    // enables, addresses and write data
   logic [3:0]  test_data;
-  logic [3:0]  test_parity;
-
-  assign macro_inputs = {enable, write, address, write_data};
+  logic        test_select;     // registered test_mode, kept out of the chains
 
   logic enable_gated;
   logic write_gated;
@@ -34,20 +31,16 @@ module sram_256x64 (
 
   // TEST MODE READ DATA
   // No scan pattern writes the macro, so in test mode the read data comes
-  // from four scan flops instead and capture sees no unknown bit. In
-  // function the flops take the parity of four interleaved slices of the
-  // macro's inputs, which capture then observes.
-  always_comb begin
-    test_parity = '0;
-    for (int index = 0; index < $bits(macro_inputs); index++) begin
-      test_parity[index % 4] = test_parity[index % 4] ^ macro_inputs[index];
-    end
-  end
-
+  // from four scan flops instead and capture sees no unknown bit. The flops
+  // run as a twisted ring in function, because the top's macro inputs come
+  // too late for a parity tree ahead of them. The select is registered here
+  // from test_mode, so it starts beside the macro and not at the top's
+  // synchroniser.
   always_ff @(posedge clk) begin
-    test_data <= test_parity;
+    test_select <= test_mode;
+    test_data <= {test_data[2:0], ~test_data[3]};
   end
 
-  assign read_data = test_mode ? {16{test_data}} : macro_read_data;
+  assign read_data = test_select ? {16{test_data}} : macro_read_data;
 
 endmodule

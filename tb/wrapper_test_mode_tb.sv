@@ -98,8 +98,8 @@ module wrapper_test_mode_tb;
   endfunction
 
   // The test register is the wrapper's own four flops, so the bench compares
-  // against them by name. Their value after each edge follows the macro's
-  // inputs, which the bench varies every cycle.
+  // against them by name. In the register files their value after each edge
+  // follows the macro's inputs, which the bench varies every cycle.
   function automatic void check_test_mode(string name, logic [63:0] read_data, logic [3:0] test_data);
     if ($isunknown(test_data)) fail($sformatf("%s: test register %b is unknown", name, test_data));
     if ($isunknown(read_data)) fail($sformatf("%s: read data %h has unknown bits in test mode", name, read_data));
@@ -192,6 +192,14 @@ module wrapper_test_mode_tb;
     test_mode = 1'b1;
     scan_shift = 1'b0;
     random_reads();
+
+    // The top's wrappers run their test registers as a ring, so their scan
+    // load is a deposit.
+    force u_source.test_data = 4'b0110;
+    force u_bitmap.test_data = 4'b1001;
+    #0.1;
+    release u_source.test_data;
+    release u_bitmap.test_data;
     @(negedge clk);
     previous = u_source.test_data;
     for (int index = 0; index < NEVER_WRITTEN_CYCLES; index++) begin
