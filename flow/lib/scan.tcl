@@ -132,7 +132,54 @@ proc scan::pin_net {block name} {
 # then names that pin with %d for the chain, for example u_part0/scan_out[%d].
 # With out_enable, each scan output is ANDed with that net, so that it stays
 # low outside shift.
-proc scan::stitch {chains lockup clock exclude no_end report {source ""} {out_enable ""}} {
+# With column_um above zero, the flops are kept together by the cell that
+# drives their clock pin (a clock gate before the tree is built). Groups
+# follow one another by their mean x, and each group runs up and down in
+# columns of that width, so that few scan hops cross between branches.
+proc scan::clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return [$net getName]
+}
+
+proc scan::order_by_clock_driver {flops column_um} {
+    set block [ord::get_db_block]
+    set column [ord::microns_to_dbu $column_um]
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [scan::clock_driver [$block findInst [lindex $flop 0]]] $flop
+    }
+    set ranked {}
+    dict for {driver members} $groups {
+        set total 0
+        foreach flop $members {
+            incr total [lindex $flop 1]
+        }
+        lappend ranked [list [expr {$total / [llength $members]}] $members]
+    }
+    set order {}
+    foreach group [lsort -integer -index 0 $ranked] {
+        set keyed {}
+        foreach flop [lindex $group 1] {
+            set lane [expr {[lindex $flop 1] / $column}]
+            set height [expr {$lane % 2 ? -[lindex $flop 2] : [lindex $flop 2]}]
+            lappend keyed [list $lane $height $flop]
+        }
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+            lappend order [lindex $entry 2]
+        }
+    }
+    return $order
+}
+
+proc scan::stitch {chains lockup clock exclude no_end report {source ""} {out_enable ""} {column_um 0}} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
@@ -142,7 +189,11 @@ proc scan::stitch {chains lockup clock exclude no_end report {source ""} {out_en
         lappend flops [list [$inst getName] \
             [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set flops [lsort -integer -index 1 $flops]
+    if {$column_um > 0} {
+        set flops [scan::order_by_clock_driver $flops $column_um]
+    } else {
+        set flops [lsort -integer -index 1 $flops]
+    }
     set total [llength $flops]
     set clock_net [$block findNet $clock]
     if {$clock_net eq "NULL"} {
@@ -155,10 +206,14 @@ proc scan::stitch {chains lockup clock exclude no_end report {source ""} {out_en
         set end [expr {($chain + 1) * $total / $chains}]
         set stripe [lrange $flops $start [expr {$end - 1}]]
         set start $end
-        set half [expr {[llength $stripe] / 2}]
-        set down [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-        set up [lsort -integer -index 2 [lrange $stripe $half end]]
-        set order [concat $down $up]
+        if {$column_um > 0} {
+            set order $stripe
+        } else {
+            set half [expr {[llength $stripe] / 2}]
+            set down [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+            set up [lsort -integer -index 2 [lrange $stripe $half end]]
+            set order [concat $down $up]
+        }
 
         # Move the last flop that may end a chain to the end.
         set last [expr {[llength $order] - 1}]

@@ -17,6 +17,7 @@ set root_gates {u_clock_control/*}
 # The root gates are found as the drivers of top_clk and of each partition's
 # clock pin.
 set partition_clock_pin clk
+set clock_repeater_spacing 40     ;# um, BUFx12 on M5
 set top_clock_net top_clk
 set group_window 10                ;# ps, slow corner, aim
 set group_limit 50                 ;# ps, half the hierarchy's skew target

@@ -70,6 +70,62 @@ read_constraints $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK REPEATERS
+# The tree builder leaves a net with one sink alone, so a root gate's long
+# net to a partition's clock pin is driven by the gate itself. Buffers go on
+# the straight line from the driver to the sink, the first beside the
+# driver and the last beside the sink, whose pin load is large, at most
+# spacing um apart.
+proc repeat_clock_net {net buffer_cell spacing tag} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || [llength $sinks] != 1} {
+        stage_failed "net [$net getName] needs one driver and one sink for repeaters"
+    }
+    set sink [lindex $sinks 0]
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$sink getAvgXY] found x1 y1
+    set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set count [expr {int(ceil($length / $spacing)) + 1}]
+
+    $sink disconnect
+    set current $net
+    for {set index 0} {$index < $count} {incr index} {
+        set name [string map {\\ {} [ _ ] _ / _ . _} [$net getName]]_${tag}$index
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / ($count - 1)}] \
+            [expr {$y0 + ($y1 - $y0) * $index / ($count - 1)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $current
+        set current [odb::dbNet_create $block ${name}_net]
+        $current setSigType CLOCK
+        [$buffer findITerm Y] connect $current
+    }
+    $sink connect $current
+    return [list $length $count]
+}
+
+# PARTITION CLOCK PINS
+foreach {name gate} $partition_gates {
+    set net [[$block findInst $name] findITerm $partition_clock_pin]
+    lassign [repeat_clock_net [$net getNet] $clock_buffer $clock_repeater_spacing repeater] length count
+    puts [format "CLOCK %s clock pin: %d repeaters over %.1f um" $name $count $length]
+}
+estimate_parasitics -placement
+foreach {name gate} $partition_gates {
+    puts [format "CLOCK %s clock pin slew %.1f ps" $name \
+        [get_property [get_pins $name/$partition_clock_pin] slew_max]]
+}
+
 # GATED BRANCHES
 balance_gated_branches $clock_gate_window $clock_delay_buffer $root_gates
 

@@ -17,9 +17,10 @@ global_placement -skip_io -density $place_density -pad_left $place_padding -pad_
 # SCAN CHAINS
 # Each of the eight chains comes out of partition 0 and runs through the
 # top's own segment to scan_out, which is held low while the internal scan
-# enable is low.
+# enable is low. Flops behind one clock gate stay together, in columns of
+# scan_column um, to keep scan hops off branches of unequal depth.
 scan::stitch $scan_chains $lockup_cell $scan_clock $scan_exclude $scan_no_end $::env(OUT)/chains.txt \
-    $scan_source $scan_out_enable
+    $scan_source $scan_out_enable $scan_column
 global_connect
 check_supply_pins
 

@@ -17,12 +17,14 @@ set scan_clock top_clk
 # the withheld-frame flag and scan_frame run on the core clock while the
 # groups shift, so they stay out of the chains. So does the reset
 # synchroniser, whose first stage may feed nothing but the second. The root
-# gates take no test enable.
-set scan_exclude {u_clock_control/phase* u_clock_control/u_test_mode_sync/* u_clock_control/u_reset_sync/* u_clock_control/scan_enable_q* u_clock_control/frame_withheld* u_clock_control/scan_frame* u_clock_control/*/u_icg}
+# gates take no test enable. Each SRAM wrapper's registered test_mode
+# must hold in shift and capture, so it stays out too.
+set scan_exclude {u_clock_control/phase* u_clock_control/u_test_mode_sync/* u_clock_control/u_reset_sync/* u_clock_control/scan_enable_q* u_clock_control/frame_withheld* u_clock_control/scan_frame* u_clock_control/*/u_icg *test_select*}
 set scan_no_end {}
 # The top's segment of chain k starts at partition 0's scan_out[k].
 set scan_source {u_part0/scan_out[%d]}
 set scan_out_enable scan_enable
+set scan_column 20                 ;# um
 
 # PLACEMENT
 set place_density 0.60
