@@ -364,9 +364,11 @@ reset.
 - Raw gating. ``rst_n`` gates ``edge_tready``, ``result_tvalid`` and
   ``fetch_arvalid`` through one AND2 at each pin, so those outputs are low in
   every cycle that starts with ``rst_n`` low, from the first. Inside the
-  block ``rst_n`` also closes ``edge_tvalid``, ``result_tready`` and
-  ``fetch_arready``, so no unit counts a handshake that the port did not
-  make (rtl/spmv_engine.sv). The path from ``rst_n`` to the three outputs has
+  block only ``port_open`` closes ``edge_tvalid``, ``result_tready`` and
+  ``fetch_arready``. A unit can therefore count a handshake that the pin
+  withheld in the two cycles before its reset arrives, and that reset then
+  clears it, so ``rst_n`` has no path into any unit's state
+  (rtl/spmv_engine.sv). The path from ``rst_n`` to the three outputs has
   a 1,400 ps maximum delay with the 400 ps input delay counted in, which
   leaves 600 ps inside for ``edge_tready`` and ``result_tvalid`` and 500 ps
   for ``fetch_arvalid``, and no hold check.

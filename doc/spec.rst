@@ -650,7 +650,11 @@ each top unit, so every functional register has a synchronous reset and every
 unit leaves reset in the same cycle. The raw ``rst_n`` also gates
 ``edge_tready``, ``result_tvalid`` and ``fetch_arvalid`` at the ports, so they
 are low in every cycle in which ``rst_n`` is low, from the first (design review
-R8). That gating path has a maximum-delay bound and no hold check.
+R8). That gating path has a maximum-delay bound and no hold check. Inside,
+only ``port_open`` gates the incoming side of each handshake, because a
+transfer that a unit counts while the pin is closed is cleared by the reset
+two cycles later, and the raw ``rst_n`` then reaches no unit's state (it read
+-106 ps into the fetch's count at placement before this).
 
 After release the partitions clear their accumulators and visited store
 (128 cycles) before ``edge_tready`` rises. The ingress then accepts and

@@ -102,15 +102,25 @@ module distributor #(
   logic                  room_added;
   logic                  room_next;
 
+  // pop comes late from the arbitration as well, so each lane's count and
+  // room are formed for both pop outcomes and pop selects last.
   always_comb begin
     room_kept = 1'b1;
     room_added = 1'b1;
     for (int lane = 0; lane < 8; lane++) begin
-      reserved_kept[lane] = reserved[lane] - COUNT_BITS'(pop[lane]) - COUNT_BITS'(in_valid && !in_update[lane]);
-      reserved_added[lane] = reserved_kept[lane] + COUNT_BITS'(1);
+      logic [COUNT_BITS-1:0] held;
+      logic [COUNT_BITS-1:0] held_popped;
+      logic [COUNT_BITS-1:0] held_added;
+      held = reserved[lane] - COUNT_BITS'(in_valid && !in_update[lane]);
+      held_popped = held - COUNT_BITS'(1);
+      held_added = held + COUNT_BITS'(1);
+      reserved_kept[lane] = pop[lane] ? held_popped : held;
+      reserved_added[lane] = pop[lane] ? held : held_added;
       reserved_next[lane] = issue_last ? reserved_added[lane] : reserved_kept[lane];
-      room_kept = room_kept && (reserved_kept[lane] < COUNT_BITS'(LANE_DEPTH));
-      room_added = room_added && (reserved_added[lane] < COUNT_BITS'(LANE_DEPTH));
+      room_kept = room_kept && (pop[lane] ? (held_popped < COUNT_BITS'(LANE_DEPTH))
+                                          : (held < COUNT_BITS'(LANE_DEPTH)));
+      room_added = room_added && (pop[lane] ? (held < COUNT_BITS'(LANE_DEPTH))
+                                            : (held_added < COUNT_BITS'(LANE_DEPTH)));
     end
     room_next = issue_last ? room_added : room_kept;
   end

@@ -20,6 +20,7 @@ module ingress (
 
   input  logic         engine_ready,
   input  logic         stream_open,
+  input  logic         stream_open_next,
   input  logic [1:0]   stream_kind,             // 0 pull, 1 push, 2 streamed
   input  logic         step_finished,
   output logic         step_start,
@@ -62,6 +63,16 @@ module ingress (
 
   (* keep *) always_ff @(posedge clk) begin
     reset_n <= rst_n;
+  end
+
+  // STREAM COPY
+  // The decode starts from this unit's own copy of stream_open, because
+  // step_control sits too far away for the record paths into the gather
+  // and the distributor.
+  logic stream_local;
+
+  (* keep *) always_ff @(posedge clk) begin
+    stream_local <= stream_open_next;
   end
 
   localparam logic [3:0] KIND_EDGE = 4'd1;
@@ -228,14 +239,14 @@ module ingress (
   logic       step_leave;
   logic [7:0] step_end_records;
 
-  assign streaming = beat_valid && (mode == MODE_STEP) && stream_open;
+  assign streaming = beat_valid && (mode == MODE_STEP) && stream_local;
   assign response = streaming && (stream_kind != STREAM_STREAMED);
   assign rowptr_beat = (stream_kind == STREAM_PUSH) && request_rowptr;
 
   // The step's own release term is used wherever the mode is already known
   // to be MODE_STEP. That keeps the frontier load handshake out of the
   // decode paths into gather, fetch and the barrier count.
-  assign step_leave = beat_valid && stream_open && (gather_count != 2'd2);
+  assign step_leave = beat_valid && stream_local && (gather_count != 2'd2);
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -417,9 +428,9 @@ module ingress (
       MODE_FRONTIER: ready_next = !beat_valid_next;
       MODE_STEP: begin
         if (stream_kind == STREAM_STREAMED) begin
-          ready_next = stream_open && stream_room && !stream_closed_next;
+          ready_next = stream_local && stream_room && !stream_closed_next;
         end else begin
-          ready_next = stream_open && stream_room && owed_after;
+          ready_next = stream_local && stream_room && owed_after;
         end
       end
       default:       ready_next = 1'b0;
@@ -433,6 +444,21 @@ module ingress (
       edge_ready <= 1'b0;
     end else begin
       edge_ready <= ready_next && port_open_next;
+    end
+  end
+
+  // CONTROL CHECKS
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_applied && reset_n) begin
+      assert (stream_local == stream_open);
     end
   end
 

@@ -56,20 +56,19 @@ module spmv_engine (
   );
 
   // PORT GATE
-  // The raw reset closes the three handshakes from the first cycle of reset,
-  // and port_open keeps them closed until the reset has reached the units.
-  // Both sides of each handshake are gated, so a unit never counts one that
-  // the port did not make. On the output side port_open is already inside
-  // each unit's own register, and rst_n is the only term left at the pin.
-  logic port_enable;
+  // The raw reset closes the three handshakes at the pins from the first
+  // cycle of reset, and port_open keeps them closed until the reset has
+  // reached the units. Inside, only port_open gates the incoming side: a
+  // unit may count a transfer that the pin withheld in the two cycles
+  // before its reset arrives, and the reset then clears it, so rst_n has
+  // no path into the units' state.
   logic edge_valid;
   logic fetch_ready;
   logic result_ready;
 
-  assign port_enable = rst_n && port_open;
-  assign edge_valid = edge_tvalid && port_enable;
-  assign fetch_ready = fetch_arready && port_enable;
-  assign result_ready = result_tready && port_enable;
+  assign edge_valid = edge_tvalid && port_open;
+  assign fetch_ready = fetch_arready && port_open;
+  assign result_ready = result_tready && port_open;
 
   // INGRESS
   logic         edge_ready;
@@ -83,6 +82,7 @@ module spmv_engine (
   logic         visited_clear;
   logic         engine_ready;
   logic         stream_open;
+  logic         stream_open_next;
   logic [1:0]   stream_kind;
   logic         step_finished;
   logic         step_start;
@@ -134,6 +134,7 @@ module spmv_engine (
     .visited_clear    (visited_clear),
     .engine_ready     (engine_ready),
     .stream_open      (stream_open),
+    .stream_open_next (stream_open_next),
     .stream_kind      (stream_kind),
     .step_finished    (step_finished),
     .step_start       (step_start),
@@ -531,6 +532,7 @@ module spmv_engine (
     .beat_held       (beat_held),
     .visited_clear   (visited_clear),
     .stream_open     (stream_open),
+    .stream_open_next (stream_open_next),
     .stream_kind     (stream_kind),
     .step_finished   (step_finished),
     .push            (push),

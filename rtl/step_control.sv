@@ -13,6 +13,7 @@ module step_control (
   input  logic        beat_held,
   input  logic        visited_clear,
   output logic        stream_open,
+  output logic        stream_open_next,        // loads the ingress's copy
   output logic [1:0]  stream_kind,
   output logic        step_finished,
 
@@ -132,6 +133,18 @@ module step_control (
   assign swap = (state == STATE_SWAP);
   assign summary_request = (state == STATE_SUMMARY);
   assign fetch_push = push;
+
+  always_comb begin
+    stream_open_next = stream_open;
+    if (!reset_n) begin
+      stream_open_next = 1'b0;
+    end else if ((state == STATE_START) && (partition_ready == 4'b1111) && !visited_wait) begin
+      stream_open_next = 1'b1;
+    end else if ((state == STATE_STREAM) &&
+                 ((stream_kind == STREAM_STREAMED) ? step_end : (fetch_done && !beat_held))) begin
+      stream_open_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
