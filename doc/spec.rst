@@ -752,14 +752,11 @@ Bench runs
      - or-and steps with automatic direction until the frontier is empty, with
        a streamed pull step and ``VISITED_CLEAR``
    * - ``test=reset_short``
-     - 1-cycle reset in mid-traffic with all three ports stalled, then a
-       transfer in the first legal cycle on each port; then a reset during a
-       pull step on the crowded tile with no port held, followed by a push
-       step of one degree-1 vertex whose result is checked
+     - 1-cycle resets in mid-traffic (see Resets below), each followed by a
+       transfer in the first legal cycle on each port and a checked step
    * - ``test=reset_long``
-     - 4-cycle reset in mid-traffic, stale fetch beats after release, then
-       the restart packet and a full step, and the same reset during a pull
-       step as in ``reset_short``
+     - the same sequence with 4-cycle resets, so stale fetch beats arrive
+       after the release and are discarded until the restart packet
    * - ``test=packet_wait``
      - a waiting packet that changes ``SEMIRING`` while ``result_tready`` holds
        the sweep
@@ -770,6 +767,56 @@ Bench runs
 The runs together stay under 40 seconds. ``UPDATE_QUEUE_DEPTH`` is set only by
 its default, so the workload at depths 4 and 16 is a bench build on a copy of
 the RTL with the default changed, outside sign-off.
+
+Resets
+~~~~~~
+
+The specification describes three resets, and the bench asserts each one
+alone with traffic running:
+
+* ``rst_n``, which resets the whole engine. The reset runs assert it in the
+  fetch phase of a push step and of a pull step with all three ports
+  stalled, in a sweep whose results are held (every result credit out and a
+  packet waiting), halfway through a vector load, during a visited clear
+  with a frontier load under way, and with a crowded pull stream flowing.
+* A ``VISITED_CLEAR`` write, which clears the visited bits alone. It is sent
+  after a masked step with a restart, a frontier load, a vector load and the
+  start right behind it in consecutive beats, and once more with the start
+  in the next beat. The loads must be applied, the step must wait for the
+  clear, and each step must give the results of the step before the clear.
+* The restart packet, which ends the discard state. The beat after it
+  arrives in the next cycle and must be decoded as a packet. A restart
+  outside the discard state must change nothing.
+
+The partitions' resets are registered copies of the synchronised ``rst_n``,
+so they cannot be asserted alone from the ports. They are covered by every
+``rst_n`` reset above.
+
+After a reset the bench checks the reset state and the first accesses:
+
+* ``edge_tready`` rises in the cycle that ends with edge 135, and the
+  restart queued before it is taken on that edge.
+* The restart, a frontier load and a start packet follow one another with
+  no register write, so the step is an automatic pull (``THRESHOLD`` 0) of
+  no beats (``EDGE_BEATS`` 0). Its summary must be step 0, with no result,
+  and must be first valid on edge S+151 of its start packet.
+* The next step writes only ``DIRECTION``, ``EDGE_BASE`` and ``EDGE_BEATS``,
+  so ``SEMIRING``, ``MASK``, ``ROWPTR_BASE`` and ``FETCH_ID`` act at their
+  reset values. The same step is then repeated with masking, and must give
+  the same results, because the reset cleared every visited bit.
+* After the reset in a held sweep, the first step of the run is repeated.
+  It gives a result at nearly every vertex from a frontier of 64 sources, so
+  once the next frontier queue is full each partition sends two results a
+  cycle and the sweep runs on its result credits. It must take the same
+  number of cycles at the result port as the first time. In
+  ``test=reset_short`` that is 1,140 cycles for 7,913 results, and one
+  partition credit lost at the reset makes it 1,141.
+
+In every run, no step may be numbered other than by the steps since reset,
+``fetch_arvalid`` and ``result_tvalid`` may not rise unless a start packet
+has been taken since the last summary, and a pull step's first request must
+be valid on edge S+5 of its start packet when no visited clear is in front
+of it.
 
 Assertions
 ~~~~~~~~~~

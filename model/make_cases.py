@@ -41,6 +41,11 @@ OP_WAIT_FIFO = 0x0F
 OP_MEMORY = 0x10
 OP_FLOOR = 0x11
 OP_RESULT_FLOOR = 0x12
+OP_SWEEP_SPAN = 0x13
+
+# SWEEP SPAN
+SPAN_RECORD = 1
+SPAN_REPEAT = 2
 
 # HOLD PORTS
 HOLD_EDGE = 1
@@ -133,8 +138,8 @@ class Run:
         for name, value in registers.items():
             self.write(names[name], value)
 
-    def clear_visited(self):
-        self.write(VISITED_CLEAR, 0)
+    def clear_visited(self, wait=True):
+        self.write(VISITED_CLEAR, 0, wait)
 
     def load_frontier(self, vertices, wait=True, applied=True):
         vertices = sorted(set(vertices))
@@ -355,6 +360,13 @@ def sweep_edges(rng, sources_each):
             edges.extend((source, destination, rng.randrange(256))
                          for source in rng.sample(range(VERTICES), sources_each))
     return edges
+
+
+def dense_edges(rng, sources):
+    """One edge into every destination from a few sources, so that a frontier of
+    those sources gives a result at every vertex and the sweep runs full."""
+    chosen = sorted(rng.sample(range(VERTICES), sources))
+    return [(rng.choice(chosen), destination, rng.randrange(1, 256)) for destination in range(VERTICES)], chosen
 
 
 def streamed_beats(rng, edges, frontier):
@@ -601,13 +613,17 @@ def packet_wait_run(tile, edges):
     return run
 
 
-def reset_run(name, seed, tile, low_cycles, crowded):
-    run = Run(name, seed, watchdog_cycles=80000)
+def reset_run(name, seed, tile, low_cycles, crowded, swept):
+    run = Run(name, seed, watchdog_cycles=120000)
     run.tile = tile
     edge_base, rowptr_base = 0x00100000, 0x00200000
     run.place_tile(tile, edge_base, rowptr_base)
     config = dict(edge_base=edge_base, edge_beats=len(tile.edge_beats), rowptr_base=rowptr_base, fetch_id=5)
     stalled = HOLD_EDGE | HOLD_RESULT | HOLD_FETCH
+
+    # The same tile's row pointers also sit at beat 0, where ROWPTR_BASE
+    # points after a reset
+    run.regions.append((tile.number, 0, len(tile.rowptr_beats), len(tile.edge_beats)))
 
     def fresh_start(semiring, direction, frontier):
         run.restart()
@@ -615,7 +631,31 @@ def reset_run(name, seed, tile, low_cycles, crowded):
         run.load_frontier(frontier)
         run.load_vector(random_values(run.rng, semiring, 0, 900))
 
+    # Reference sweep, repeated after the reset in a held sweep below. Every
+    # vertex gets a result, so once the next frontier queue is full each
+    # partition sends two results a cycle and the sweep runs on its result
+    # credits.
+    swept_base = 0x00600000
+    swept_tile, swept_sources = swept
+    swept_values = random_values(run.rng, MIN_PLUS, 0, 0x7FFF)
+
+    def swept_step(span):
+        run.use_tile(swept_tile)
+        run.configure(semiring=MIN_PLUS, mask=0, direction=PULL, edge_base=swept_base,
+                      edge_beats=len(swept_tile.edge_beats))
+        run.load_frontier(swept_sources)
+        run.load_vector(swept_values)
+        run.op(OP_SWEEP_SPAN, span)
+        run.start_step(swept_tile)
+        run.wait_results()
+        run.use_tile(tile)
+
     run.reset(6)
+    run.place_tile(swept_tile, swept_base)
+    run.restart()
+    swept_step(SPAN_RECORD)
+
+    # A restart outside the discard state changes nothing
     fresh_start(MIN_PLUS, PULL, run.rng.sample(range(VERTICES), 2000))
     run.start_step()
     run.wait_results()
@@ -633,20 +673,50 @@ def reset_run(name, seed, tile, low_cycles, crowded):
     run.start_step()
     run.wait_results()
 
-    # Sweep, results held and a packet waiting
-    run.configure(semiring=MIN_PLUS, direction=PULL)
-    run.load_frontier(run.rng.sample(range(VERTICES), 3000))
-    run.load_vector(random_values(run.rng, MIN_PLUS))
-    run.start_step()
+    # Sweep, results held and a packet waiting, after a masked step that
+    # set visited bits across the tile. Every register then differs from its
+    # reset value.
+    run.configure(semiring=PLUS_TIMES, direction=PUSH, mask=1, threshold=8191)
+    for held in (False, True):
+        run.load_frontier(run.rng.sample(range(VERTICES), 1000))
+        run.load_vector(random_values(run.rng, PLUS_TIMES, 1, 900))
+        run.start_step()
+        if not held:
+            run.wait_results()
     run.op(OP_WAIT_RESULT_BEATS, 3)
     run.hold(stalled & ~HOLD_EDGE, 100000)
     run.write(SEMIRING, OR_AND, wait=False, applied=False)
     run.op(OP_WAIT_CYCLES, 10)
     run.reset(low_cycles, abandon=True)
-    fresh_start(OR_AND, AUTOMATIC, run.rng.sample(range(VERTICES), 100))
-    run.write(THRESHOLD, 8191)
-    run.start_step()
-    run.wait_results()
+
+    # Reset state. The restart, a frontier load and the start are queued
+    # before the port opens, so each beat follows the one before it in the
+    # next cycle. With registers at their reset values the step is an
+    # automatic pull (THRESHOLD 0) of no beats, numbered 0, whose summary
+    # comes on the stated edge.
+    run.restart(wait=False)
+    run.load_frontier(run.rng.sample(range(VERTICES), 40), wait=False)
+    direction, results = run.start_step(Tile([]))
+    assert direction == PULL and not results
+
+    # SEMIRING, MASK, ROWPTR_BASE and FETCH_ID left at their reset values,
+    # then the same step masked. The visited bits set before the reset must
+    # be gone, so both steps give the same results.
+    run.configure(direction=PUSH, edge_base=edge_base, edge_beats=len(tile.edge_beats))
+    frontier = run.rng.sample(range(VERTICES), 300)
+    values = random_values(run.rng, MIN_PLUS)
+    outcomes = []
+    for mask in (None, 1):
+        if mask is not None:
+            run.write(MASK, mask)
+        run.load_frontier(frontier)
+        run.load_vector(values)
+        outcomes.append(run.start_step()[1])
+    assert outcomes[0] == outcomes[1]
+
+    # The reference sweep again, to the cycle
+    swept_step(SPAN_REPEAT)
+    run.configure(**config)
 
     # Fetch phase of a pull step, whole bursts still owed
     run.configure(semiring=PLUS_TIMES, direction=PULL)
@@ -668,6 +738,40 @@ def reset_run(name, seed, tile, low_cycles, crowded):
     fresh_start(PLUS_TIMES, PULL, run.rng.sample(range(VERTICES), 700))
     run.start_step()
     run.wait_results()
+
+    # Visited clear in mid-traffic. A masked step sets visited bits, then the
+    # clear is written with a restart, a frontier load, a vector load and the
+    # start right behind it. The restart must change nothing, the loads must
+    # be taken while the partitions clear, and the step must wait for the
+    # clear. The next step follows its own clear in the next beat.
+    run.configure(semiring=OR_AND, mask=1, direction=PULL)
+    frontier = run.rng.sample(range(VERTICES), 1500)
+    values = random_values(run.rng, OR_AND)
+    run.load_frontier(frontier)
+    run.load_vector(values)
+    run.start_step()
+    run.clear_visited(wait=False)
+    run.restart(wait=False)
+    run.load_frontier(frontier, wait=False)
+    run.load_vector(values, wait=False)
+    _, cleared = run.start_step()
+    run.wait_results()
+    _, repeated = run.start_step(clear_visited=True)
+    run.wait_results()
+    assert cleared and repeated == cleared
+
+    # Reset during a visited clear, a frontier load under way. The visited
+    # bits set by the last step must be gone after the reset.
+    run.clear_visited(wait=False)
+    run.load_frontier(run.rng.sample(range(VERTICES), 3000), wait=False, applied=False)
+    run.op(OP_WAIT_CYCLES, 20)
+    run.reset(low_cycles)
+    fresh_start(OR_AND, PULL, frontier)
+    run.write(MASK, 1)
+    run.load_vector(values)
+    _, after_reset = run.start_step()
+    run.wait_results()
+    assert after_reset == cleared
 
     # Reset with the stream flowing and no port held. Sources 512 to 1023 of the
     # crowded tile send half their records to bank 1 of partition 0, so that
@@ -740,13 +844,16 @@ def main():
     crowded = pull_only(Tile.grouped(crowded_edges(random.Random(12), 4096)))
     swept = pull_only(Tile.grouped(sweep_edges(random.Random(13), 2)))
     mixed, wide = push_tile(random.Random(3))
+    dense_list, dense_sources = dense_edges(random.Random(14), 64)
+    dense = pull_only(Tile.grouped(dense_list))
     barrier, barrier_vertex, follower = barrier_tile(random.Random(9))
 
     if CASES.exists():
         shutil.rmtree(CASES)
     tiles = CASES / "tiles"
     tiles.mkdir(parents=True)
-    for number, tile in enumerate([grouped, shuffled, sparse, medium, mixed, barrier, crowded, swept], start=1):
+    for number, tile in enumerate([grouped, shuffled, sparse, medium, mixed, barrier, crowded, swept, dense],
+                                  start=1):
         tile.number = number
         write_tile(tiles / f"tile{number}.hex", tile.edge_beats + (tile.rowptr_beats or []))
 
@@ -759,8 +866,8 @@ def main():
         barrier_run(barrier, barrier_vertex, follower),
         semiring_run(mixed),
         bfs_run(sparse, sparse_edges),
-        reset_run("reset_short", 6, mixed, 1, crowded),
-        reset_run("reset_long", 7, mixed, 4, crowded),
+        reset_run("reset_short", 6, mixed, 1, crowded, (dense, dense_sources)),
+        reset_run("reset_long", 7, mixed, 4, crowded, (dense, dense_sources)),
         packet_wait_run(mixed, tile_edges(mixed)),
         test_mode_run(mixed),
     ]

@@ -8,12 +8,14 @@ module spmv_tb;
   localparam int MEMORY_RECORDS = 139264;
   localparam int REGION_WORDS = 16;
   localparam int EXPECT_WORDS = 64;
-  localparam int RESULT_WORDS = 32768;
+  localparam int RESULT_WORDS = 65536;
   localparam int IDLE_LIMIT = 20000;
   localparam int ERROR_LIMIT = 100;
   localparam int OUTSTANDING_LIMIT = 16;
   localparam int ROWPTR_BEATS = 1024;
   localparam int PORT_OPEN_EDGE = 135;
+  localparam int FIRST_FETCH_EDGES = 5;      // after the start packet's handshake
+  localparam int EMPTY_SUMMARY_EDGES = 151;  // pull step with EDGE_BEATS of 0
 
   // SCRIPT OPCODES
   localparam logic [7:0] OP_END = 8'h00;
@@ -35,6 +37,7 @@ module spmv_tb;
   localparam logic [7:0] OP_MEMORY = 8'h10;
   localparam logic [7:0] OP_FLOOR = 8'h11;
   localparam logic [7:0] OP_RESULT_FLOOR = 8'h12;
+  localparam logic [7:0] OP_SWEEP_SPAN = 8'h13;
 
   // RECORD KINDS
   localparam logic [3:0] KIND_PADDING = 4'd0;
@@ -187,8 +190,16 @@ module spmv_tb;
   int unsigned  first_result_cycle;
   int unsigned  last_result_cycle;
   int unsigned  result_floor;
-  int           step_base;
-  logic         step_base_known;
+  int unsigned  sweep_span_reference;
+  int unsigned  sweep_span_mode;     // 1 records the next step's span, 2 holds the next step to it
+
+  // Step in progress, from its start packet's handshake to its summary
+  logic         step_running;
+  int unsigned  start_cycle;
+  logic         start_timed;         // no visited clear in front of the start, no test mode since
+  logic         clear_pending;
+  logic         fetch_seen;
+  logic         result_seen;
 
   // Port protocol history
   logic         result_waiting;
@@ -315,11 +326,21 @@ module spmv_tb;
           8'h05: edge_beats = head[39:16];
           8'h06: rowptr_base = head[45:16];
           8'h07: fetch_id = head[19:16];
+          8'h08: clear_pending = 1'b1;
           default: ;
         endcase
       end
       8'h02: payload_left = 256;
       8'h03: payload_left = (int'(head[29:16]) + 31) / 32;
+      8'h04: begin
+        if (step_running) fail("start packet taken while a step is running");
+        step_running = 1'b1;
+        start_cycle = cycle;
+        start_timed = !clear_pending && !test_mode;
+        clear_pending = 1'b0;
+        fetch_seen = 1'b0;
+        result_seen = 1'b0;
+      end
       default: ;
     endcase
   endfunction
@@ -355,14 +376,9 @@ module spmv_tb;
     count = expect_mem[expect_next + 1][31:0];
     relative = expected[59:48];
 
-    if (!step_base_known) begin
-      step_base = int'(summary[59:48]) - int'(relative);
-      step_base_known = 1'b1;
-      if (step_base != 0 && step_base != 1)
-        fail($sformatf("first step after reset numbered %0d", summary[59:48]));
-    end
-    if (summary[59:48] != 12'(relative + step_base))
-      fail($sformatf("step number %0d, expected %0d", summary[59:48], 12'(relative + step_base)));
+    // The model numbers steps from 0 after each reset, as the summary must
+    if (summary[59:48] != 12'(relative))
+      fail($sformatf("step number %0d, expected %0d", summary[59:48], relative));
     if (summary[47:0] != expected[47:0])
       fail($sformatf("step %0d summary: results %0d push %0d overflow %0d applied %0d, expected %0d %0d %0d %0d",
                      steps_done, summary[13:0], summary[14], summary[15], summary[47:16],
@@ -394,6 +410,8 @@ module spmv_tb;
     $display("step %0d: %0d results, %s, %0d edges applied, %0d result beats", steps_done, count,
              summary[14] ? "push" : "pull", summary[47:16], step_result_beats + 1);
     if (result_floor != 0) print_result_figure();
+    if (sweep_span_mode != 0) check_sweep_span();
+    step_running = 1'b0;
     received.delete();
     expect_next += 2;
     result_next += count;
@@ -411,6 +429,24 @@ module spmv_tb;
     if (rate < result_floor)
       fail($sformatf("sweep_results_per_kcycle %0d is below its floor of %0d", rate, result_floor));
     result_floor = 0;
+  endfunction
+
+  // A sweep repeated from the same engine state must take the same cycles at
+  // the result port. One that takes longer after a reset has lost result
+  // credits or buffer entries that the reset should have returned.
+  function automatic void check_sweep_span();
+    int unsigned span = step_result_records == 0 ? 0 : last_result_cycle - first_result_cycle + 1;
+    if (sweep_span_mode == 1) begin
+      sweep_span_reference = span;
+      $display("sweep span %0d cycles for %0d results, kept as reference", span, step_result_records);
+    end else begin
+      $display("sweep span %0d cycles for %0d results, reference %0d", span, step_result_records,
+               sweep_span_reference);
+      if (span == 0 || span != sweep_span_reference)
+        fail($sformatf("repeated sweep took %0d cycles at the result port, the same sweep took %0d",
+                       span, sweep_span_reference));
+    end
+    sweep_span_mode = 0;
   endfunction
 
   // A reset drops the step in progress. What it sent so far must still be correct.
@@ -516,6 +552,31 @@ module spmv_tb;
         FROM_MEMORY: take_response_beat(taken_beat);
         default: ;
       endcase
+    end
+
+    // First handshakes of a step. Nothing may leave on the fetch or result
+    // port before a start packet has been taken, so a stale request or
+    // result after a reset fails here. A start with no visited clear in
+    // front of it fetches and sweeps on the stated edges.
+    if (test_mode) start_timed = 1'b0;
+    if (fetch_arvalid && rst_n) begin
+      if (!step_running) fail("fetch_arvalid high with no step started");
+      else if (!fetch_seen) begin
+        fetch_seen = 1'b1;
+        if (start_timed && step_direction == DIRECTION_PULL && cycle - start_cycle != FIRST_FETCH_EDGES)
+          fail($sformatf("first fetch_arvalid %0d edges after the start packet, expected %0d",
+                         cycle - start_cycle, FIRST_FETCH_EDGES));
+      end
+    end
+    if (result_tvalid && rst_n) begin
+      if (!step_running) fail("result_tvalid high with no step started");
+      else if (!result_seen) begin
+        result_seen = 1'b1;
+        if (start_timed && step_direction == DIRECTION_PULL && edge_beats == 0
+            && cycle - start_cycle != EMPTY_SUMMARY_EDGES)
+          fail($sformatf("first result beat of a pull step of no beats %0d edges after its start packet, expected %0d",
+                         cycle - start_cycle, EMPTY_SUMMARY_EDGES));
+      end
     end
 
     // Fetch requests
@@ -650,7 +711,8 @@ module spmv_tb;
     edge_beats = '0;
     rowptr_base = '0;
     fetch_id = '0;
-    step_base_known = 1'b0;
+    step_running = 1'b0;
+    clear_pending = 1'b0;
     fetch_waiting = 1'b0;
     result_waiting = 1'b0;
   endtask
@@ -798,8 +860,14 @@ module spmv_tb;
     first_result_cycle = 0;
     last_result_cycle = 0;
     result_floor = 0;
-    step_base = 0;
-    step_base_known = 1'b0;
+    sweep_span_reference = 0;
+    sweep_span_mode = 0;
+    step_running = 1'b0;
+    start_cycle = 0;
+    start_timed = 1'b0;
+    clear_pending = 1'b0;
+    fetch_seen = 1'b0;
+    result_seen = 1'b0;
     result_waiting = 1'b0;
     fetch_waiting = 1'b0;
     test_cycles = 0;
@@ -909,6 +977,7 @@ module spmv_tb;
         end
         OP_FLOOR: figure_floor = argument[31:0];
         OP_RESULT_FLOOR: result_floor = argument[31:0];
+        OP_SWEEP_SPAN: sweep_span_mode = argument[1:0];
         default: stop_run($sformatf("unknown script word %h", word));
       endcase
       script_pc++;
