@@ -1,0 +1,108 @@
+Mutants after the reset tests
+=============================
+
+Runs, with the default draw, on the RTL of commit 52136a6:
+
+- ``signoff run signoff/spmv_engine.toml --only lock,design,bench,mutants -j 2``
+- ``signoff run signoff/spmv_partition.toml --only lock,design,bench,mutants -j 2``
+
+each once with the bench of 52136a6 and once with the bench of commit
+f60d172, which adds the reset tests (doc/spec.rst, "Resets").
+
+The lines of the second pair of runs, top then partition:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1254 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  mutants      2 of 2 items passed, 282 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+   * - top
+     - 52136a6
+     - 25 of 30
+     - 17 of 20
+   * - top
+     - f60d172
+     - 25 of 30
+     - 17 of 20
+   * - partition
+     - 52136a6
+     - 28 of 30
+     - 18 of 20
+   * - partition
+     - f60d172
+     - 28 of 30
+     - 18 of 20
+
+The draw has moved since runs/mutants_1.rst and runs/mutants_2.rst, because
+the memory wrappers gained their test registers (commit eb35141). Five of
+the twelve survivors now sit in that logic, and the top fails its bar of 26
+by one mutant with either bench. The reset tests catch no survivor of this
+draw. Each survivor changes no output of the engine in functional mode, for
+the reasons below, so no test written from the specification can catch it.
+The top's mutants check stays a listed miss.
+
+Survivors in the memory wrappers' test registers
+------------------------------------------------
+
+In test mode each wrapper returns four flops as its read data, and in
+function those flops take the parity of four slices of the macro's inputs.
+The functional read data never comes from them.
+
+- Top 1 (``sram_256x64.sv:43``, a parity term stuck at 0, source bank 2),
+  top 11 (``sram_128x64.sv:43``, the same in frontier bitmap 0), top 15 and
+  partition 6 (``regfile_64x64.sv:47``, a parity term of the visited store
+  stuck at 1), and top 27 (``regfile_128x64.sv:51``, bit 3 of an
+  accumulator bank's test register stuck at 0).
+
+They change the engine's ports only in capture, through whatever the
+functional logic does with the test registers, which is a value of the
+macros' inputs in the last functional cycle. The interface defines the
+ports in test mode only for the group clocks, ``scan_frame`` and the scan
+enable, so there is nothing to compare them with. The scan chains, which
+would observe these flops directly, are inserted after synthesis and are
+not in the RTL that the mutants are drawn from.
+tb/wrapper_test_mode.sh checks each wrapper's read data against its test
+register in test mode, but not the parity that loads the register, and it
+is not a bench of the top, so it does not count here.
+
+Other survivors
+---------------
+
+- Top 10 (``step_control.sv:119``, partition 0's ready bit ignored in the
+  wait after a visited clear). Every partition receives the clear on the
+  same edge over links of equal depth and drops ``ctl_ready`` in the same
+  cycle, so the other three bits always agree with it. The proof cannot
+  show this because it cuts out the partitions.
+- Top 100 (``sram_256x64.sv:23``, a source bank's gated enable stuck at 1).
+  The bank reads in every cycle, but the gather uses read data only in the
+  cycle after a read it issued, and its write is the vector write, which
+  also drives the enable. Only power changes.
+- Top 103 (``sweep.sv:174``, the even row's reached bits loaded on every
+  landing). The reached bits, the upper half of each visited store word, are
+  written and never read back in function (runs/mutants_1.rst lists them as
+  a weakness of the design). They reach only the store's test register.
+- Top 104 (``step_control.sv:204``, the ``summary_sent`` condition stuck at
+  0 in the logic of ``step_finished``). In the summary state
+  ``step_finished`` is 0 on both arms of that condition, so the mutant is
+  equivalent. The proof did not finish within its time.
+- Partition 17 (``accumulator_bank.sv:137``), partition 90 (``sweep.sv:335``)
+  and partition 108 (``accumulator_bank.sv:196``) are the survivors 17, 90
+  and 108 of runs/mutants_2.rst, and their reasons there still hold: a clear
+  in the modify stage is never followed one cycle later by an update to the
+  same row, lane 0's result fields change only while lane 0 is not valid,
+  and the extra register-file reads are used by no output.
+
+The top's draw also had mutant 111 (``distributor.sv:156``) caught by
+``test=reset_short`` in the first run and proved equivalent in the second,
+where mutant 112 replaced it and was caught by ``test=test_mode``. Whether
+the proof finishes inside its time decides this.
+
+Not run: coverage, and mutants with other seeds.

@@ -34,8 +34,8 @@ typical-only views or an abstract.
 | `UPDATE_QUEUE_DEPTH` nearest 22,000 partition cells | depth 14: 22,103 logic cells | `runs/partition_depth_synthesis.csv` |
 | top about 15,000 cells (ceiling 30,000, synthesis up to 1.5 times) | 41,006 logic cells, 45,673 cells, 5,903 um2 | `make synth-engine` |
 | conflict-free update latency at most 14 cycles | 13, checked by an RTL assertion in every bench run | bench, `doc/spec.rst` |
-| bench, mutants, coverage (top) | 11 runs pass; mutants 29 of 30 and 16 of 20; lines 99.8%, branches 99.6% | CI |
-| partition mutants | 29 of 30 and 18 of 20; the three survivors change no engine output | `runs/mutants_2.rst` |
+| bench, mutants, coverage (top) | 11 runs pass; mutants 25 of 30 (bar 26, listed miss) and 17 of 20; lines 99.8%, branches 99.6% | CI, `runs/mutants_3.rst` |
+| partition mutants | 28 of 30 and 18 of 20; no survivor changes an engine output in function | `runs/mutants_3.rst` |
 | partition signed off at 1 GHz | SIGNOFF PASS in func, shift and capture: setup +22.2 ps (func, slow), +0.5 ps (shift outputs), hold +9.3 ps (fast), 0 router violations; DRC (36 of 117 windows drawn) and LVS (metal traced to pins, ASAP7 has no device deck) pass | `runs/partition_route_3.rst` |
 | partition utilisation 53% | 54.8%, die 9,991 um2 | `runs/partition_route_3.rst` |
 | skew within a group 80 ps | partition 74.5 ps, top 200.6 ps on the routed top on record (both final, extracted) | `make targets-partition`, `make targets-engine` |
@@ -54,7 +54,8 @@ The design is **not signed off**. What is done and landed:
 
 - The specification, interface and design review (`doc/`), the reference and
   queue models, the full RTL of both levels and the self-checking bench, which
-  passes with mutants and coverage in CI.
+  passes with coverage in CI. Its mutants fall one short of the bar at the top
+  (25 of 30), a listed miss (`runs/mutants_3.rst`).
 - The partition from RTL to GDS and signed off: scan, clock tree, routing
   with no violation, fill, extraction, GDS and the hand-off views (abstract,
   Liberty at each corner from a session of its own). Its whole sign-off run
