@@ -59,7 +59,8 @@
       "+test=reset_short",
       "+test=reset_long",
       "+test=packet_wait",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=barrier +check=push_fetch"
     ]
   },
   "spec": "doc/spec.rst",

@@ -816,7 +816,10 @@ In every run, no step may be numbered other than by the steps since reset,
 ``fetch_arvalid`` and ``result_tvalid`` may not rise unless a start packet
 has been taken since the last summary, and a pull step's first request must
 be valid on edge S+5 of its start packet when no visited clear is in front
-of it.
+of it. doc/interface.rst states the same edge for push steps, and the run
+``test=barrier,check=push_fetch`` holds the push steps of ``test=barrier``
+to it. That run fails, because the first row-pointer request of a push step
+is valid on edge S+7 (signoff/pending).
 
 Assertions
 ~~~~~~~~~~

@@ -200,6 +200,7 @@ module spmv_tb;
   logic         clear_pending;
   logic         fetch_seen;
   logic         result_seen;
+  logic         push_fetch_timed;    // +check=push_fetch holds push steps to the stated edge as well
 
   // Port protocol history
   logic         result_waiting;
@@ -563,7 +564,8 @@ module spmv_tb;
       if (!step_running) fail("fetch_arvalid high with no step started");
       else if (!fetch_seen) begin
         fetch_seen = 1'b1;
-        if (start_timed && step_direction == DIRECTION_PULL && cycle - start_cycle != FIRST_FETCH_EDGES)
+        if (start_timed && (step_direction == DIRECTION_PULL || push_fetch_timed)
+            && cycle - start_cycle != FIRST_FETCH_EDGES)
           fail($sformatf("first fetch_arvalid %0d edges after the start packet, expected %0d",
                          cycle - start_cycle, FIRST_FETCH_EDGES));
       end
@@ -884,6 +886,11 @@ module spmv_tb;
     test_top_pulses = 0;
     top_pulses = 0;
     figure_floor = 0;
+
+    begin
+      string check;
+      push_fetch_timed = $value$plusargs("check=%s", check) && check == "push_fetch";
+    end
 
     // Case files
     if (!$value$plusargs("test=%s", test_name)) begin
