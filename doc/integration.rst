@@ -379,9 +379,8 @@ reset.
 - Power-up. The registers are unknown until the reset has reached them, so
   ``rst_n`` must stay low for at least eight ``clk`` cycles at power-up. The
   four-state reset simulation holds it low for eight and finds no unknown
-  control output (runs/reset_x_1.rst), but it now fails on the top's newest
-  synthesis and is listed (see Open items). A later reset may be one cycle
-  long.
+  control output on either level's synthesis (runs/reset_x_1.rst). A later
+  reset may be one cycle long.
 - After release. The partitions clear their accumulators and visited stores
   (128 cycles), and ``edge_tready`` first rises in the cycle that ends with
   the 135th rising edge that samples ``rst_n`` high. The ingress then accepts
@@ -551,9 +550,6 @@ Each miss stands in signoff/pending with its figure. In short:
      - skew within the top's group 200.6 ps against 80
    * - ``ir_125``
      - not run on one consistent pair of final databases (see IR drop)
-   * - ``reset_x``
-     - ``result_tvalid`` and ``result_tlast`` unknown from cycle 132 after
-       release on the top's new synthesis; not traced
 
 README.md, "Status", lists these as well:
 

@@ -38,3 +38,28 @@ which the bench's ``test=reset_short`` covers on RTL.
 The check fails on a bad input: with the sweep's reset cut in a netlist copy,
 ``ctl_ready``, ``ctl_sweep_done`` and ``res_valid`` stayed unknown and the
 script exited 1.
+
+New synthesis of the top
+------------------------
+
+The top's synthesis at commit d99a08b (45,762 cells) failed the check:
+``result_tvalid`` and ``result_tlast`` were unknown in every cycle from 132
+after release (338 unknown samples), while the partition's netlist passed.
+That netlist was not traced before the top's RTL changed again.
+
+Both levels were synthesised again at commit 52136a6 (``make synth-partition
+synth-engine``; the top 54,100 cells, 48,546 of them logic) and the check
+passes on both:
+
+.. code-block:: text
+
+   reset_x partition: ctl_ready first high in cycle 128 after release
+   reset_x partition: unknown output samples 0
+   reset_x engine: edge_tready first high in cycle 134 after release
+   reset_x engine: unknown output samples 0
+   reset_x spmv_engine: PASS (build/flow/spmv_engine/synth.v, build/flow/spmv_partition/synth.v)
+
+Between the two, the egress's result beats became a two-register ring with a
+reset valid bit per beat, and ``result_valid`` is now read from it (commit
+98abb6d). That change is the likely end of the failure, but it was not shown,
+because the failing netlist was not rebuilt.
