@@ -536,7 +536,9 @@ Each miss stands in signoff/pending with its figure. In short:
        fixed in the flow
    * - ``spmv_engine:rtl``
      - 6,805 of 6,877 registers' next states differ from the RTL in
-       sign-off's comparison while equivalence passes; not analysed
+       sign-off's comparison on the top on record, because synthesis gave
+       flops the names of other RTL bits; fixed in the synthesis script,
+       which passes the check before layout (runs/engine_rtl_1.rst)
    * - ``spmv_engine:gatesim``
      - failed on check-only assertions before the reset; fixed by commit
        d99a08b, the top's gatesim not run since

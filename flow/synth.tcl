@@ -41,9 +41,40 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # COARSE
+# These are the steps of synth's coarse stage with two left out, so that
+# every flop keeps the name of the RTL register bit it holds and sign-off's
+# RTL comparison pairs it with that bit. Register arrays skip opt_mem and
+# opt_mem_widen, which drop constant bits and join words, after which
+# memory_map numbers the flops by the narrowed or widened word
+# (channel_address[0][0] held bit 6). State machines are not recoded, because
+# the one-hot flops took the binary register's name (mode[0] to mode[5]).
+# Constant flops still go in opt_dff.
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share -nowiden
+opt_clean
+memory_collect
+opt_clean
+
+# FINE
 # Every module keeps its boundary, so registers keep their unit's path and
 # each unit is mapped for delay on its own.
-synth -top $top -run :fine
 setattr -mod -set keep_hierarchy 1 *
 synth -top $top -run fine:check -noabc -booth \
     -extra-map +/choices/kogge-stone.v

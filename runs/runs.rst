@@ -173,7 +173,8 @@ without macros unless the row says otherwise. Empty cells were not measured.
 
 Other records: mutants_1.rst and mutants_2.rst (mutants of the top and of
 the partition), queue_model.csv (queue model), depth_sweep.csv and
-partition_depth_synthesis.csv (the depth choice), reset_x_1.rst (four-state
+partition_depth_synthesis.csv (the depth choice), engine_rtl_1.rst
+(sign-off's RTL comparison on the synthesised top), reset_x_1.rst (four-state
 reset simulation), top_timing_3.rst (where the top's timing miss comes from),
 ir_125_1.rst (static IR at 1.25 times at both levels), signoff.csv (figures
 recorded by ``signoff run --record``).

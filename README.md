@@ -101,7 +101,11 @@ What is open (each miss stands in `signoff/pending` with its figure):
   short); the rst_n synchroniser's first stage sits in a scan chain. Both
   are fixed in the flow for the next pass.
 - Top RTL match: 6,805 of 6,877 registers' next states differ from the RTL
-  in sign-off's comparison while equivalence passes; not analysed yet.
+  in sign-off's comparison on the top on record. Synthesis gave flops of
+  register arrays and of the recoded ingress state machine the names of other
+  RTL bits. The synthesis script now keeps the RTL's names, and the check
+  passes on the new synthesised netlist (`runs/engine_rtl_1.rst`), but not
+  yet on a laid-out top.
 - Flat timing across the hierarchy fails on the databases on record: func
   -449.4 ps setup and -177.2 ps hold, shift hold -177.2 ps, with the
   corrected SDCs (it was -996 ps and -3,934 ps before them).
