@@ -42,7 +42,7 @@ typical-only views or an abstract.
 | hold buffers under 8% of cell area | partition 4.89%, top 0% on the routed top on record (no hold repair in that pass) | `make targets-partition`, `make targets-engine` |
 | SLVT at most 32% of cells | partition 6.5%, top 5.0% (final) | `make targets-partition`, `make targets-engine` |
 | scan: 8 chains per level within 10% | partition 524 to 525 flops; top segments 1,139 flops, whole chains 3,235 to 3,239; both shift and capture on the final netlists | `make scan-shift-partition`, `make scan-shift-engine` |
-| four-state reset: no unknown control output | partition passes on its new netlist; the top passes on its frozen netlist and fails on its new synthesis (result_tvalid and result_tlast unknown from cycle 132, listed) | `runs/reset_x_1.rst`, `make reset-x` |
+| four-state reset: no unknown control output | both levels pass on their synthesis of commit 52136a6: no unknown output sample in 300 cycles, `ctl_ready` first high in cycle 128 and `edge_tready` in cycle 134 | `runs/reset_x_1.rst`, `make reset-x` |
 | static IR 0.5% in the partition at 1.25 times (0.4% at the workload) | 0.18% at the workload's 43.07 mW (sign-off); at 1.25 times 0.24% VDD and 0.20% VSS (pull), 0.05% and 0.06% (shift); estimates, register files at their set power | `runs/partition_route_3.rst`, `runs/ir_125_1.rst` |
 | static IR, top share 2.5% at 1.25 times (2.0% at the workload) | 1.61% at the workload's 244.8 mW, from the bumps (sign-off); at 1.25 times 1.24% VDD and 1.54% VSS (pull, 125.8 mW with the SRAMs and partitions at their set power), 0.57% and 0.35% (shift, traced scan simulation) | `runs/engine_signoff_2.rst`, `runs/ir_125_1.rst` |
 | top timing at 1 GHz | routed without timing repair (first pass): -907 ps setup, -177 ps hold in func at sign-off, of which the scan enable register's constraints made the worst; the same database with the corrected SDCs reads -449.4 ps and -177.2 ps (own sessions); rebuilt to global route with port buffers and hold repair, -403.8 ps and -57.2 ps, no overflow | `runs/engine_signoff_2.rst`, `runs/top_constraints_1.rst`, `runs/engine_backend_2.rst` |
@@ -102,7 +102,11 @@ What is open (each miss stands in `signoff/pending` with its figure):
   short); the rst_n synchroniser's first stage sits in a scan chain. Both
   are fixed in the flow for the next pass.
 - Top RTL match: 6,805 of 6,877 registers' next states differ from the RTL
-  in sign-off's comparison while equivalence passes; not analysed yet.
+  in sign-off's comparison on the top on record. Synthesis gave flops of
+  register arrays and of the recoded ingress state machine the names of other
+  RTL bits. The synthesis script now keeps the RTL's names, and the check
+  passes on the new synthesised netlist (`runs/engine_rtl_1.rst`), but not
+  yet on a laid-out top.
 - Flat timing across the hierarchy fails on the databases on record: func
   -449.4 ps setup and -177.2 ps hold, shift hold -177.2 ps, with the
   corrected SDCs (it was -996 ps and -3,934 ps before them).
