@@ -405,6 +405,11 @@ inverts at the start of a frame whose pulses are withheld. When ``test_mode``
 falls, ``scan_frame`` is low from the third rising edge of ``clk`` that samples
 ``test_mode`` low.
 
+A scan shift leaves every register holding shifted data. After a scan test,
+``rst_n`` must be asserted before functional use, and until that reset the
+outputs, ``fetch_arvalid`` and ``result_tvalid`` among them, may take any
+value.
+
 Partition ports
 ---------------
 

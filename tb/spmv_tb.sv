@@ -195,6 +195,7 @@ module spmv_tb;
 
   // Step in progress, from its start packet's handshake to its summary
   logic         step_running;
+  logic         state_shifted;       // scan shift since the last reset, state undefined
   int unsigned  start_cycle;
   logic         start_timed;         // no visited clear in front of the start, no test mode since
   logic         clear_pending;
@@ -558,10 +559,12 @@ module spmv_tb;
     // First handshakes of a step. Nothing may leave on the fetch or result
     // port before a start packet has been taken, so a stale request or
     // result after a reset fails here. A start with no visited clear in
-    // front of it fetches and sweeps on the stated edges.
+    // front of it fetches and sweeps on the stated edges. After a scan shift
+    // the state is undefined until the next reset, so the ports may show
+    // anything in between.
     if (test_mode) start_timed = 1'b0;
     if (fetch_arvalid && rst_n) begin
-      if (!step_running) fail("fetch_arvalid high with no step started");
+      if (!step_running && !state_shifted) fail("fetch_arvalid high with no step started");
       else if (!fetch_seen) begin
         fetch_seen = 1'b1;
         if (start_timed && (step_direction == DIRECTION_PULL || push_fetch_timed)
@@ -571,7 +574,7 @@ module spmv_tb;
       end
     end
     if (result_tvalid && rst_n) begin
-      if (!step_running) fail("result_tvalid high with no step started");
+      if (!step_running && !state_shifted) fail("result_tvalid high with no step started");
       else if (!result_seen) begin
         result_seen = 1'b1;
         if (start_timed && step_direction == DIRECTION_PULL && edge_beats == 0
@@ -697,6 +700,7 @@ module spmv_tb;
 
   task automatic assert_reset(logic abandon);
     rst_n = 1'b0;
+    state_shifted = 1'b0;
 
     // Data owed from before the reset still arrives, and the engine must ignore it.
     foreach (edge_fifo[index])
@@ -755,6 +759,7 @@ module spmv_tb;
     test_mode = 1'b1;
     scan_en = 1'b0;
     if (reset_inside) assert_reset(1'b0);
+    else state_shifted = 1'b1;
 
     for (int unsigned index = 0; index < length; index++) begin
       @(negedge clk);
@@ -865,6 +870,7 @@ module spmv_tb;
     sweep_span_reference = 0;
     sweep_span_mode = 0;
     step_running = 1'b0;
+    state_shifted = 1'b0;
     start_cycle = 0;
     start_timed = 1'b0;
     clear_pending = 1'b0;
