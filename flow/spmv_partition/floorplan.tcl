@@ -24,6 +24,15 @@ set scan_area [expr {$cell_area + $flops * $scan_allowance + $scan_chains * 0.21
 set planned_area [expr {$scan_area * (1.0 + $tree_allowance) + $macro_area}]
 set core_width [expr {$planned_area / $core_utilisation / $core_height}]
 set core_width [expr {ceil($core_width / 0.054) * 0.054}]
+
+# The outline may not grow past the specification's area, so a netlist that
+# has grown since the outline was set is placed denser instead.
+set die_height [expr {$core_height + 2 * $core_margin}]
+set width_limit [expr {floor(($die_area_limit / $die_height - 2 * $core_margin) / 0.054) * 0.054}]
+if {$core_width > $width_limit} {
+    puts [format "FLOORPLAN core width %.2f um held to %.2f um by the outline" $core_width $width_limit]
+    set core_width $width_limit
+}
 puts [format "FLOORPLAN cells %.1f um2 (%d flops), after scan %.1f, macros %.1f, core %.2f x %.2f um" \
     $cell_area $flops $scan_area $macro_area $core_width $core_height]
 

@@ -8,6 +8,7 @@ set visited_master fakeregfile_64x64
 set core_utilisation 0.53
 set core_height 119.88             ;# 444 rows, the partition band less the spine
 set core_margin 1.08
+set die_area_limit 10050           ;# um2, the specification's outline
 set scan_allowance 0.0729          ;# SDFHx1 less DFFHQNx1, per flop
 set tree_allowance 0.05            ;# tree, hold and timing repair after placement
 set macro_halo 2.0
