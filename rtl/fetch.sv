@@ -100,8 +100,10 @@ module fetch (
   logic [12:0] queued_vertex;
   logic        rowptr_ready;
 
-  assign queued_vertex = word[16*queue_index[1:0] +: 13];
-  assign rowptr_ready = word_valid && (queue_index != queue_length) && (tracked != 3'(PENDING));
+  // The word is taken from the queue's read data in the cycle it arrives,
+  // so a push step's first request leaves on the same edge as a pull step's.
+  assign queued_vertex = word_loading ? queue_data[16*queue_index[1:0] +: 13] : word[16*queue_index[1:0] +: 13];
+  assign rowptr_ready = (word_valid || word_loading) && (queue_index != queue_length) && (tracked != 3'(PENDING));
 
   // ROW POINTER ADDRESS
   // The vertex adds into the low ten bits only, and the carry picks the
@@ -301,8 +303,10 @@ module fetch (
   end
 
   // PULL GENERATOR AND QUEUE READ
-  assign queue_read = active && push_step && !word_valid && !word_loading && (queue_index != queue_length);
-  assign queue_address = queue_index[9:2];
+  // The first word is read on the start pulse itself.
+  assign queue_read = (start && push && (frontier_count != 14'd0))
+                   || (active && push_step && !word_valid && !word_loading && (queue_index != queue_length));
+  assign queue_address = start ? 8'd0 : queue_index[9:2];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
