@@ -106,3 +106,36 @@ where mutant 112 replaced it and was caught by ``test=test_mode``. Whether
 the proof finishes inside its time decides this.
 
 Not run: coverage, and mutants with other seeds.
+
+After the top's timing changes
+------------------------------
+
+Run: the CI check of commit 2aec247 (``signoff run signoff/spmv_engine.toml
+--only lock,design,bench,mutants,coverage -j 6``, a clean clone, empty
+HOME), after the top SRAM wrappers' test registers became a twisted ring,
+the distributor's room was formed for both pop outcomes and the push step's
+first queue word moved to the start pulse. The draw moved with the RTL.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 581 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The control draw passes. The survivors of the whole draw, and what we know
+of each:
+
+- 8 (``step_control.sv:120``, partition 0's ready bit stuck at 0 in the
+  visited wait) is top 10 above under a new number.
+- 13 (``regfile_64x64.sv:47``), 28 (``regfile_128x64.sv:51``) and 15
+  (``sram_256x64.sv:41``, the twisted ring's inversion) are test registers,
+  which reach the ports only in capture.
+- 24 (``distributor.sv:122``, the room term that the late ``issue_last``
+  selects stuck at 0) withholds room in the cycle after every cycle in
+  which the gather issues its last lane group. It can only slow the stream,
+  and no run's edge rate fell below its floor. It has no better test yet
+  and is listed.
+
+The control draw's survivors (101, ``sram_256x64.sv:20``; 104,
+``sweep.sv:174``; 105, ``step_control.sv:217``) are top 100, 103 and 104
+above under new numbers. The whole draw stays one mutant short of its bar
+and is listed in signoff/pending.
