@@ -27,7 +27,7 @@ set scan_out_enable scan_enable
 set scan_column 20                 ;# um
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.75
 set place_padding 1
 
 # PORT BUFFERS
