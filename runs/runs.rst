@@ -170,6 +170,24 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 0 router violations, DRC pass (36 of 117 windows)
      - 3,834 um2, 54.8%
+   * - top_timing_4, trial 1
+     - top, RTL of 3b2043f on eb35141 (scratch worktree)
+     - clock tree
+     - -199.0 (placement), -330.9 (tree)
+     - -13,570 (placement), -95,167 (tree)
+     - +7.0 (tree)
+     - 
+     - 
+     - 56% with macros and partitions
+   * - top_timing_4, trial 4
+     - top, RTL of 0f34388, flow of 379cde8 (scratch worktree)
+     - detailed placement
+     - -84.2
+     - -5,747
+     - 
+     - 
+     - 
+     - 56,619 um2 with macros and partitions, 56%
 
 Other records: mutants_1.rst, mutants_2.rst and mutants_3.rst (mutants of
 the top and of the partition), queue_model.csv (queue model), depth_sweep.csv and
