@@ -433,9 +433,11 @@ stage. ``make views`` does not collect it.
 
 Unscanned registers are those of ``clock_control`` that must run while the
 groups shift (phase counter 3, ``test_mode`` synchroniser 2, scan enable
-register 1, withheld-frame flag 1, ``scan_frame`` 1) and the reset
-synchroniser (2), whose first stage may feed nothing but the second. The top
-on record still has the reset synchroniser in a chain.
+register 1, withheld-frame flag 1, ``scan_frame`` 1), the reset
+synchroniser (2), whose first stage may feed nothing but the second, and
+the registered ``test_mode`` in each of the top's 12 SRAM wrappers, which
+must hold in shift and capture. The top on record still has the reset
+synchroniser in a chain.
 
 Protocol
 ~~~~~~~~
@@ -459,7 +461,13 @@ Protocol
 In test mode every SRAM and register-file wrapper returns the value of four
 scan flops, repeated 16 times, as read data instead of the macro's contents,
 and its enables are held off while shifting (rtl/sram_*.sv,
-rtl/regfile_*.sv). Scan therefore does not test the macros. The scan shift
+rtl/regfile_*.sv). In the partition's register files the four flops take
+the parity of the macro's inputs in function, so capture observes them. In
+the top's SRAMs they run as a twisted ring, because those inputs arrive too
+late for a parity tree, so the logic that drives the top's SRAM inputs is
+not observed by scan. The top's select is a register of ``test_mode`` in
+each wrapper, one cycle after the synchroniser. Scan therefore does not
+test the macros. The scan shift
 simulation on record masks the bits that macro read data reaches (README.md,
 "Status") because it predates this change, which has not been through a
 netlist run yet.

@@ -32,9 +32,9 @@ typical-only views or an abstract.
 |---|---|---|
 | pull throughput at least 5,000 edges per kilocycle at depth 8, 4,500 at depth 4 | 5,148 at depths 4, 8, 14 and 16 | `runs/depth_sweep.csv`, bench `test=workload` |
 | `UPDATE_QUEUE_DEPTH` nearest 22,000 partition cells | depth 14: 22,103 logic cells | `runs/partition_depth_synthesis.csv` |
-| top about 15,000 cells (ceiling 30,000, synthesis up to 1.5 times) | 41,006 logic cells, 45,673 cells, 5,903 um2 | `make synth-engine` |
+| top about 15,000 cells (ceiling 30,000, synthesis up to 1.5 times) | 47,537 logic cells after the RTL timing changes (41,006 at freeze), over the 45,000 that sign-off allows; listed | `runs/top_timing_4.rst`, `make synth-engine` |
 | conflict-free update latency at most 14 cycles | 13, checked by an RTL assertion in every bench run | bench, `doc/spec.rst` |
-| bench, mutants, coverage (top) | 11 runs pass; mutants 25 of 30 (bar 26, listed miss) and 17 of 20; lines 99.8%, branches 99.6% | CI, `runs/mutants_3.rst` |
+| bench, mutants, coverage (top) | 15 runs pass; mutants 25 of 30 (bar 26, listed miss) and 17 of 20; lines 99.9%, branches 99.6% (CI run on commit 2aec247) | CI, `runs/mutants_3.rst` |
 | partition mutants | 28 of 30 and 18 of 20; no survivor changes an engine output in function | `runs/mutants_3.rst` |
 | partition signed off at 1 GHz | SIGNOFF PASS in func, shift and capture: setup +22.2 ps (func, slow), +0.5 ps (shift outputs), hold +9.3 ps (fast), 0 router violations; DRC (36 of 117 windows drawn) and LVS (metal traced to pins, ASAP7 has no device deck) pass | `runs/partition_route_3.rst` |
 | partition utilisation 53% | 54.8%, die 9,991 um2 | `runs/partition_route_3.rst` |
@@ -45,7 +45,7 @@ typical-only views or an abstract.
 | four-state reset: no unknown control output | both levels pass on their synthesis of commit 52136a6: no unknown output sample in 300 cycles, `ctl_ready` first high in cycle 128 and `edge_tready` in cycle 134 | `runs/reset_x_1.rst`, `make reset-x` |
 | static IR 0.5% in the partition at 1.25 times (0.4% at the workload) | 0.18% at the workload's 43.07 mW (sign-off); at 1.25 times 0.24% VDD and 0.20% VSS (pull), 0.05% and 0.06% (shift); estimates, register files at their set power | `runs/partition_route_3.rst`, `runs/ir_125_1.rst` |
 | static IR, top share 2.5% at 1.25 times (2.0% at the workload) | 1.61% at the workload's 244.8 mW, from the bumps (sign-off); at 1.25 times 1.24% VDD and 1.54% VSS (pull, 125.8 mW with the SRAMs and partitions at their set power), 0.57% and 0.35% (shift, traced scan simulation) | `runs/engine_signoff_2.rst`, `runs/ir_125_1.rst` |
-| top timing at 1 GHz | routed without timing repair (first pass): -907 ps setup, -177 ps hold in func at sign-off, of which the scan enable register's constraints made the worst; the same database with the corrected SDCs reads -449.4 ps and -177.2 ps (own sessions); rebuilt to global route with port buffers and hold repair, -403.8 ps and -57.2 ps, no overflow | `runs/engine_signoff_2.rst`, `runs/top_constraints_1.rst`, `runs/engine_backend_2.rst` |
+| top timing at 1 GHz | placed with ideal clocks after the RTL timing changes: -84.2 ps, TNS -5,747 ps, against the gate of -30 ps (two path classes left); routed without timing repair (first pass): -907 ps setup, -177 ps hold in func at sign-off, of which the scan enable register's constraints made the worst; the same database with the corrected SDCs reads -449.4 ps and -177.2 ps (own sessions); rebuilt to global route with port buffers and hold repair, -403.8 ps and -57.2 ps, no overflow | `runs/top_timing_4.rst`, `runs/engine_signoff_2.rst`, `runs/top_constraints_1.rst`, `runs/engine_backend_2.rst` |
 | sign-off in func, shift and capture | partition: SIGNOFF PASS; top: whole run on record, OPEN, every miss listed | `runs/signoff.csv`, `runs/partition_route_3.rst`, `signoff/pending` |
 
 ## Status
