@@ -63,3 +63,16 @@ Between the two, the egress's result beats became a two-register ring with a
 reset valid bit per beat, and ``result_valid`` is now read from it (commit
 98abb6d). That change is the likely end of the failure, but it was not shown,
 because the failing netlist was not rebuilt.
+
+Again on the synthesis of commit 379cde8 (the rst_n gate inside the top now
+``port_open`` alone, the ingress's copy of ``stream_open``, the push step's
+first queue word on the start pulse; the top 53,068 cells, 47,640 of them
+logic), with the same figures:
+
+.. code-block:: text
+
+   reset_x partition: ctl_ready first high in cycle 128 after release
+   reset_x partition: unknown output samples 0
+   reset_x engine: edge_tready first high in cycle 134 after release
+   reset_x engine: unknown output samples 0
+   reset_x spmv_engine: PASS (build/flow/spmv_engine/synth.v, build/flow/spmv_partition/synth.v)

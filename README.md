@@ -32,7 +32,7 @@ typical-only views or an abstract.
 |---|---|---|
 | pull throughput at least 5,000 edges per kilocycle at depth 8, 4,500 at depth 4 | 5,148 at depths 4, 8, 14 and 16 | `runs/depth_sweep.csv`, bench `test=workload` |
 | `UPDATE_QUEUE_DEPTH` nearest 22,000 partition cells | depth 14: 22,103 logic cells | `runs/partition_depth_synthesis.csv` |
-| top about 15,000 cells (ceiling 30,000, synthesis up to 1.5 times) | 47,537 logic cells after the RTL timing changes (41,006 at freeze), over the 45,000 that sign-off allows; listed | `runs/top_timing_4.rst`, `make synth-engine` |
+| top about 15,000 cells (ceiling 30,000, synthesis up to 1.5 times) | 47,640 logic cells after the RTL timing changes (41,006 at freeze; commit 379cde8), over the 45,000 that sign-off allows; listed | `runs/top_timing_4.rst`, `make synth-engine` |
 | conflict-free update latency at most 14 cycles | 13, checked by an RTL assertion in every bench run | bench, `doc/spec.rst` |
 | bench, mutants, coverage (top) | 15 runs pass; mutants 25 of 30 (bar 26, listed miss) and 17 of 20; lines 99.9%, branches 99.6% (CI run on commit 2aec247) | CI, `runs/mutants_3.rst` |
 | partition mutants | 28 of 30 and 18 of 20; no survivor changes an engine output in function | `runs/mutants_3.rst` |
@@ -42,7 +42,7 @@ typical-only views or an abstract.
 | hold buffers under 8% of cell area | partition 4.89%, top 0% on the routed top on record (no hold repair in that pass) | `make targets-partition`, `make targets-engine` |
 | SLVT at most 32% of cells | partition 6.5%, top 5.0% (final) | `make targets-partition`, `make targets-engine` |
 | scan: 8 chains per level within 10% | partition 524 to 525 flops; top segments 1,139 flops, whole chains 3,235 to 3,239; both shift and capture on the final netlists | `make scan-shift-partition`, `make scan-shift-engine` |
-| four-state reset: no unknown control output | both levels pass on their synthesis of commit 52136a6: no unknown output sample in 300 cycles, `ctl_ready` first high in cycle 128 and `edge_tready` in cycle 134 | `runs/reset_x_1.rst`, `make reset-x` |
+| four-state reset: no unknown control output | both levels pass on their synthesis of commit 379cde8 (and of 52136a6): no unknown output sample in 300 cycles, `ctl_ready` first high in cycle 128 and `edge_tready` in cycle 134 | `runs/reset_x_1.rst`, `make reset-x` |
 | static IR 0.5% in the partition at 1.25 times (0.4% at the workload) | 0.18% at the workload's 43.07 mW (sign-off); at 1.25 times 0.24% VDD and 0.20% VSS (pull), 0.05% and 0.06% (shift); estimates, register files at their set power | `runs/partition_route_3.rst`, `runs/ir_125_1.rst` |
 | static IR, top share 2.5% at 1.25 times (2.0% at the workload) | 1.61% at the workload's 244.8 mW, from the bumps (sign-off); at 1.25 times 1.24% VDD and 1.54% VSS (pull, 125.8 mW with the SRAMs and partitions at their set power), 0.57% and 0.35% (shift, traced scan simulation) | `runs/engine_signoff_2.rst`, `runs/ir_125_1.rst` |
 | top timing at 1 GHz | placed with ideal clocks after the RTL timing changes: -84.2 ps, TNS -5,747 ps, against the gate of -30 ps (two path classes left); routed without timing repair (first pass): -907 ps setup, -177 ps hold in func at sign-off, of which the scan enable register's constraints made the worst; the same database with the corrected SDCs reads -449.4 ps and -177.2 ps (own sessions); rebuilt to global route with port buffers and hold repair, -403.8 ps and -57.2 ps, no overflow | `runs/top_timing_4.rst`, `runs/engine_signoff_2.rst`, `runs/top_constraints_1.rst`, `runs/engine_backend_2.rst` |
