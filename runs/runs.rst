@@ -181,10 +181,10 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 56% with macros and partitions
    * - top_timing_4, trial 4
      - top, RTL of 0f34388, flow of 379cde8 (scratch worktree)
-     - detailed placement
-     - -84.2
-     - -5,747
-     - 
+     - clock tree
+     - -84.2 (placement), -265.6 (tree)
+     - -5,747 (placement), -38,043 (tree)
+     - +2.2 (tree)
      - 
      - 
      - 56,619 um2 with macros and partitions, 56%

@@ -2,8 +2,8 @@ Top timing at placement after the RTL timing changes
 ====================================================
 
 Runs: the top's stages from synthesis to detailed placement (``make
-place-engine``, six threads), and in trial 1 also the tree stage (``make
-cts-engine``), in scratch worktrees of main with their own build folders.
+place-engine``, six threads), and in trials 1 and 4 also the tree stage
+(``make cts-engine``), in scratch worktrees of main with their own build folders.
 The partition's views there were written from its clock-tree database
 (``views_cts``), as make does until the routed partition exists. Path
 classes come from a scratch read of each database (every failing endpoint
@@ -128,6 +128,24 @@ pointer's low add, which the mapping left as a chain of MAJ cells (about
 400 ps), and the arbitration's depth ahead of the room compare, which the
 both-outcomes form did not shorten enough.
 
-Not run: a tree stage or global route on trials 2 to 4, a rebuilt
+The tree stage on trial 4's placement:
+
+.. code-block:: text
+
+   CLOCK u_part0 clock pin: 5 repeaters over 121.4 um
+   CLOCK 54 delay buffers ahead of early clock gates
+   CLOCK groups balanced: top registers 797.8 ps, partition registers 797.3 ps
+   [INFO RSZ-0032] Inserted 3681 hold buffers.
+   STAGE cts setup wns slow -265.6 ps
+   STAGE cts setup tns slow -38042.8 ps
+   STAGE cts hold wns fast 2.2 ps
+   STAGE cts register clock slow 753.0 to 873.9 ps, spread 120.9 ps
+
+The groups now meet within 0.5 ps and the partition pins stay at 34.6 ps of
+slew, but the top's own registers still spread over 120.9 ps, so the tree
+costs about 180 ps of setup over placement. The spread, not the logic, is
+now the larger part of the top's miss.
+
+Not run: global route on trials 1 to 4, a rebuilt
 synthesis with commit 2aec247 (the push step's first queue word), and any
 top run on the rebuilt partition's final views.
