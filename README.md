@@ -75,11 +75,12 @@ The design is **not signed off**. What is done and landed:
   equivalence, structure, placement, macros, grid, antenna, power, IR (1.61%
   at the workload against 2.0%), DRC, corners, parasitics, constraints and
   exceptions (`runs/engine_signoff_2.rst`).
-- The scan shift simulation passes on both final netlists: every chain
-  shifts exactly its counted length, the group pulses are exact from random
-  starts, and capture unloads with no unknown bit outside the registers that
-  macro read data reaches (masked and counted per chain: 288 bits in the
-  partition, up to 8,289 at the top, since no pattern writes the macros).
+- The scan shift simulation passes on both final netlists on record: every
+  chain shifts exactly its counted length and the group pulses are exact
+  from random starts. Those netlists predate the wrappers' test registers,
+  and the simulation then masked the capture bits that macro read data
+  reaches (288 in the partition, up to 8,289 at the top). The script now
+  masks nothing, and an unknown capture bit fails its chain.
 
 What is open (each miss stands in `signoff/pending` with its figure):
 
@@ -96,7 +97,19 @@ What is open (each miss stands in `signoff/pending` with its figure):
   (`runs/top_constraints_1.rst`). The top rebuilt on them to global route,
   with port buffers and hold repair, reads -403.8 ps setup and -57.2 ps hold
   with 159.9 ps of register spread (`runs/engine_backend_2.rst`); it has not
-  been routed or signed off, and the tree is still the first pass's.
+  been routed or signed off. Since then the top's RTL takes its path
+  classes apart one by one (gather zero flags, distributor flags and room,
+  the egress-to-frontier stage, registered gate enables, a local
+  `test_mode` in the SRAM wrappers, the fetch carry, a `stream_open` copy,
+  `rst_n` out of the units), and a placement density of 0.75 stops the
+  global placer diverging. Placed with ideal clocks the top reads -84.2 ps
+  against the gate of -30 ps, with two classes left, and after the tree
+  -265.6 ps with 120.9 ps of register spread, 3,681 hold buffers and the
+  partition clock pins at 34.6 ps (`runs/top_timing_4.rst`). These were
+  trial builds; no top database of this RTL is routed or on record.
+- Top size: the RTL timing changes took the top's synthesis to 47,640
+  logic cells, over the 45,000 that sign-off allows (1.5 times the 30,000
+  ceiling). No function is cut to meet it.
 - Top layout: two pins on the notch's vertical edge short to VSS where M6
   pins meet the ends of the core's M6 straps (4 router markers, one LVS
   short); the rst_n synchroniser's first stage sits in a scan chain. Both
