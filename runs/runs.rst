@@ -170,6 +170,15 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 0 router violations, DRC pass (36 of 117 windows)
      - 3,834 um2, 54.8%
+   * - partition_route_4
+     - partition, RTL of eb35141, flow of a49def0
+     - GDS, whole sign-off run, SIGNOFF FAIL (slack)
+     - -3.2 (shift, one endpoint); +5.7 (flow's final report)
+     - -3.2
+     - +7.4
+     - 0
+     - 0 router violations, DRC pass (36 of 117 windows)
+     - 4,069 um2, 56.9%
    * - top_timing_4, trial 1
      - top, RTL of 3b2043f on eb35141 (scratch worktree)
      - clock tree

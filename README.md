@@ -36,17 +36,17 @@ typical-only views or an abstract.
 | conflict-free update latency at most 14 cycles | 13, checked by an RTL assertion in every bench run | bench, `doc/spec.rst` |
 | bench, mutants, coverage (top) | 15 runs pass; mutants 25 of 30 (bar 26, listed miss) and 17 of 20; lines 99.9%, branches 99.6% (CI run on commit 2aec247) | CI, `runs/mutants_3.rst` |
 | partition mutants | 28 of 30 and 18 of 20; no survivor changes an engine output in function | `runs/mutants_3.rst` |
-| partition signed off at 1 GHz | SIGNOFF PASS in func, shift and capture: setup +22.2 ps (func, slow), +0.5 ps (shift outputs), hold +9.3 ps (fast), 0 router violations; DRC (36 of 117 windows drawn) and LVS (metal traced to pins, ASAP7 has no device deck) pass | `runs/partition_route_3.rst` |
-| partition utilisation 53% | 54.8%, die 9,991 um2 | `runs/partition_route_3.rst` |
-| skew within a group 80 ps | partition 74.5 ps, top 200.6 ps on the routed top on record (both final, extracted) | `make targets-partition`, `make targets-engine` |
-| hold buffers under 8% of cell area | partition 4.89%, top 0% on the routed top on record (no hold repair in that pass) | `make targets-partition`, `make targets-engine` |
-| SLVT at most 32% of cells | partition 6.5%, top 5.0% (final) | `make targets-partition`, `make targets-engine` |
-| scan: 8 chains per level within 10% | partition 524 to 525 flops; top segments 1,139 flops, whole chains 3,235 to 3,239; both shift and capture on the final netlists | `make scan-shift-partition`, `make scan-shift-engine` |
+| partition signed off at 1 GHz | rebuilt with the test-mode read data: SIGNOFF FAIL on one endpoint, shift setup -3.2 ps at `upd_value[20]` (listed), every other check passing, hold +7.4 ps (`runs/partition_route_4.rst`); before that change, SIGNOFF PASS in func, shift and capture: setup +22.2 ps (func, slow), +0.5 ps (shift outputs), hold +9.3 ps (fast), 0 router violations; DRC (36 of 117 windows drawn) and LVS (metal traced to pins, ASAP7 has no device deck) pass | `runs/partition_route_4.rst`, `runs/partition_route_3.rst` |
+| partition utilisation 53% | 56.9% at the outline's 10,050 um2 die (listed; 54.8% and 9,991 um2 before the test-mode change) | `runs/partition_route_4.rst` |
+| skew within a group 80 ps | partition 75.3 ps, top 200.6 ps on the routed top on record (both final, extracted) | `make targets-partition`, `make targets-engine` |
+| hold buffers under 8% of cell area | partition 5.69%, top 0% on the routed top on record (no hold repair in that pass) | `make targets-partition`, `make targets-engine` |
+| SLVT at most 32% of cells | partition 6.6%, top 5.0% (final) | `make targets-partition`, `make targets-engine` |
+| scan: 8 chains per level within 10% | partition 526 to 527 flops, capture with no unknown bit and no mask (`runs/partition_route_4.rst`); top segments 1,139 flops, whole chains 3,235 to 3,239; both shift and capture on the final netlists | `make scan-shift-partition`, `make scan-shift-engine` |
 | four-state reset: no unknown control output | both levels pass on their synthesis of commit 379cde8 (and of 52136a6): no unknown output sample in 300 cycles, `ctl_ready` first high in cycle 128 and `edge_tready` in cycle 134 | `runs/reset_x_1.rst`, `make reset-x` |
 | static IR 0.5% in the partition at 1.25 times (0.4% at the workload) | 0.18% at the workload's 43.07 mW (sign-off); at 1.25 times 0.24% VDD and 0.20% VSS (pull), 0.05% and 0.06% (shift); estimates, register files at their set power | `runs/partition_route_3.rst`, `runs/ir_125_1.rst` |
 | static IR, top share 2.5% at 1.25 times (2.0% at the workload) | 1.61% at the workload's 244.8 mW, from the bumps (sign-off); at 1.25 times 1.24% VDD and 1.54% VSS (pull, 125.8 mW with the SRAMs and partitions at their set power), 0.57% and 0.35% (shift, traced scan simulation) | `runs/engine_signoff_2.rst`, `runs/ir_125_1.rst` |
 | top timing at 1 GHz | placed with ideal clocks after the RTL timing changes: -84.2 ps, TNS -5,747 ps, against the gate of -30 ps (two path classes left); routed without timing repair (first pass): -907 ps setup, -177 ps hold in func at sign-off, of which the scan enable register's constraints made the worst; the same database with the corrected SDCs reads -449.4 ps and -177.2 ps (own sessions); rebuilt to global route with port buffers and hold repair, -403.8 ps and -57.2 ps, no overflow | `runs/top_timing_4.rst`, `runs/engine_signoff_2.rst`, `runs/top_constraints_1.rst`, `runs/engine_backend_2.rst` |
-| sign-off in func, shift and capture | partition: SIGNOFF PASS; top: whole run on record, OPEN, every miss listed | `runs/signoff.csv`, `runs/partition_route_3.rst`, `signoff/pending` |
+| sign-off in func, shift and capture | partition: SIGNOFF FAIL on one shift endpoint (-3.2 ps), listed; top: whole run on record, OPEN, every miss listed | `runs/signoff.csv`, `runs/partition_route_3.rst`, `signoff/pending` |
 
 ## Status
 
@@ -56,11 +56,14 @@ The design is **not signed off**. What is done and landed:
   queue models, the full RTL of both levels and the self-checking bench, which
   passes with coverage in CI. Its mutants fall one short of the bar at the top
   (25 of 30), a listed miss (`runs/mutants_3.rst`).
-- The partition from RTL to GDS and signed off: scan, clock tree, routing
-  with no violation, fill, extraction, GDS and the hand-off views (abstract,
-  Liberty at each corner from a session of its own). Its whole sign-off run
-  gives SIGNOFF PASS in func, shift and capture (`runs/partition_route_3.rst`),
-  and its own checks pass (targets, scan shift, four-state reset). The top
+- The partition from RTL to GDS: scan, clock tree, routing with no
+  violation, fill, extraction, GDS and the hand-off views (abstract, Liberty
+  at each corner from a session of its own). Before the test-mode read
+  data its whole sign-off run gave SIGNOFF PASS in func, shift and capture
+  (`runs/partition_route_3.rst`). Rebuilt with it, every sign-off check but
+  one passes (one shift input misses setup by 3.2 ps), the scan shift
+  simulation captures no unknown bit with no mask, and the four-state reset
+  passes; utilisation is 56.9% at the outline's die (`runs/partition_route_4.rst`). The top
   on record was built and signed off against the partition before this one
   (`runs/partition_signoff_1.rst`).
 - The top from its synthesised netlist to GDS: scan (eight chains of 1,139
@@ -129,7 +132,10 @@ What is open (each miss stands in `signoff/pending` with its figure):
   top on record and its views predate the signed-off partition. `make`
   rebuilds the top from these files; the results above name the commits
   they came from.
-- The partition's shift outputs pass with 0.5 ps to spare at sign-off.
+- The rebuilt partition misses shift setup by 3.2 ps on `upd_value[20]`,
+  where func hold repair put seven buffers on a shift input with 0.4 ns of
+  budget, and its utilisation (56.9%) is above 53% plus 2 points, since the
+  outline goal holds the die on a grown netlist.
 - Gatesim failed at both levels on RTL assertions that judged their
   power-up state before the reset had reached the unit. A reset-seen flag on
   those check-only assertions (commit d99a08b, after RTL freeze) fixed it:
