@@ -46,10 +46,11 @@ partition. The top on record, built on the partition at depth 14
    * - partition outline
      - 82.35 x 122.04 um at RTL freeze (runs/partition_fixes_1.rst)
 
-The rebuilt partition is slightly narrower (sign-off reports 9,991 um2 in
-runs/partition_route_3.rst, at the same 122.04 um height), so the rebuilt
-top's rectangle will be a little narrower too. That top has not been taken
-through the floorplan stage on record, and its sizes are not given here.
+The partition of runs/partition_route_3.rst was slightly narrower
+(9,991 um2). The partition with the test-mode read data is held to the
+outline, 82.35 x 122.04 um and 10,050 um2 (runs/partition_route_4.rst), so
+the rebuilt top's rectangle is the one above. That top has not been taken
+through the floorplan stage on record.
 
 The notch holds nothing of ours. The floorplan puts a placement blockage
 over it, because the placer works on the die's bounding box, and an
