@@ -24,15 +24,18 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Shift mode keeps the same 400 ps inside for data ports but carries 150 ps
+# of setup uncertainty against 30 here, so the data ports take the other
+# 120 ps as outside delay. Hold repair then leaves the shift margin alone.
 set data_inputs [get_ports {upd_* ctl_semiring* ctl_mask ctl_visited_clear ctl_sweep_start res_credit*}]
-set_input_delay {*}$outside -max 600 $data_inputs
+set_input_delay {*}$outside -max 720 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 set data_outputs [get_ports {ctl_ready ctl_sweep_done ctl_retired* res_valid* res_vertex* res_value*}]
-set_output_delay {*}$outside -max 600 $data_outputs
+set_output_delay {*}$outside -max 720 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]

@@ -214,7 +214,13 @@ Address maps
    * - visited store
      - one macro
      - ``dst[10:5]``
-     - visited bit ``dst[4:0]``, next-frontier bit ``32 + dst[4:0]``
+     - visited bit ``dst[4:0]``; bits 32 to 63 are written as zero
+
+The architecture plans the visited store for visited and next-frontier bits.
+The next frontier is kept by ``frontier`` from the result stream, and nothing
+in the partition reads a second copy, so the sweep writes only the visited
+bits and leaves the upper half of each word at zero. The macro keeps its
+64-bit width.
 
 In memory, the edge array is ``EDGE_BEATS`` beats from ``EDGE_BASE``, grouped
 by source as push needs it. Row pointer ``v`` is record ``v mod 8`` of beat

@@ -102,9 +102,8 @@ module sweep (
   logic [6:0]  land_row;
   logic        visited_read;
   logic [5:0]  visited_read_address;
-  // The reached bits are only written by the sweep, never read back
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] visited_read_data;
+  logic [63:0] visited_read_data;    // upper half unused, written as zero
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] visited_word;
 
@@ -144,13 +143,13 @@ module sweep (
   assign emit = nonzero & ~({16{mask}} & visited);
   assign visited_next = visited | ({16{mask}} & emit);
 
-  // Bits [31:0] are visited bits and [63:32] the bits reached in this
-  // sweep, so a word is written once both of its rows have landed.
+  // A word holds the visited bits of two rows, so it is written once both
+  // rows have landed. The next frontier is kept by the top's frontier unit
+  // from the results, so the upper half of the store carries no copy of it.
   logic        visited_write;
   logic [5:0]  visited_write_address;
   logic [63:0] visited_write_data;
   logic [15:0] even_visited;
-  logic [15:0] even_reached;
   logic        clearing_visited;
 
   assign clearing_visited = (state == CLEAR_ALL) || (state == CLEAR_VISITED);
@@ -169,11 +168,10 @@ module sweep (
       visited_write_data <= '0;
     end else begin
       visited_write_address <= land_row[6:1];
-      visited_write_data <= {emit, even_reached, visited_next, even_visited};
+      visited_write_data <= {32'h0, visited_next, even_visited};
     end
     if (landing && !land_row[0]) begin
       even_visited <= visited_next;
-      even_reached <= emit;
     end
   end
 
