@@ -249,7 +249,13 @@ Beats retire from the gather in order, and a retired beat's updates wait in
 eight lane buffers of five entries in front of the distributor crossbar. Each
 lane buffer is a ring with one-hot read and write pointers, and the crossbar
 reads its head through the registered read pointer. A lane buffer entry is
-reserved when a beat's last read issues.
+reserved when a beat's last read issues and released when the update leaves
+for its partition four cycles later, or when the lane turns out to hold no
+update. A stream whose every beat is issued whole in one cycle and sent on at
+once therefore holds four of the five entries in each lane, and with
+``edge_tvalid`` held high it is taken at one beat a cycle. Such a beat reads
+each source bank once and gives each partition two updates on two different
+banks.
 
 Serving one beat at a time costs throughput only when a beat's records fall on
 few banks without sharing words, which is the case of a tile in random record
@@ -915,7 +921,10 @@ Bench runs
      - pull steps on uniform tiles of 4 and 8 edges a vertex, then a sweep in
        which most rows hold two results, which must leave at no less than
        5,300 results per kilocycle (``FIGURE sweep_results_per_kcycle``),
-       because the sweep compacts up to two results a cycle
+       because the sweep compacts up to two results a cycle, then a streamed
+       step of 64 beats that are issued whole and sent on at once, which
+       with the step-end beat behind them must be taken in exactly 65
+       cycles
    * - ``test=push``
      - push steps with degree-16 vertices and edge lists that share beats,
        under plus-times

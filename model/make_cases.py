@@ -42,6 +42,7 @@ OP_MEMORY = 0x10
 OP_FLOOR = 0x11
 OP_RESULT_FLOOR = 0x12
 OP_SWEEP_SPAN = 0x13
+OP_TAKE_SPAN = 0x14
 
 # SWEEP SPAN
 SPAN_RECORD = 1
@@ -73,6 +74,14 @@ FLOORS = {FIGURE_CROWDED: 1800}
 SWEEP_FULL_ROWS = 16
 SWEEP_ENTRIES = (8, 9, 10, 11)
 SWEEP_RESULT_FLOOR = 5300
+
+# Every beat of the paced stream reads each source bank once, so the gather
+# issues it whole in one cycle, and gives each partition two updates on two
+# different banks, which the distributor sends together four cycles later.
+# Each lane buffer then has four of its five entries reserved, no update
+# queue fills, and the ingress takes a beat in every cycle. The paced beats
+# and the step-end beat behind them span exactly one cycle each.
+PACED_BEATS = 64
 
 
 class Run:
@@ -175,7 +184,7 @@ class Run:
         self.steps += 1
 
     def start_step(self, tile=None, streamed=None, figure=0, wait_fetch=True, clear_visited=False,
-                   result_floor=0):
+                   result_floor=0, take_cycles=0):
         """Sends the start packet, answers the fetches and queues the expected results.
 
         With clear_visited, the VISITED_CLEAR write goes in the beat just before the start."""
@@ -199,6 +208,9 @@ class Run:
         if clear_visited:
             beats.insert(0, self.header(WRITE_REGISTER, VISITED_CLEAR, 0))
         if direction == STREAMED_PULL:
+            if take_cycles:
+                skip = len(beats)
+                self.op(OP_TAKE_SPAN, (take_cycles << 24) | (len(streamed) << 8) | skip)
             beats.extend(streamed)
         self.send(beats)
         if wait_fetch and direction != STREAMED_PULL:
@@ -377,6 +389,22 @@ def streamed_beats(rng, edges, frontier):
     return beats_from_records(records)
 
 
+def paced_beats(rng, values, count):
+    """Lane L reads source bank L and writes partition L / 2, and a partition's two lanes
+    use banks two apart, which move on by one bank every beat. No source holds zero."""
+    sources = [[vertex for vertex in range(VERTICES)
+                if (vertex >> 2) % 8 == lane and values[vertex] != zero(MIN_PLUS)]
+               for lane in range(RECORDS_PER_BEAT)]
+    records = []
+    for index in range(count):
+        for lane in range(RECORDS_PER_BEAT):
+            source = rng.choice(sources[lane])
+            bank = (index + 2 * (lane % 2)) % 4
+            destination = 2048 * (lane // 2) + 16 * rng.randrange(128) + 4 * bank + rng.randrange(4)
+            records.append(edge_record(source, destination, rng.randrange(256)))
+    return beats_from_records(records) + [beat([step_end_record()])]
+
+
 def random_values(rng, semiring, low=0, high=0x7FFF):
     if semiring == OR_AND:
         return [1] * VERTICES
@@ -391,7 +419,7 @@ def random_values(rng, semiring, low=0, high=0x7FFF):
 
 # RUNS
 
-def pull_run(name, seed, tile, figures, result_floors=None):
+def pull_run(name, seed, tile, figures, result_floors=None, paced=False):
     run = Run(name, seed, watchdog_cycles=100000)
     result_floors = result_floors or [0] * len(figures)
     vector_rng = random.Random(100)
@@ -410,6 +438,15 @@ def pull_run(name, seed, tile, figures, result_floors=None):
         run.load_frontier(range(VERTICES))
         run.load_vector(values)
         run.start_step(tile, figure=figure, result_floor=result_floor)
+        run.wait_results()
+
+    # Streamed pull at one beat a cycle
+    if paced:
+        streamed = paced_beats(run.rng, values, PACED_BEATS)
+        run.write(DIRECTION, STREAMED_PULL)
+        run.load_frontier(range(VERTICES))
+        run.load_vector(values)
+        run.start_step(streamed=streamed, take_cycles=len(streamed))
         run.wait_results()
     run.end()
     return run
@@ -861,7 +898,7 @@ def main():
         pull_run("workload", 1, [grouped], [FIGURE_PULL]),
         pull_run("random_order", 2, [shuffled], [FIGURE_PULL_RANDOM_ORDER]),
         pull_run("degrees", 11, [sparse, medium, crowded, swept], [FIGURE_DEGREE_4, FIGURE_DEGREE_8, FIGURE_CROWDED, 0],
-                 [0, 0, 0, SWEEP_RESULT_FLOOR]),
+                 [0, 0, 0, SWEEP_RESULT_FLOOR], paced=True),
         push_run(mixed, wide),
         barrier_run(barrier, barrier_vertex, follower),
         semiring_run(mixed),

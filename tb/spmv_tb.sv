@@ -38,6 +38,7 @@ module spmv_tb;
   localparam logic [7:0] OP_FLOOR = 8'h11;
   localparam logic [7:0] OP_RESULT_FLOOR = 8'h12;
   localparam logic [7:0] OP_SWEEP_SPAN = 8'h13;
+  localparam logic [7:0] OP_TAKE_SPAN = 8'h14;
 
   // RECORD KINDS
   localparam logic [3:0] KIND_PADDING = 4'd0;
@@ -126,6 +127,7 @@ module spmv_tb;
     logic [511:0] data;
     logic         last;
     logic [1:0]   source;
+    logic         timed;             // counts toward the armed take span
     logic [31:0]  due;               // first cycle it may be presented
   } edge_beat_t;
 
@@ -192,6 +194,14 @@ module spmv_tb;
   int unsigned  result_floor;
   int unsigned  sweep_span_reference;
   int unsigned  sweep_span_mode;     // 1 records the next step's span, 2 holds the next step to it
+
+  // Timed beats of one send, from the first one's handshake to the last one's
+  int unsigned  take_skip;
+  int unsigned  take_beats;
+  int unsigned  take_expected;
+  int unsigned  take_seen;
+  int unsigned  take_first_cycle;
+  logic         take_armed;
 
   // Step in progress, from its start packet's handshake to its summary
   logic         step_running;
@@ -301,6 +311,7 @@ module spmv_tb;
       response.data = memory_beat(address + beat);
       response.last = beat == beats - 1;
       response.source = FROM_MEMORY;
+      response.timed = 1'b0;
       response.due = cycle + response_delay + 1;
       edge_fifo.push_back(response);
     end
@@ -508,6 +519,19 @@ module spmv_tb;
     else step_result_beats++;
   endfunction
 
+  // The timed beats must be taken in exactly the cycles that the case derives
+  // from the gather and distributor rules.
+  function automatic void take_timed_beat();
+    int unsigned span;
+    if (take_seen == 0) take_first_cycle = cycle;
+    take_seen++;
+    if (take_seen != take_beats) return;
+    span = cycle - take_first_cycle + 1;
+    $display("%0d timed edge beats taken in %0d cycles, expected %0d", take_beats, span, take_expected);
+    if (span != take_expected)
+      fail($sformatf("%0d timed edge beats taken in %0d cycles, expected %0d", take_beats, span, take_expected));
+  endfunction
+
   // PORT ACTIVITY
   logic       edge_taken;
   logic       edge_present;
@@ -549,6 +573,7 @@ module spmv_tb;
         release_seen = 1'b1;
         $display("edge stream: first beat taken %0d cycles after reset release", cycle - release_cycle);
       end
+      if (taken_beat.timed) take_timed_beat();
       case (taken_beat.source)
         FROM_CONTROLLER: take_controller_beat(taken_beat.data);
         FROM_MEMORY: take_response_beat(taken_beat);
@@ -687,11 +712,13 @@ module spmv_tb;
       beat.data = stream_mem[stream_next];
       beat.last = index == count - 1;
       beat.source = FROM_CONTROLLER;
+      beat.timed = take_armed && index >= take_skip && index < take_skip + take_beats;
       beat.due = 0;
       edge_fifo.push_back(beat);
       stream_next++;
     end
     controller_queued += count;
+    take_armed = 1'b0;
   endtask
 
   task automatic wait_cycles(int unsigned count);
@@ -869,6 +896,12 @@ module spmv_tb;
     result_floor = 0;
     sweep_span_reference = 0;
     sweep_span_mode = 0;
+    take_skip = 0;
+    take_beats = 0;
+    take_expected = 0;
+    take_seen = 0;
+    take_first_cycle = 0;
+    take_armed = 1'b0;
     step_running = 1'b0;
     state_shifted = 1'b0;
     start_cycle = 0;
@@ -930,6 +963,7 @@ module spmv_tb;
           wait_cycles(20);
           if (edge_fifo.size() != 0) fail($sformatf("%0d edge beats never taken", edge_fifo.size()));
           if (received.size() != 0) fail("results after the last step");
+          if (take_seen != take_beats) fail($sformatf("%0d of %0d timed edge beats taken", take_seen, take_beats));
           if (steps_done == 0 || steps_done != steps_expected)
             fail($sformatf("%0d steps checked, the case has %0d", steps_done, steps_expected));
           $display("FIGURE cycles %0d", cycle);
@@ -991,6 +1025,13 @@ module spmv_tb;
         OP_FLOOR: figure_floor = argument[31:0];
         OP_RESULT_FLOOR: result_floor = argument[31:0];
         OP_SWEEP_SPAN: sweep_span_mode = argument[1:0];
+        OP_TAKE_SPAN: begin
+          if (take_beats != 0) stop_run("a second take span in one run");
+          take_skip = argument[7:0];
+          take_beats = argument[23:8];
+          take_expected = argument[55:24];
+          take_armed = 1'b1;
+        end
         default: stop_run($sformatf("unknown script word %h", word));
       endcase
       script_pc++;
