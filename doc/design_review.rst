@@ -38,10 +38,17 @@ Findings on the plan
        bank than its queue holds can never be taken.
      - high
      - Records of a beat that share a source word are merged into one read.
-       Gather queues are eight deep, so an empty queue takes any beat.
+       The gather holds two beats in a queue that is bypassed when empty and
+       serves one beat at a time, at most one read a bank a cycle, so a beat
+       whose reads collide is taken in parts and never needs more room than
+       the queue has. The depth of two follows from the registered
+       ``edge_tready`` and is derived in doc/spec.rst, "Gather and
+       distribution". The per-bank queues of eight were not built.
      - queue model (source reads a beat), ``test=workload`` (5,148),
        ``test=random_order`` (3,081, below the queue model's 5,594 because the
-       gather serves one beat at a time), ``test=degrees``, ``test=push``
+       gather serves one beat at a time), ``test=degrees`` (4 and 8 edges a
+       vertex, and 64 streamed beats that issue whole, taken in exactly 65
+       cycles), ``test=push`` (degree-16 vertices)
    * - R3
      - A push step with one degree-1 vertex and the step end in the next beat
        passed the barrier while the update was still in the source read, so
@@ -135,10 +142,14 @@ Findings on the plan
      - M8 and M9 are dense, each bump feeds the straps over its whole pad, and
        a grid-only analysis before placement sets the strap widths.
      - grid-only analysis at the floorplan stage (runs/engine_floorplan_1.rst:
-       1.07% VDD and 1.50% VSS at 1.25 times against 2.5%). Sign-off ``ir`` of
-       the partition: 0.70% VDD and 0.73% VSS at the workload's power against
-       0.4%, a miss (runs/partition_signoff_1.rst). The top's ``ir`` and the
-       1.25 times figures (``make ir-125``): not run yet
+       1.07% VDD and 1.50% VSS at 1.25 times against 2.5%). Sign-off ``ir`` at
+       the workload's power: the partition 0.18% against 0.4%
+       (runs/partition_route_4.rst), the routed top 1.61% against 2.0%
+       (runs/engine_signoff_2.rst). ``make ir-125`` (runs/ir_125_1.rst): the
+       rebuilt partition 0.24% VDD and 0.20% VSS in pull and 0.05% and 0.06%
+       in shift against 0.5%, the routed top 1.24% and 1.54% in pull and
+       0.57% and 0.35% in shift against 2.5%, but with the earlier partition.
+       Not yet run on one consistent pair of final databases
 
 Cases on the revised plan
 -------------------------
@@ -161,10 +172,11 @@ the test named with it passes on the current RTL unless it says otherwise.
      - Fixed. The register is cleared while the synchronised ``test_mode`` is
        low.
      - ``test=test_mode``, which leaves and re-enters test mode. Sign-off
-       ``gatesim`` of the partition runs from all ones and stops at 2.5 ns on
-       ``step_control``'s latency assertion, which judges power-up state
-       before the reset has reached it (runs/partition_signoff_1.rst); the
-       rest of each run passes
+       ``gatesim`` runs it from all ones as well, but the top's run failed
+       every test on an assertion in the partitions' RTL copies that judged
+       power-up state before the reset (runs/engine_signoff_2.rst). The
+       assertion is fixed and the top's ``gatesim`` has not run since
+       (signoff/pending)
    * - P2
      - In push mode two queued vertices whose edge lists share a beat had that
        beat's edges applied twice.
@@ -184,7 +196,10 @@ the test named with it passes on the current RTL unless it says otherwise.
        top group's edge and is timed with the scan ports, and ``scan_in``,
        ``scan_en`` and ``scan_out`` are specified relative to its changes.
      - ``test=test_mode`` and the assertion ``scan_frame_edge``. Shift timing
-       of the scan ports after the top's clock tree: not run yet
+       of the scan ports on the routed top, in our own session with the
+       corrected SDCs: ``scan_in`` into ``u_part3`` misses hold by 239.7 ps
+       at the slow corner and 158.1 ps at the fast one, which waits for the
+       top's hold repair (runs/top_constraints_1.rst)
    * - P5
      - Nothing ended a push step, and the barrier ignored fetches still in
        flight.

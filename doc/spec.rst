@@ -236,6 +236,16 @@ beat, at most one a bank a cycle, so a beat whose sources fall on one bank
 takes as many cycles as it has distinct words there. A beat can therefore
 always be taken, in parts where its reads collide.
 
+The queue holds two beats because ``edge_tready`` is registered. The ingress
+decides a cycle ahead whether it can take a beat, from the queue count before
+this cycle's issue, so it must count the beat that it hands over in this
+cycle as stored. One slot is kept for that beat and the other for the beat
+taken behind it. A stream whose beats each issue whole in one cycle leaves
+the queue empty and is taken at one beat a cycle. A beat whose reads collide
+is served from its slot while the next one waits in the other, and
+``edge_tready`` stays low while the count shows both slots held or about to
+be.
+
 An edge whose source value is the semiring's zero is dropped as its beat
 retires. Each lane's zero flag is compared on the macro's read data, with the
 lane's bank and entry, and registered beside the read data, so the drop and
