@@ -139,3 +139,65 @@ The control draw's survivors (101, ``sram_256x64.sv:20``; 104,
 ``sweep.sv:174``; 105, ``step_control.sv:217``) are top 100, 103 and 104
 above under new numbers. The whole draw stays one mutant short of its bar
 and is listed in signoff/pending.
+
+After the paced stream test
+---------------------------
+
+Run: ``signoff run signoff/spmv_engine.toml --only lock,design,bench,mutants
+-j 2`` on commit 3c5c3cf, whose ``test=degrees`` ends with a streamed step of
+64 beats that each read every source bank once and give each partition two
+updates on different banks. doc/spec.rst ("Gather and distribution") states
+that such a stream is taken at one beat a cycle, and the bench requires the
+64 beats and the step-end beat behind them to be taken in exactly 65 cycles.
+The draw is the one of the previous section.
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 1262 s
+           fail pending/*: nothing fails under the pending row spmv_engine:mutants: remove the row
+
+   all:     86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+Mutant 24 is now caught by ``test=degrees``:
+
+.. code-block:: text
+
+   65 timed edge beats taken in 126 cycles, expected 65
+   ERROR cycle 76481: 65 timed edge beats taken in 126 cycles, expected 65
+   BENCH FAIL
+
+With room withheld after every last issue, the gather retires at most one
+beat every two cycles. The same mutant also brings the workload down to
+3,999 edges per kilocycle in a build of our own, but that run has no floor in
+the bench. Its floor is the sign-off goal on ``bench_pull_edges_per_kcycle``,
+which the mutants check does not read.
+
+The whole draw meets its bar, and its pending row is removed. The four
+survivors change no output of the engine outside capture:
+
+- 8 (``step_control.sv:120``, partition 0's ready bit stuck at 0 in the wait
+  after a visited clear). The four partitions receive the clear on the same
+  edge over links of equal depth and drop ``ctl_ready`` in the same cycle, so
+  the other three bits end the wait in the same cycle. The proof cuts out the
+  partitions and cannot show this.
+- 13 (``regfile_64x64.sv:47``, a parity term of partition 2's visited store
+  stuck at 1) and 28 (``regfile_128x64.sv:51``, bit 3 of an accumulator
+  bank's test register stuck at 0). In function the partition wrappers' test
+  registers load the parity of the macro's inputs, and they reach the read
+  data only while ``test_mode`` is high.
+- 15 (``sram_256x64.sv:41``, the inversion of source bank 6's twisted ring).
+  The top's SRAM wrappers run their test registers as a twisted ring in
+  function, and select them only while their registered copy of
+  ``test_mode`` is high.
+
+The test registers therefore reach the ports only through capture, where
+doc/interface.rst defines nothing but the group clocks, ``scan_frame`` and
+the scan enable. The scan chains, which observe them directly, are inserted
+after synthesis and are not in the RTL that the draw comes from.
+
+The control draw's survivors are 101, 104 and 105 of the previous section,
+with the same reasons.
+
+Not run: coverage, the partition's mutants with the new bench, and mutants
+with other seeds.

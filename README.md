@@ -34,7 +34,7 @@ typical-only views or an abstract.
 | `UPDATE_QUEUE_DEPTH` nearest 22,000 partition cells | depth 14: 22,103 logic cells | `runs/partition_depth_synthesis.csv` |
 | top about 15,000 cells (ceiling 30,000, synthesis up to 1.5 times) | 47,640 logic cells after the RTL timing changes (41,006 at freeze; commit 379cde8), over the 45,000 that sign-off allows; listed | `runs/top_timing_4.rst`, `make synth-engine` |
 | conflict-free update latency at most 14 cycles | 13, checked by an RTL assertion in every bench run | bench, `doc/spec.rst` |
-| bench, mutants, coverage (top) | 15 runs pass; mutants 25 of 30 (bar 26, listed miss) and 17 of 20; lines 99.9%, branches 99.6% (CI run on commit 2aec247) | CI, `runs/mutants_3.rst` |
+| bench, mutants, coverage (top) | 15 runs pass; mutants 26 of 30 (bar 26) and 17 of 20 on commit 3c5c3cf; lines 99.9%, branches 99.6% (CI run on commit 2aec247) | CI, `runs/mutants_3.rst` |
 | partition mutants | 28 of 30 and 18 of 20; no survivor changes an engine output in function | `runs/mutants_3.rst` |
 | partition signed off at 1 GHz | rebuilt with the test-mode read data: SIGNOFF FAIL on one endpoint, shift setup -3.2 ps at `upd_value[20]` (listed), every other check passing, hold +7.4 ps (`runs/partition_route_4.rst`); before that change, SIGNOFF PASS in func, shift and capture: setup +22.2 ps (func, slow), +0.5 ps (shift outputs), hold +9.3 ps (fast), 0 router violations; DRC (36 of 117 windows drawn) and LVS (metal traced to pins, ASAP7 has no device deck) pass | `runs/partition_route_4.rst`, `runs/partition_route_3.rst` |
 | partition utilisation 53% | 56.9% at the outline's 10,050 um2 die (listed; 54.8% and 9,991 um2 before the test-mode change) | `runs/partition_route_4.rst` |
@@ -54,8 +54,8 @@ The design is **not signed off**. What is done and landed:
 
 - The specification, interface and design review (`doc/`), the reference and
   queue models, the full RTL of both levels and the self-checking bench, which
-  passes with coverage in CI. Its mutants fall one short of the bar at the top
-  (25 of 30), a listed miss (`runs/mutants_3.rst`).
+  passes with coverage in CI. Its mutants meet the bar at the top (26 of 30,
+  `runs/mutants_3.rst`).
 - The partition from RTL to GDS: scan, clock tree, routing with no
   violation, fill, extraction, GDS and the hand-off views (abstract, Liberty
   at each corner from a session of its own). Before the test-mode read
