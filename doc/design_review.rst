@@ -108,7 +108,9 @@ Findings on the plan
        a model of the group clocks, and the top-level netlist shift
        simulation starts from ten random states of the phase counter, scan
        enable and synchroniser (phases 1, 3 to 7) and sees exactly one pulse
-       per group per frame in every run
+       per group per frame in every run. Its four capture runs, which check
+       every chain, start from states of their own (runs/scan_shift_1.rst,
+       on the tree-stage top)
    * - R8
      - When ``rst_n`` fell with the ports open, valid and ready stayed high for
        two to four cycles, so one edge beat was accepted and lost, and the

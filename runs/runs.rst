@@ -203,5 +203,6 @@ the top and of the partition), queue_model.csv (queue model), depth_sweep.csv an
 partition_depth_synthesis.csv (the depth choice), engine_rtl_1.rst
 (sign-off's RTL comparison on the synthesised top), reset_x_1.rst (four-state
 reset simulation), top_timing_3.rst (where the top's timing miss comes from),
-ir_125_1.rst (static IR at 1.25 times at both levels), signoff.csv (figures
+ir_125_1.rst (static IR at 1.25 times at both levels), scan_shift_1.rst
+(the top's scan shift from separate start states), signoff.csv (figures
 recorded by ``signoff run --record``).

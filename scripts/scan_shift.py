@@ -769,10 +769,13 @@ def run_engine(level, args, out):
     # Verilator is two-state, so an unknown shows as a captured bit that
     # differs between runs from different random initial states. Each such
     # bit agrees by chance between two runs half the time, so four are run.
+    # They shift the same pattern, each from its own start of the phase
+    # counter, so every chain is checked from four starts.
     captures = {"capture_a": 101, "capture_b": 202, "capture_c": 303, "capture_d": 404}
     for run_name, initial in captures.items():
         jobs[run_name] = ([simulation] + plusargs(lengths, inversions, args.seed, args.wrong_expected) +
-                          ["+mode=capture", "+verilator+rand+reset+2", f"+verilator+seed+{initial}"],
+                          ["+mode=capture", f"+start_seed={initial}", "+verilator+rand+reset+2",
+                           f"+verilator+seed+{initial}"],
                           os.path.join(out, f"{run_name}.log"))
     for seed in args.start_seeds:
         jobs[f"start_{seed}"] = ([simulation] + plusargs(lengths, inversions, seed) +

@@ -68,6 +68,7 @@ module scan_shift_engine_tb;
   int inverted [CHAINS];
   int longest = 0;
   int unsigned seed = 1;
+  int unsigned start_seed;                      // default: seed
   int wrong_chain = -1;                         // inverts one expected bit, to show a failure
   int wrong_sample = -1;
   string vcd_file = "";
@@ -86,7 +87,9 @@ module scan_shift_engine_tb;
 
   // START STATE
   // The phase counter, the scan enable register and the test_mode
-  // synchroniser take random values, 5 to 7 included, with no reset.
+  // synchroniser take random values, 5 to 7 included, with no reset. The
+  // start seed is separate from the pattern seed, so that runs that must
+  // capture the same pattern can start from different states.
   logic [2:0] start_phase;
   logic       start_enable;
   logic [1:0] start_sync;
@@ -97,6 +100,8 @@ module scan_shift_engine_tb;
     void'($value$plusargs("mode=%s", mode));
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("seed=%d", seed));
+    start_seed = seed;
+    void'($value$plusargs("start_seed=%d", start_seed));
     void'($value$plusargs("wrong_chain=%d", wrong_chain));
     void'($value$plusargs("wrong_sample=%d", wrong_sample));
     void'($value$plusargs("vcd=%s", vcd_file));
@@ -117,12 +122,13 @@ module scan_shift_engine_tb;
       end
     end
 
-    void'($urandom(seed));
+    void'($urandom(start_seed));
     start_phase = 3'($urandom);
     start_enable = 1'($urandom);
     start_sync = 2'($urandom);
     `START_STATE(start_phase, start_enable, start_sync)
-    $display("SCAN_TB start seed %0d phase %0d enable %0d sync %0d", seed, start_phase, start_enable, start_sync);
+    $display("SCAN_TB start seed %0d phase %0d enable %0d sync %0d", start_seed, start_phase, start_enable,
+             start_sync);
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       lfsr[chain] = 32'h9e37_79b9 ^ (seed * 32'd2654435761) ^ (32'(chain) << 24) ^ 32'(chain + 1);
