@@ -43,8 +43,7 @@ depth-synthesis:
 signoff:
 	bash scripts/signoff_all.sh
 
-views: backend-partition views-engine
-	bash scripts/views.sh
+views: views-collect-partition views-collect-engine
 
 # PICTURES FOR THE README AND RUN RECORDS
 pictures:

@@ -1,9 +1,10 @@
 PARTITION_BACKEND := flow/lib/backend.tcl flow/lib/ports.tcl flow/spmv_partition/clock.tcl $(PARTITION_SETUP) \
 	constraints/spmv_partition.shift.sdc
+VIEW_CORNERS := slow typical fast
 PARTITION_VIEWS := $(PARTITION_DIR)/views/spmv_partition.lef \
-	$(PARTITION_DIR)/views/spmv_partition_slow.lib \
-	$(PARTITION_DIR)/views/spmv_partition_typical.lib \
-	$(PARTITION_DIR)/views/spmv_partition_fast.lib
+	$(PARTITION_DIR)/views/spmv_partition_power.v \
+	$(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/spmv_partition_$(corner).lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/views/spmv_partition_$(corner).spef)
 
 .PHONY: cts-partition global-route-partition route-partition finish-partition gds-partition views-partition backend-partition
 
@@ -30,8 +31,18 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def flow/gds.py
 $(PARTITION_DIR)/views/spmv_partition.lef: $(PARTITION_DIR)/final.odb flow/views.tcl
 	VIEW=lef $(call run_openroad,spmv_partition,flow/views.tcl,views_lef)
 
+$(PARTITION_DIR)/views/spmv_partition_power.v: $(PARTITION_DIR)/final.odb flow/views.tcl
+	VIEW=netlist $(call run_openroad,spmv_partition,flow/views.tcl,views_netlist)
+
 $(PARTITION_DIR)/views/spmv_partition_%.lib: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.spef flow/views.tcl $(PARTITION_SDC)
 	VIEW=$* $(call run_openroad,spmv_partition,flow/views.tcl,views_$*)
+
+# The kit's extraction rules hold one model (DensityModel 0 in
+# rcx_patterns.rules) with no corner of its own, so every corner's SPEF is
+# the one extraction of flow/finish.tcl.
+$(PARTITION_DIR)/views/spmv_partition_%.spef: $(PARTITION_DIR)/final.spef
+	mkdir -p $(@D)
+	cp $< $@
 
 cts-partition: $(PARTITION_DIR)/cts.odb
 global-route-partition: $(PARTITION_DIR)/global_route.odb
@@ -40,3 +51,9 @@ finish-partition: $(PARTITION_DIR)/final.odb
 gds-partition: $(PARTITION_DIR)/final.gds
 views-partition: $(PARTITION_VIEWS)
 backend-partition: gds-partition views-partition
+
+
+# HAND-OFF
+.PHONY: views-collect-partition
+views-collect-partition: backend-partition
+	bash scripts/views.sh spmv_partition

@@ -104,17 +104,30 @@ backend-engine: gds-engine
 # The top's own timing views read the partitions' final views of the same
 # corner.
 ENGINE_VIEWS := $(ENGINE_DIR)/views/spmv_engine.lef \
-	$(ENGINE_DIR)/views/spmv_engine_slow.lib \
-	$(ENGINE_DIR)/views/spmv_engine_typical.lib \
-	$(ENGINE_DIR)/views/spmv_engine_fast.lib
+	$(ENGINE_DIR)/views/spmv_engine_power.v \
+	$(foreach corner,$(VIEW_CORNERS),$(ENGINE_DIR)/views/spmv_engine_$(corner).lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(ENGINE_DIR)/views/spmv_engine_$(corner).spef)
 
 $(ENGINE_DIR)/views/spmv_engine.lef: $(ENGINE_DIR)/final.odb flow/views.tcl
 	VIEW=lef $(call run_openroad,spmv_engine,flow/views.tcl,views_lef)
+
+$(ENGINE_DIR)/views/spmv_engine_power.v: $(ENGINE_DIR)/final.odb flow/views.tcl
+	VIEW=netlist $(call run_openroad,spmv_engine,flow/views.tcl,views_netlist)
 
 $(ENGINE_DIR)/views/spmv_engine_%.lib: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef flow/views.tcl $(ENGINE_SDC) \
 		$(PARTITION_DIR)/views/spmv_partition_%.lib
 	VIEW=$* BLOCK_VIEWS_$(shell echo $* | tr a-z A-Z)=$(PARTITION_DIR)/views/spmv_partition_$*.lib \
 	$(call run_openroad,spmv_engine,flow/views.tcl,views_$*)
 
-.PHONY: views-engine
+# One extraction serves every corner, as at the partition.
+$(ENGINE_DIR)/views/spmv_engine_%.spef: $(ENGINE_DIR)/final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views-engine views-collect-engine
 views-engine: $(ENGINE_VIEWS)
+
+
+# HAND-OFF
+views-collect-engine: backend-engine views-engine
+	bash scripts/views.sh spmv_engine

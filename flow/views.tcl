@@ -12,6 +12,14 @@ set views [expr {$stage eq "final" ? "$::env(OUT)/views" : "$::env(OUT)/views_$s
 file mkdir $views
 read_db $::env(OUT)/$stage.odb
 
+# NETLIST WITH SUPPLIES
+# The same netlist as final.v, with every cell's VDD and VSS connected, for
+# the chip's LVS and power-aware simulation.
+if {$view eq "netlist"} {
+    write_verilog -include_pwr_gnd $views/${design}_power.v
+    exit
+}
+
 # ABSTRACT
 # Every layer that the block uses is blocked whole, so the top routes over
 # the partition on M7 only.

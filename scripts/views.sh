@@ -1,25 +1,32 @@
 #!/usr/bin/env bash
-# Collects the hand-off views of every level that the flow builds into build/views.
+# Collects the hand-off views of the named levels into build/views.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/views
-mkdir -p "$out/spmv_partition"
-partition=build/flow/spmv_partition
-for file in final.gds final.v final.spef final.def views/spmv_partition.lef \
-    views/spmv_partition_slow.lib views/spmv_partition_typical.lib views/spmv_partition_fast.lib; do
-    cp "$partition/$file" "$out/spmv_partition/"
-done
-cp constraints/spmv_partition.func.sdc constraints/spmv_partition.shift.sdc constraints/spmv_partition.capture.sdc \
-    "$out/spmv_partition/"
-ls -l "$out/spmv_partition"
+if [ "$#" -eq 0 ]; then
+    echo "usage: scripts/views.sh LEVEL..." >&2
+    exit 2
+fi
 
-mkdir -p "$out/spmv_engine"
-engine=build/flow/spmv_engine
-for file in final.gds final.v final.spef final.def views/spmv_engine.lef \
-    views/spmv_engine_slow.lib views/spmv_engine_typical.lib views/spmv_engine_fast.lib; do
-    cp "$engine/$file" "$out/spmv_engine/"
+for level in "$@"; do
+    flow=build/flow/$level
+    out=build/views/$level
+    rm -rf "$out"
+    mkdir -p "$out"
+
+    # LAYOUT AND NETLISTS
+    for file in final.gds final.def final.v chains.txt; do
+        cp "$flow/$file" "$out/"
+    done
+    cp "$flow/views/${level}_power.v" "$flow/views/$level.lef" "$out/"
+
+    # TIMING
+    for corner in slow typical fast; do
+        cp "$flow/views/${level}_$corner.lib" "$flow/views/${level}_$corner.spef" "$out/"
+    done
+    for mode in func shift capture; do
+        cp "constraints/$level.$mode.sdc" "$out/"
+    done
+
+    ls -l "$out"
 done
-cp constraints/spmv_engine.func.sdc constraints/spmv_engine.shift.sdc constraints/spmv_engine.capture.sdc \
-    "$out/spmv_engine/"
-ls -l "$out/spmv_engine"
