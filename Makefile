@@ -43,7 +43,7 @@ depth-synthesis:
 signoff:
 	bash scripts/signoff_all.sh
 
-views: views-collect-partition views-collect-engine
+views: views-check-partition views-check-engine
 
 # PICTURES FOR THE README AND RUN RECORDS
 pictures:

@@ -52,8 +52,12 @@ gds-partition: $(PARTITION_DIR)/final.gds
 views-partition: $(PARTITION_VIEWS)
 backend-partition: gds-partition views-partition
 
-
 # HAND-OFF
-.PHONY: views-collect-partition
+# The collected views are read back against the final database.
+.PHONY: views-collect-partition views-check-partition
 views-collect-partition: backend-partition
 	bash scripts/views.sh spmv_partition
+
+views-check-partition: views-collect-partition
+	python3 scripts/views_check.py --design spmv_partition --views build/views/spmv_partition \
+		--layout $(PARTITION_DIR) --threads $(FLOW_THREADS) --out $(PARTITION_DIR)/views_check

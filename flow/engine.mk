@@ -124,10 +124,15 @@ $(ENGINE_DIR)/views/spmv_engine_%.spef: $(ENGINE_DIR)/final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: views-engine views-collect-engine
+.PHONY: views-engine views-collect-engine views-check-engine
 views-engine: $(ENGINE_VIEWS)
 
-
 # HAND-OFF
+# The top's timing session reads the partition's view of its own corner.
 views-collect-engine: backend-engine views-engine
 	bash scripts/views.sh spmv_engine
+
+views-check-engine: views-collect-engine
+	python3 scripts/views_check.py --design spmv_engine --views build/views/spmv_engine \
+		--layout $(ENGINE_DIR) --block-views $(PARTITION_DIR)/views --threads $(FLOW_THREADS) \
+		--out $(ENGINE_DIR)/views_check
