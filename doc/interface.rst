@@ -118,7 +118,8 @@ use are written as 0 by the engine and ignored on input.
      - ``[12:0]`` source, ``[25:13]`` destination, ``[33:26]`` weight
    * - row pointer
      - 2
-     - ``[12:0]`` vertex, ``[44:13]`` index of its first edge record, ``[58:45]`` degree
+     - ``[12:0]`` vertex, ``[44:13]`` index of its first edge record, counted in records from
+       ``EDGE_BASE``, ``[58:45]`` degree
    * - configuration header
      - 3
      - ``[7:0]`` opcode, ``[15:8]`` register, ``[47:16]`` value
@@ -226,8 +227,10 @@ beats, which are never decoded as records.
 
 A loaded vector entry whose vertex is not in the current frontier is stored as
 the semiring's zero, so the stored vector is non-zero only on the frontier, and
-push and pull steps give equal results. Write ``SEMIRING`` before loading the
-vector.
+push and pull steps give equal results. Each payload beat is masked with the
+frontier and the zero of the ``SEMIRING`` in force when the beat is taken, so
+``SEMIRING`` must be written and the frontier loaded before the vector. A
+frontier loaded after the vector does not mask it again.
 
 A frontier load replaces the current frontier (bitmap, queue and count) with
 the listed vertices. A load of 0 vertices leaves an empty frontier, and a load
@@ -235,7 +238,13 @@ of more than 1,024 sets the queue overflow, as a step's results do. After reset
 the current frontier is empty.
 
 A header with an unknown opcode, and a register write to an unknown address,
-are ignored. A restart packet outside the discard state has no effect.
+are ignored. A restart packet outside the discard state has no effect. Between
+steps a beat whose record 0 is not a configuration header is dropped.
+
+The engine does not check that a frontier list is ascending and distinct. The
+next bitmap is written one 64-vertex word at a time from a run of listed
+vertices in that word, so a list out of order or with repeats leaves the
+bitmap, the queue and the count disagreeing.
 
 Registers
 ---------
@@ -295,6 +304,12 @@ Registers
      - none
      - a write clears every visited bit before the next step starts
 
+Registers are written only between steps, because no configuration header is
+decoded while a step runs (see Requests that meet). A write acts from the
+next start packet. The direction of a step is chosen when its start packet
+is applied, from ``DIRECTION``, ``THRESHOLD`` and the count of the current
+frontier.
+
 Steps
 -----
 
@@ -343,6 +358,21 @@ beat until a restart packet. The controller sends the restart packet only
 after all fetch data owed from before the reset, and any interrupted packet,
 have drained.
 
+A reset in mid-traffic abandons whatever is under way:
+
+- A step stops where it is. Result beats already taken stay taken, no summary
+  beat follows for that step, and ``result_tvalid`` falls in the first cycle
+  of the reset even while ``result_tready`` is low.
+- An edge beat accepted before the reset, whose records are still in the
+  gather, on the spine or in an update queue, is lost, and so is a
+  configuration packet or load that was under way. The controller sends it
+  again after the restart.
+- Responses owed for requests issued before the reset still arrive and are
+  discarded with every other beat until the restart packet.
+- Every register of the table above returns to its reset value, the visited
+  bits are cleared, the current frontier is empty, the step number restarts
+  at 0 and each partition's 16 result credits are home.
+
 At power-up the registers hold unknown values until the reset has reached
 them, so ``rst_n`` must then stay low for at least eight ``clk`` cycles. The
 four-state reset simulation (scripts/reset_x.py) holds it low for eight and
@@ -368,6 +398,76 @@ edge 1, the first handshakes after a reset are these:
      - at the end of the first step's sweep; for a pull step with
        ``EDGE_BEATS`` of 0 whose start packet is taken on edge S, the summary
        beat is first valid in the cycle that ends with edge S+151
+
+Requests that meet
+------------------
+
+Where two requests meet on one address or resource, the engine gives the
+outcome below. Where the table says the order is free, a testbench must
+accept any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - records of one beat with one source word (``src[12:2]``)
+     - one read of the source bank, whose word is returned to every lane
+       that asked for it; a beat whose records need several words of one
+       bank takes one cycle a word, and ``edge_tready`` can fall meanwhile
+   * - two updates to one destination, in one beat or in different beats of
+       a step
+     - both are applied, and the result is the semiring sum of both; the
+       order in which they reach the bank is free, because every sum
+       (saturating ones included) is associative and commutative with zero
+       as identity, and the bank forwards a write to a younger update of the
+       same word
+   * - one edge record sent twice
+     - applied twice, and counted twice in the summary's edge records applied
+   * - two queued vertices whose row pointers share a beat, or whose edge
+       lists share a beat, in a push step
+     - each vertex has requests of its own, so the shared beat is fetched
+       once for each; of a row-pointer beat only the requested vertex's
+       record is read, and of an edge-list beat only edge records whose
+       source is the requested vertex are applied
+   * - a packet behind a running step
+     - ``edge_tready`` is low in the cycle after a start packet is taken and
+       from the end of the stream phase until the frontier swap has
+       finished, so a waiting packet is applied after the step's results,
+       its summary beat and the swap, even while ``result_tready`` holds the
+       sweep
+   * - a packet sent during the stream phase of a pull or push step
+     - taken as a fetch response: its edge records count as the response's
+       records and its header is not applied; the controller must not send
+       one
+   * - a packet sent during the stream phase of a streamed step
+     - its beat is decoded as records, so the header is not applied and any
+       edge records in the beat are; a step-end record in the beat ends the
+       stream
+   * - a start packet after a ``VISITED_CLEAR`` write
+     - the step waits until every partition has finished the clear, and its
+       results are masked with the cleared bits
+   * - a vector load before a frontier load
+     - the vector keeps the mask of the frontier that was current when it was
+       loaded
+   * - one vertex as a source and as a destination of a step
+     - its source value is the vector loaded before the start, and its result
+       goes to the accumulators and the next frontier, which becomes current
+       only at the swap, so a step never reads its own results
+   * - one frontier fetched by push or streamed by pull
+     - the same results, because the stored vector is zero off the frontier;
+       only the summary's direction bit differs
+   * - more than 1,024 results in a step
+     - the next bitmap and count hold every result and the next queue the
+       first 1,024 in order of arrival; the summary's queue overflow is set,
+       automatic direction then picks pull, and a forced push fetches the
+       first 1,024 queued vertices
+   * - results of several partitions in one beat
+     - each partition's results leave in ascending vertex order; the
+       interleaving of partitions and the slot of a result are free, and the
+       summary beat follows every result of its step
+   * - a reset in mid-traffic
+     - see Reset
 
 Test mode
 ---------
@@ -509,3 +609,16 @@ Vectors of two lanes hold lane 0 in the low bits.
      - out
      - 8
      - scan chain outputs
+
+The top keeps these rules at the partition ports, and an assertion in the
+partition checks each of them in every bench run:
+
+- No update is in a bank's pipeline while the sweep reads that bank. The top
+  starts a sweep only after its barrier count has reached zero.
+- ``ctl_sweep_start`` never comes while a sweep runs, nor in the cycle of a
+  ``ctl_visited_clear`` pulse.
+- ``ctl_visited_clear`` never comes while the sweep issues or drains.
+- ``res_credit`` never returns more than the 16 credits that the partition
+  holds.
+- An update queue never holds more than ``UPDATE_QUEUE_DEPTH`` entries. The
+  top sends an update only when its copy of the queue's occupancy shows room.
