@@ -9,16 +9,21 @@ Its ports, records and registers are given in doc/interface.rst, and its
 design in doc/spec.rst. These notes give what the chip needs to place, feed,
 clock, reset and test it.
 
-The design is not signed off. The partition passes sign-off
+The design is not signed off. The partition on record carries the current
+partition RTL, with the test-mode read data of the memory wrappers, and
+fails sign-off on one shift input by 3.2 ps (runs/partition_route_4.rst).
+The partition before it passed sign-off in every mode but predates that RTL
 (runs/partition_route_3.rst). The top on record is the first routed pass
-(runs/engine_route_1.rst), which was built from the RTL at freeze (commit
-1906b83), against the first partition (runs/partition_route_1.rst) and with
-an earlier flow. Both later RTL changes, the check-only reset-seen flag
-(commit d99a08b) and the test-mode read data of the memory wrappers (commit
-eb35141), came after it. The second one also came after the signed-off
-partition, so no layout on record carries the current RTL. Every figure below
-names the run record or file it comes from. Where a figure comes from the
-routed top on record, the text says so.
+(runs/engine_route_1.rst), built from the RTL at freeze (commit 1906b83)
+against the first partition (runs/partition_route_1.rst) with an earlier
+flow. The top's RTL has since changed for timing, and trial builds of it
+reached the clock tree but were not routed (runs/top_timing_4.rst). No top
+layout on record carries the current RTL, and none carries the partition on
+record.
+
+Every measured figure below names the run record it comes from, and every
+setting names the script that holds it. Where a figure comes from the routed
+top on record, the text says so.
 
 Outline and notch
 -----------------
@@ -57,8 +62,10 @@ over it, because the placer works on the die's bounding box, and an
 obstruction on every routing layer, because the global router does as well.
 The obstructions stop 50 nm short of the notch's edges, where the pins stand.
 No bump pad that reaches into the notch is kept. No run record checks that
-the power grid leaves the notch empty, and the top's abstract has not been
-checked for an open notch either.
+the power grid leaves the notch empty. The top's abstract blocks every layer
+that the top uses, and no run has checked that it leaves the notch open: the
+views check (see Hand-off views) holds the obstructions to cover the layout,
+not to stay out of the notch.
 
 Inside the L, the four partitions stand in a row along the bottom edge,
 ``u_part0`` on the left under the inner corner, on a pitch of the partition
@@ -170,26 +177,12 @@ and the feed points that sign-off reads. signoff/spmv_engine.bumps.toml is
 the committed copy of the feed points, and sign-off holds it equal to the
 built one.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-     - source
-   * - bumps on the routed top on record
-     - 15 VDD, 15 VSS
-     - runs/engine_floorplan_2.rst
-   * - feed points on record
-     - 250 VDD, 260 VSS
-     - signoff/spmv_engine.bumps.toml
-   * - feed points of the rebuilt top
-     - 520, the array shifted by 0.97 um with the narrower partition
-     - README.md, "Status"
-
-The committed copy is the routed top's on record, and it is refreshed with
-the next top sign-off. Each rail's bumps are 70.7 um apart and serve about
-5,000 um2 (doc/spec.rst, "Layers and power grid"). The package's own drop is
-in none of the figures below.
+The top on record has 15 VDD and 15 VSS bumps, which feed the M9 straps at
+250 and 260 points (runs/engine_floorplan_2.rst). The committed copy of the
+feed points is that top's, and it is refreshed with the next top sign-off,
+because the bump array moves with the partition's width. Each rail's bumps
+are 70.7 um apart and serve about 5,000 um2 (doc/spec.rst, "Layers and power
+grid"). The package's own drop is in none of the figures below.
 
 IR drop
 ~~~~~~~
@@ -208,7 +201,11 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
      - share
      - measured
      - run
-   * - partition, pull at the workload (43.07 mW), sign-off
+   * - partition on record, pull at the workload (43.38 mW), sign-off
+     - 0.4%
+     - 0.18%
+     - runs/partition_route_4.rst
+   * - signed-off partition, pull at the workload (43.07 mW), sign-off
      - 0.4%
      - 0.18%
      - runs/partition_route_3.rst
@@ -237,8 +234,10 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
      - 0.573% VDD, 0.349% VSS
      - runs/ir_125_1.rst
 
-The top's figures are from the routed top on record, which read the first
-partition, and they leave the partition's own drop out. The sum of the worst
+The 1.25-times figures of the partition are from the signed-off partition,
+not the one on record, which has not been through that check. The top's
+figures are from the routed top on record, which read the first partition,
+and they leave the partition's own drop out. The sum of the worst
 figures at 1.25 times (1.54% and 0.24%) is within the 3%, but no run has
 measured the two levels as one consistent pair, so ``ir_125`` stays listed
 in signoff/pending. Sign-off's figures use its own power (43.07 mW for a
@@ -283,6 +282,9 @@ All figures are at the slow corner unless the row says otherwise.
    * - partition, register spread (signed-off block)
      - 74.5 ps
      - runs/partition_route_3.rst
+   * - partition on record, registers from the clock pin, final
+     - 344.0 to 419.3 ps, spread 75.3 ps
+     - runs/partition_route_4.rst
    * - routed top on record, tree stage, mean from ``clk``
      - top registers 735.1 ps, partition registers 741.0 ps (the partitions'
        clock pins at 434 ps)
@@ -299,11 +301,15 @@ All figures are at the slow corner unless the row says otherwise.
    * - rebuilt top, global route
      - register spread 159.9 ps
      - runs/engine_backend_2.rst
+   * - current top RTL, trial 4, tree stage, placement estimates
+     - top registers 797.8 ps, partition registers 797.3 ps, registers 753.0
+       to 873.9 ps (spread 120.9 ps), partition clock pins at 34.6 ps of slew
+     - runs/top_timing_4.rst
 
-The signed-off partition's own insertion is in its timing view's clock file
-(``spmv_partition_slow_clock.txt``) but not in a run record. The rebuilt
-top has not been routed, so its insertion delay after routing is not
-measured. The top's timing views are written from the final database with
+The mean insertion of the partitions on record after partition_route_1 is in
+each timing view's clock file (``spmv_partition_slow_clock.txt``) but not in
+a run record. No top of the current RTL has been routed, so its insertion
+delay after routing is not measured. The top's timing views are written from the final database with
 propagated clocks, so they carry the insertion of whatever database they
 are built from.
 
@@ -384,12 +390,16 @@ reset.
   four-state reset simulation holds it low for eight and finds no unknown
   control output on either level's synthesis (runs/reset_x_1.rst). A later
   reset may be one cycle long.
-- After release. The partitions clear their accumulators and visited stores
-  (128 cycles), and ``edge_tready`` first rises in the cycle that ends with
-  the 135th rising edge that samples ``rst_n`` high. The ingress then accepts
-  and discards every beat until a restart packet (opcode 0x05), so the
-  controller must drain the fetch data owed from before the reset first. The
-  first cycle of each port is given in doc/interface.rst, "Reset".
+- After release. The partitions clear their accumulators and visited stores,
+  and in the four-state simulation ``ctl_ready`` is first high in cycle 128
+  and ``edge_tready`` in cycle 134 after release (runs/reset_x_1.rst). The
+  bench holds ``edge_tready`` to the edge given in doc/interface.rst,
+  "Reset", in every reset run. The ingress then accepts and discards every
+  beat until a restart packet (opcode 0x05), so the controller must drain
+  the fetch data owed from before the reset first.
+- In mid-traffic. A reset abandons the step, the packet and the fetches
+  under way, and sends no summary for that step. doc/interface.rst, "Reset",
+  lists what is lost and what the controller sends again.
 
 The reset synchroniser is clocked by ``top_clk``, so in test mode it moves
 only on the top group's pulses. The phase counter and the ``test_mode``
@@ -416,21 +426,26 @@ is gated low by the internal scan enable outside shift.
    * - partition (signed-off block), each of 8
      - 524 or 525
      - runs/partition_route_3.rst
+   * - partition on record
+     - 4,213 flops swapped into the eight chains; lengths not in the record
+     - runs/partition_route_4.rst
    * - top segment, routed top on record
      - 1,139 (9,112 flops swapped, 8 unscanned)
      - runs/engine_backend_1.rst
    * - whole chain, routed top on record
-     - 3,235 to 3,240 with the first partition, 3,235 to 3,239 with the
-       signed-off one
-     - runs/engine_backend_1.rst, README.md
+     - 3,235 to 3,240 with the first partition
+     - runs/engine_backend_1.rst
    * - top, rebuilt to global route
      - 9,110 flops swapped, 10 unscanned; chain lengths not reported
      - runs/engine_backend_2.rst
 
+A load or unload of the routed top on record therefore takes 3,240 frames,
+16,200 ``clk`` cycles or 16.2 us at 1.000 ns.
+
 Chain 0 of the routed top on record has one inversion in its top segment
-(runs/engine_backend_1.rst). The chains, with their inversions, are in each
-level's ``build/flow/<level>/chains.txt``, which the flow writes at the scan
-stage. ``make views`` does not collect it.
+(runs/engine_backend_1.rst). The chains, with their order and inversions,
+are in each level's ``chains.txt``, which the flow writes at the scan stage
+and ``make views`` collects.
 
 Unscanned registers are those of ``clock_control`` that must run while the
 groups shift (phase counter 3, ``test_mode`` synchroniser 2, scan enable
@@ -468,36 +483,77 @@ the top's SRAMs they run as a twisted ring, because those inputs arrive too
 late for a parity tree, so the logic that drives the top's SRAM inputs is
 not observed by scan. The top's select is a register of ``test_mode`` in
 each wrapper, one cycle after the synchroniser. Scan therefore does not
-test the macros. The scan shift
-simulation on record masks the bits that macro read data reaches (README.md,
-"Status") because it predates this change, which has not been through a
-netlist run yet.
+test the macros. On the partition on record the scan shift simulation
+captures no unknown bit with no mask (runs/partition_route_4.rst). The top's
+scan shift simulation on record is from the top before this change, and the
+current top has no final netlist to run it on.
 
 Hand-off views
 --------------
 
 ``make views`` runs the back end of both levels as far as it is out of date,
-writes their views, and then scripts/views.sh collects them into ``build/views/spmv_partition`` and
-``build/views/spmv_engine``. For each level it copies:
+writes their views, collects each level into ``build/views/<level>`` and
+reads the collected views back against the final database. The partition's
+part alone is ``make views-check-partition``. Each level's folder holds:
 
-- ``final.gds``, written by flow/gds.py from the final DEF with the kit's
-  cell layouts. The top's GDS contains the partitions' own GDS. The SRAMs and
-  register files have no layout in the kit and stay empty cells, which the
-  chip's GDS must fill.
-- ``final.v``, the netlist written after routing, and ``final.def``.
-- ``final.spef``, one extraction with the kit's rules, which the flow reads
-  for both the slow and fast corners.
-- the abstract (``<level>.lef``), which blocks every layer the level uses.
-- Liberty timing views at slow, typical and fast, each written in its own
-  session by flow/views.tcl from the final database and SPEF. They are made
-  from the flow SDC, where ``test_mode`` and ``scan_en`` are free and every
-  path is timed at the core clock, with the clock port's driving cell taken
-  out. They do not model the staggered shift clocks, so shift timing at the
-  chip needs the netlist, the SPEF and the shift SDC. The top's views read
-  the partition's view of the same corner.
-- the func, shift and capture SDCs from constraints/.
+.. list-table::
+   :header-rows: 1
 
-No view is on record for a top that carries the current RTL.
+   * - file
+     - content
+   * - ``final.gds``
+     - layout written by flow/gds.py from the final DEF with the kit's cell
+       layouts; the top's contains the partitions' own GDS, and the SRAMs and
+       register files stay empty cells, which the chip's GDS must fill
+   * - ``final.def``
+     - the final placement and routing
+   * - ``final.v``
+     - netlist after routing and fill, without supply pins
+   * - ``<level>_power.v``
+     - the same netlist with every cell's VDD and VSS connected, written from
+       ``final.odb``
+   * - ``<level>.lef``
+     - the abstract, which blocks every layer that the level uses
+   * - ``<level>_<corner>.lib``
+     - Liberty timing view at slow, typical and fast, each written in its own
+       session from the final database and SPEF; the top's reads the
+       partition's view of the same corner
+   * - ``<level>_<corner>.spef``
+     - parasitics for each corner; the kit's extraction rules hold one model,
+       so the three files are the one extraction of the finish stage
+   * - ``<level>.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
+     - the constraints of each mode
+   * - ``chains.txt``
+     - scan chains in shift order, with inversions and lockup latches
+
+The timing views are made from the flow SDC, where ``test_mode`` and
+``scan_en`` are free and every path is timed at the core clock, with the
+clock port's driving cell taken out. They carry no derating, which the
+reader's SDC applies, and they list VDD and VSS as plain pins without timing.
+They do not model the staggered shift clocks, so shift timing at the chip
+needs the netlist, the SPEF and the shift SDC.
+
+The views check (scripts/views_check.py) reads the abstract and every
+Liberty view as text and fails on any line it cannot read. It compares:
+
+- the abstract's size with the die, and every pin's direction, use, layer
+  and rectangles with the pins of ``final.odb``, in both directions,
+- on every routing layer that the layout's wires, pins, cells or macros use,
+  the abstract's obstructions with the bounding box of those shapes,
+- at each corner, every input's setup and hold constraint and every output's
+  clock-to-output delay with an OpenSTA session on ``final.odb`` and
+  ``final.spef`` under the flow SDC at that corner, without derating, as the
+  view is written. Outputs are read from the view's table at the load that
+  the session sees. The tolerance is 0.5 ps for constraints and 2.0 ps for
+  table delays.
+
+Run on a copy of the partition's final build files, the check passed every
+item: all 162 pins, obstructions on M1 to M6, and 160 ports at each of the
+three corners, with constraints within 0.01 ps and output delays within
+0.98 ps. Those files are the first rebuild of the current partition RTL
+(10,202 um2), not the database of runs/partition_route_4.rst. The top has no
+final database, so neither its views nor its check have been run, and no
+view is on record for a top that carries the current RTL.
 
 Estimates
 ---------
@@ -517,62 +573,85 @@ These figures are estimates:
   SPEF instead, but still the typical macro views.
 - The early floorplan figures, which read an abstract and a timing model
   written from the partition's placed database.
+- Timing at the fast and typical corners, because the kit's extraction rules
+  hold one model, so every corner's SPEF is the same extraction and wire
+  resistance and capacitance do not move with the corner.
+- Every figure from the tree stage or global route, which times wires from
+  placement or global-route estimates, not from extraction.
 
 Open items
 ----------
 
-Each miss stands in signoff/pending with its figure. In short:
+Each miss stands in signoff/pending with its figure and cause. In short:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
+   * - ``spmv_partition:slack``
+     - shift setup -3.2 ps at the slow corner on one endpoint,
+       ``upd_value[20]``, where func hold repair put seven BUFx2 on an input
+       with 0.4 ns of shift budget (runs/partition_route_4.rst)
+   * - ``targets_partition``
+     - utilisation 56.9% against 53% plus or minus 2 points, because the
+       outline goal holds the die at 10,050 um2 on the grown netlist
+       (runs/partition_route_4.rst)
    * - ``spmv_engine:slack``
      - the routed top on record has no timing repair: -907 ps setup and
-       -177 ps hold in func at sign-off, -449.4 ps and -177.2 ps with the
-       corrected SDCs (runs/top_constraints_1.rst); rebuilt to global route,
-       -403.8 ps and -57.2 ps (runs/engine_backend_2.rst)
+       -177 ps hold in func at sign-off (runs/engine_signoff_2.rst),
+       -449.4 ps and -177.2 ps with the corrected SDCs
+       (runs/top_constraints_1.rst); rebuilt to global route, -403.8 ps and
+       -57.2 ps (runs/engine_backend_2.rst); the current RTL in trials,
+       -84.2 ps placed with ideal clocks and -265.6 ps after the tree
+       (runs/top_timing_4.rst)
    * - ``spmv_engine:clocks``
      - register spread 200.6 ps against 80, clock pin slew up to 139.8 ps
-       against 60, port registers up to 71.9 ps from the mean against 50
+       against 60, port registers up to 71.9 ps from the mean against 50, on
+       the top on record (runs/engine_signoff_2.rst)
    * - ``spmv_engine:electrical``
-     - 173 pins over the 320 ps slew limit and 655 ports without a port
-       buffer on the top on record
+     - failed on the top on record (runs/engine_signoff_2.rst); its figures,
+       173 pins over the 320 ps slew limit and 655 ports without a port
+       buffer, are in the pending row only, not in a run record
    * - ``spmv_engine:routing``, ``spmv_engine:lvs``
      - 4 router markers and one LVS short between two vertical-edge M6 pins
-       and VSS; fixed in the flow by the M4 pins
+       and VSS (runs/engine_route_1.rst); the flow now puts that edge on M4
    * - ``spmv_engine:crossings``
-     - the reset synchroniser's first stage sits in a scan chain on record;
-       fixed in the flow
+     - the reset synchroniser's first stage sits in a scan chain on record
+       (runs/engine_signoff_2.rst); the flow now keeps it out
    * - ``spmv_engine:rtl``
      - 6,805 of 6,877 registers' next states differ from the RTL in
        sign-off's comparison on the top on record, because synthesis gave
-       flops the names of other RTL bits; fixed in the synthesis script,
-       which passes the check before layout (runs/engine_rtl_1.rst)
+       flops the names of other RTL bits; the synthesis script now keeps the
+       names, and the check passes before layout (runs/engine_rtl_1.rst)
    * - ``spmv_engine:gatesim``
-     - failed on check-only assertions before the reset; fixed by commit
-       d99a08b, the top's gatesim not run since
+     - failed on check-only assertions before the reset on the top on
+       record; fixed by commit d99a08b, and the top's gatesim has not been
+       run since
    * - ``spmv_engine:levels``
      - the top on record was signed off against the first partition, not
-       the signed-off one
+       a later one
+   * - ``spmv_engine:mutants``
+     - 25 of 30 against 26 over all modules; one survivor, the distributor's
+       room withheld after the gather's last lane group, has no better test
+       yet (runs/mutants_3.rst)
+   * - ``spmv_engine:size``
+     - 47,537 logic cells at the top after the RTL timing changes against the
+       45,000 that sign-off allows (runs/top_timing_4.rst)
    * - ``flat_timing``
      - func -449.4 ps setup and -177.2 ps hold, shift -267.3 ps and
-       -177.2 ps; skew through the hierarchy not measured
+       -177.2 ps, on the databases on record (runs/top_constraints_1.rst);
+       skew through the hierarchy not measured
    * - ``targets_engine``
-     - skew within the top's group 200.6 ps against 80
+     - skew within the top's group 200.6 ps against 80 on the top on record
+       (runs/engine_route_1.rst)
    * - ``ir_125``
-     - not run on one consistent pair of final databases (see IR drop)
+     - not run on one consistent pair of final databases (see IR drop,
+       runs/ir_125_1.rst)
 
-README.md, "Status", lists these as well:
-
-- The top's flow changed after its routed database (M4 pins, the reset
-  synchroniser out of the chains, port buffers, hold repair, the corrected
-  SDCs), so the routed top and its views predate the signed-off partition.
-- The partition's shift outputs pass sign-off with 0.5 ps to spare
-  (runs/partition_route_3.rst).
-- The committed bump list is the routed top's on record (see Bumps).
-
-Beyond the README, the test-mode read data of commit eb35141 came after the
-signed-off partition as well as the top, so both levels need a new synthesis
-and layout before their views match the RTL.
+The top's flow changed after its routed database (M4 pins, the reset
+synchroniser out of the chains, port buffers, hold repair, the corrected
+SDCs, the tree from registered gate enables and buffered partition clock
+pins), so the routed top and its views predate both later partitions. The
+committed bump list is that top's (see Bumps). Both levels need a layout of
+the current RTL before their views match it.
