@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Reads a level's hand-off views back against its final layout and timing."""
 import argparse
 import bisect
 import glob
@@ -649,7 +648,7 @@ def check_liberty(path, design, corner, timing, supplies):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Reads a level's hand-off views back against its final layout and timing.")
     parser.add_argument("--design", required=True)
     parser.add_argument("--views", required=True, help="folder of the collected views")
     parser.add_argument("--layout", required=True, help="folder of final.odb and final.spef")
