@@ -1020,13 +1020,14 @@ has been taken since the last summary, and a pull step's first request must
 be valid on edge S+5 of its start packet when no visited clear is in front
 of it. doc/interface.rst states the same edge for push steps, and the run
 ``test=barrier,check=push_fetch`` holds the push steps of ``test=barrier``
-to it. That run fails, because the first row-pointer request of a push step
-is valid on edge S+7 (signoff/pending).
+to it. Since the fetch reads a push step's first queue word on the start
+pulse, that request is valid on edge S+5 and the run passes.
 
 Assertions
 ~~~~~~~~~~
 
-* Every update queue and gather queue never overflows.
+* Every update queue never overflows. The gather queue has no such
+  assertion yet, which is an open gap.
 * The sweep and a read-modify-write never use one bank in the same cycle.
 * While ``rst_n`` is low, ``edge_tready``, ``result_tvalid`` and
   ``fetch_arvalid`` are low and no handshake completes.
