@@ -4,6 +4,7 @@ module fetch (
   input  logic        rst_n,
 
   input  logic        start,
+  input  logic        start_next,               // start in the next cycle
   input  logic        push,
   input  logic [29:0] edge_base,
   input  logic [23:0] edge_beats,
@@ -100,21 +101,22 @@ module fetch (
   logic [12:0] queued_vertex;
   logic        rowptr_ready;
 
-  // The word is taken from the queue's read data in the cycle it arrives,
-  // so a push step's first request leaves on the same edge as a pull step's.
-  assign queued_vertex = word_loading ? queue_data[16*queue_index[1:0] +: 13] : word[16*queue_index[1:0] +: 13];
-  assign rowptr_ready = (word_valid || word_loading) && (queue_index != queue_length) && (tracked != 3'(PENDING));
+  assign queued_vertex = word[16*queue_index[1:0] +: 13];
+  assign rowptr_ready = word_valid && (queue_index != queue_length) && (tracked != 3'(PENDING));
 
   // ROW POINTER ADDRESS
-  // The vertex adds into the low ten bits only, and the carry picks the
-  // upper bits or a registered copy of them plus one, so no carry runs the
-  // whole 30 bits behind the queue word's select. The copy follows the base
-  // one cycle later, long before a push step's first row pointer request.
-  logic [10:0] rowptr_low;
+  // Each of a word's four vertices is added into the low ten bits of the
+  // base as the word loads, and the registered carry picks the upper bits or
+  // a registered copy of them plus one. The request then needs only the
+  // word's entry select, because the add behind that select read -84 ps at
+  // placement. The copy follows the base one cycle later, long before a push
+  // step's first row pointer request.
+  logic [10:0] word_low [4];                    // base low bits plus each entry's vertex, with carry
   logic [19:0] rowptr_high_next;
+  logic [10:0] rowptr_low;
   logic [29:0] rowptr_address;
 
-  assign rowptr_low = {1'b0, rowptr_base[9:0]} + {1'b0, queued_vertex[12:3]};
+  assign rowptr_low = word_low[queue_index[1:0]];
   assign rowptr_address = {rowptr_low[10] ? rowptr_high_next : rowptr_base[29:10], rowptr_low[9:0]};
 
   always_ff @(posedge clk) begin
@@ -303,10 +305,12 @@ module fetch (
   end
 
   // PULL GENERATOR AND QUEUE READ
-  // The first word is read on the start pulse itself.
-  assign queue_read = (start && push && (frontier_count != 14'd0))
+  // The first word is read in the cycle before the start pulse and loads on
+  // the pulse, so a push step's first request leaves on the same edge as a
+  // pull step's and is formed from registers.
+  assign queue_read = (start_next && push && (frontier_count != 14'd0))
                    || (active && push_step && !word_valid && !word_loading && (queue_index != queue_length));
-  assign queue_address = start ? 8'd0 : queue_index[9:2];
+  assign queue_address = start_next ? 8'd0 : queue_index[9:2];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -332,7 +336,7 @@ module fetch (
         end else begin
           queue_length <= frontier_count[10:0];
         end
-        word_valid <= 1'b0;
+        word_valid <= word_loading;
       end else begin
         if (done) begin
           active <= 1'b0;
@@ -356,6 +360,9 @@ module fetch (
   always_ff @(posedge clk) begin
     if (word_loading) begin
       word <= queue_data;
+      for (int entry = 0; entry < 4; entry++) begin
+        word_low[entry] <= {1'b0, rowptr_base[9:0]} + {1'b0, queue_data[16*entry+3 +: 10]};
+      end
     end
   end
 
@@ -434,9 +441,27 @@ module fetch (
     end
   end
 
+  logic start_expected;
+
   always_ff @(posedge clk) begin
-    if (reset_applied && reset_n && create && create_rowptr) begin
-      assert (rowptr_high_next == rowptr_base[29:10] + 20'd1);
+    if (!reset_n) begin
+      start_expected <= 1'b0;
+    end else begin
+      start_expected <= start_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_applied && reset_n) begin
+      assert (start == start_expected);
+      if (start && push && (frontier_count != 14'd0)) begin
+        assert (word_loading);
+      end
+      if (create && create_rowptr) begin
+        assert (rowptr_high_next == rowptr_base[29:10] + 20'd1);
+        assert (rowptr_low == {1'b0, rowptr_base[9:0]} + {1'b0, queued_vertex[12:3]});
+        assert (rowptr_address == rowptr_base + 30'(queued_vertex[12:3]));
+      end
     end
   end
 

@@ -398,6 +398,7 @@ module spmv_engine (
   // FETCH
   logic        fetch_done;
   logic        fetch_start;
+  logic        fetch_start_next;
   logic        fetch_push;
   logic        queue_read;
   logic [7:0]  queue_address;
@@ -410,6 +411,7 @@ module spmv_engine (
     .clk             (top_clk),
     .rst_n           (reset_sync),
     .start           (fetch_start),
+    .start_next      (fetch_start_next),
     .push            (fetch_push),
     .edge_base       (edge_base),
     .edge_beats      (edge_beats),
@@ -538,6 +540,7 @@ module spmv_engine (
     .push            (push),
     .streamed        (streamed),
     .fetch_start     (fetch_start),
+    .fetch_start_next (fetch_start_next),
     .fetch_push      (fetch_push),
     .fetch_done      (fetch_done),
     .edge_records    (edge_records),

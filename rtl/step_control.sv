@@ -20,6 +20,7 @@ module step_control (
   input  logic        push,
   input  logic        streamed,
   output logic        fetch_start,
+  output logic        fetch_start_next,
   output logic        fetch_push,
   input  logic        fetch_done,
 
@@ -145,6 +146,9 @@ module step_control (
       stream_open_next = 1'b0;
     end
   end
+
+  // Fetch reads the first queue word of a push step a cycle ahead of its start
+  assign fetch_start_next = (state == STATE_START) && (partition_ready == 4'b1111) && !visited_wait && !streamed;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
