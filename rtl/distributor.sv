@@ -169,14 +169,20 @@ module distributor #(
     end else begin
       room <= room_next;
       for (int lane = 0; lane < 8; lane++) begin
-        logic [COUNT_BITS-1:0] fill_next;
+        logic [COUNT_BITS-1:0] fill_kept;
+        logic [COUNT_BITS-1:0] fill_popped;
         logic [LANE_DEPTH-1:0] write_next;
-        fill_next = fill[lane] + COUNT_BITS'(in_update[lane]) - COUNT_BITS'(pop[lane]);
+        logic [LANE_DEPTH-1:0] open_kept;
+        logic [LANE_DEPTH-1:0] open_popped;
+        fill_kept = fill[lane] + COUNT_BITS'(in_update[lane]);
+        fill_popped = fill_kept - COUNT_BITS'(1);
         write_next = in_update[lane] ? advance(write_entry[lane]) : write_entry[lane];
-        fill[lane] <= fill_next;
+        open_kept = (fill_kept < COUNT_BITS'(LANE_DEPTH)) ? write_next : '0;
+        open_popped = (fill_popped < COUNT_BITS'(LANE_DEPTH)) ? write_next : '0;
+        fill[lane] <= pop[lane] ? fill_popped : fill_kept;
         read_entry[lane] <= pop[lane] ? advance(read_entry[lane]) : read_entry[lane];
         write_entry[lane] <= write_next;
-        entry_open[lane] <= (fill_next < COUNT_BITS'(LANE_DEPTH)) ? write_next : '0;
+        entry_open[lane] <= pop[lane] ? open_popped : open_kept;
         reserved[lane] <= reserved_next[lane];
         head_part[lane] <= pop[lane] ? head_popped[lane] : head_kept[lane];
         head_bank[lane] <= pop[lane] ? bank_popped[lane] : bank_kept[lane];
@@ -192,64 +198,126 @@ module distributor #(
   // without a barrel shift. The pointer is kept as the mask of those lanes,
   // so that no decode sits in front of the search. The full flags are
   // registered beside the occupancy copy.
+  //
+  // Both grants are searched side by side in the two halves of the order,
+  // and the hold-back is tested per lane against pairs of heads that share
+  // a bank, so that pop waits for neither a second search behind the first
+  // nor a bank select behind the second.
   logic [OCCUPANCY_BITS-1:0] occupancy [4][4];
   logic [3:0]                full [4];
   logic [7:0]                upper_lanes [4];   // lanes at or after the pointer
   logic [7:0]                first [4];
   logic [7:0]                second [4];
+  logic [7:0]                granted_second [4];
   logic                      send_first [4];
   logic                      send_second [4];
   logic [3:0]                first_bank [4];    // one-hot
-  logic [3:0]                second_bank [4];
+  logic [3:0]                second_bank [4];   // one-hot, zero when held back
+  logic [7:0]                same_bank [8];
+  logic [7:0]                lane_full;         // the head's bank copy is full
 
   function automatic logic [7:0] lowest(logic [7:0] lanes);
-    return lanes & (~lanes + 8'd1);
+    logic [7:0] result;
+    logic       below;
+    below = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      result[lane] = lanes[lane] && !below;
+      below = below || lanes[lane];
+    end
+    return result;
   endfunction
+
+  function automatic logic [7:0] second_lowest(logic [7:0] lanes);
+    logic [7:0] result;
+    logic       one_below;
+    logic       two_below;
+    one_below = 1'b0;
+    two_below = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      result[lane] = lanes[lane] && one_below && !two_below;
+      two_below = two_below || (one_below && lanes[lane]);
+      one_below = one_below || lanes[lane];
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int other = 0; other < 8; other++) begin
+        same_bank[lane][other] = ((head_bank[lane] & head_bank[other]) != 4'd0);
+      end
+      lane_full[lane] = 1'b0;
+      for (int part = 0; part < 4; part++) begin
+        lane_full[lane] = lane_full[lane] || (head_part[lane][part] && ((head_bank[lane] & full[part]) != 4'd0));
+      end
+    end
+  end
 
   always_comb begin
     pop = 8'h00;
     for (int part = 0; part < 4; part++) begin
       logic [7:0] asking;
       logic [7:0] upper;
-      logic [7:0] rest;
+      logic [7:0] lower;
+      logic [7:0] upper_second;
+      logic [7:0] held;
       for (int lane = 0; lane < 8; lane++) begin
         asking[lane] = head_part[lane][part];
       end
       upper = asking & upper_lanes[part];
-      first[part] = (upper != 8'h00) ? lowest(upper) : lowest(asking);
-      rest = asking & ~first[part];
-      second[part] = ((rest & upper) != 8'h00) ? lowest(rest & upper) : lowest(rest);
+      lower = asking & ~upper_lanes[part];
+      upper_second = second_lowest(upper);
+      first[part] = (upper != 8'h00) ? lowest(upper) : lowest(lower);
+      if (upper_second != 8'h00) begin
+        second[part] = upper_second;
+      end else if (upper != 8'h00) begin
+        second[part] = lowest(lower);
+      end else begin
+        second[part] = second_lowest(lower);
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        held[lane] = lane_full[lane] && ((first[part] & same_bank[lane]) != 8'h00);
+      end
+      granted_second[part] = second[part] & ~held;
       first_bank[part] = 4'd0;
       second_bank[part] = 4'd0;
       for (int lane = 0; lane < 8; lane++) begin
         first_bank[part] = first_bank[part] | ({4{first[part][lane]}} & head_bank[lane]);
-        second_bank[part] = second_bank[part] | ({4{second[part][lane]}} & head_bank[lane]);
+        second_bank[part] = second_bank[part] | ({4{granted_second[part][lane]}} & head_bank[lane]);
       end
       send_first[part] = (asking != 8'h00);
-      send_second[part] = (second[part] != 8'h00)
-                       && ((first_bank[part] & second_bank[part] & full[part]) == 4'd0);
-      pop = pop | first[part] | (send_second[part] ? second[part] : 8'h00);
+      send_second[part] = (granted_second[part] != 8'h00);
+      pop = pop | first[part] | granted_second[part];
     end
   end
 
   // OCCUPANCY COPY
   // Same rule as the partition's update queue: one entry leaves in every
-  // cycle that starts with entries or brings arrivals.
+  // cycle that starts with entries or brings arrivals. The count and the
+  // full flag are formed for none, one and two arrivals, and the grants
+  // select last.
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        logic [OCCUPANCY_BITS:0] total;
-        total = (OCCUPANCY_BITS + 1)'(occupancy[part][bank])
-              + (OCCUPANCY_BITS + 1)'(send_first[part] && first_bank[part][bank])
-              + (OCCUPANCY_BITS + 1)'(send_second[part] && second_bank[part][bank]);
+        logic                      arrive_first;
+        logic                      arrive_second;
+        logic [OCCUPANCY_BITS-1:0] occupancy_less;
+        logic [OCCUPANCY_BITS-1:0] occupancy_more;
+        arrive_first = send_first[part] && first_bank[part][bank];
+        arrive_second = second_bank[part][bank];
+        occupancy_less = (occupancy[part][bank] == '0) ? '0 : occupancy[part][bank] - 1'b1;
+        occupancy_more = occupancy[part][bank] + 1'b1;
         if (!reset_n) begin
           occupancy[part][bank] <= '0;
           full[part][bank] <= 1'b0;
+        end else if (arrive_first && arrive_second) begin
+          occupancy[part][bank] <= occupancy_more;
+          full[part][bank] <= (occupancy[part][bank] == OCCUPANCY_BITS'(UPDATE_QUEUE_DEPTH - 1));
+        end else if (arrive_first || arrive_second) begin
+          full[part][bank] <= (occupancy[part][bank] == OCCUPANCY_BITS'(UPDATE_QUEUE_DEPTH));
         end else begin
-          if (total != '0) begin
-            occupancy[part][bank] <= OCCUPANCY_BITS'(total - 1'b1);
-          end
-          full[part][bank] <= (total == (OCCUPANCY_BITS + 1)'(UPDATE_QUEUE_DEPTH + 1));
+          occupancy[part][bank] <= occupancy_less;
+          full[part][bank] <= ((OCCUPANCY_BITS + 1)'(occupancy[part][bank]) == (OCCUPANCY_BITS + 1)'(UPDATE_QUEUE_DEPTH + 1));
         end
       end
     end
@@ -292,6 +360,47 @@ module distributor #(
       upd_dst[22*part +: 22] <= {chosen_second.destination[10:0], chosen_first.destination[10:0]};
       upd_value[32*part +: 32] <= {chosen_second.value, chosen_first.value};
       upd_weight[16*part +: 16] <= {chosen_second.weight, chosen_first.weight};
+    end
+  end
+
+  // CONTROL CHECKS
+  // The grants equal those of the serial search that they replace.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  function automatic logic [7:0] serial_lowest(logic [7:0] lanes);
+    return lanes & (~lanes + 8'd1);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset_applied && reset_n) begin
+      for (int part = 0; part < 4; part++) begin
+        logic [7:0] asking;
+        logic [7:0] upper;
+        logic [7:0] rest;
+        logic [7:0] expected_first;
+        logic [7:0] expected_second;
+        logic [3:0] expected_bank;
+        for (int lane = 0; lane < 8; lane++) begin
+          asking[lane] = head_part[lane][part];
+        end
+        upper = asking & upper_lanes[part];
+        expected_first = (upper != 8'h00) ? serial_lowest(upper) : serial_lowest(asking);
+        rest = asking & ~expected_first;
+        expected_second = ((rest & upper) != 8'h00) ? serial_lowest(rest & upper) : serial_lowest(rest);
+        expected_bank = 4'd0;
+        for (int lane = 0; lane < 8; lane++) begin
+          expected_bank = expected_bank | ({4{expected_second[lane]}} & head_bank[lane]);
+        end
+        assert (first[part] == expected_first);
+        assert (second[part] == expected_second);
+        assert (send_second[part] == ((expected_second != 8'h00) && ((first_bank[part] & expected_bank & full[part]) == 4'd0)));
+      end
     end
   end
 
