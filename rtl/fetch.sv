@@ -268,39 +268,33 @@ module fetch (
   end
 
   // BEATS OWED
-  logic [11:0] owed;
+  // Both handshakes arrive late from the ports, so each only loads a
+  // register of its own, and the count takes them in the next cycle. The
+  // beats owed now are the count plus those registers. An earlier form that
+  // selected among four outcomes was mapped with the handshakes in front of
+  // an adder's carry and read -43.0 ps from edge_tvalid at placement.
+  logic [11:0] owed;                            // one cycle behind the handshakes
+  logic [11:0] owed_added;                      // beats of last cycle's address handshake
+  logic        owed_taken;                      // last cycle's response
+  logic [11:0] owed_now;
   logic        address_handshake;
-
   logic        response_handshake;
 
   // Every beat taken while a fetch step runs is a response
   assign address_handshake = request_valid && arready;
   assign response_handshake = beat_handshake && active;
-  assign owed_after = address_handshake || (owed > 12'd1) || ((owed == 12'd1) && !response_handshake);
-
-  // Both handshakes arrive late from the ports, so the four outcomes are
-  // formed from registers and the handshakes only select. The select is an
-  // AND-OR rather than a case, because synthesis otherwise shares one adder
-  // between the outcomes and puts the handshakes in front of its carry.
-  logic [11:0] owed_grown;
-  logic [11:0] owed_more;
-  logic [11:0] owed_less;
-  logic [11:0] owed_next;
-
-  assign owed_grown = owed + 12'(arlen);
-  assign owed_more = owed_grown + 12'd1;
-  assign owed_less = owed - 12'd1;
-
-  assign owed_next = ({12{address_handshake && !response_handshake}} & owed_more)
-                   | ({12{address_handshake && response_handshake}} & owed_grown)
-                   | ({12{!address_handshake && response_handshake}} & owed_less)
-                   | ({12{!address_handshake && !response_handshake}} & owed);
+  assign owed_now = owed + owed_added - 12'(owed_taken);
+  assign owed_after = address_handshake || (owed_now > 12'd1) || ((owed_now == 12'd1) && !response_handshake);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       owed <= 12'd0;
+      owed_added <= 12'd0;
+      owed_taken <= 1'b0;
     end else begin
-      owed <= owed_next;
+      owed <= owed_now;
+      owed_added <= address_handshake ? 12'(arlen) + 12'd1 : 12'd0;
+      owed_taken <= response_handshake;
     end
   end
 
@@ -441,19 +435,23 @@ module fetch (
     end
   end
 
-  logic start_expected;
+  logic        start_expected;
+  logic [11:0] owed_expected;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       start_expected <= 1'b0;
+      owed_expected <= 12'd0;
     end else begin
       start_expected <= start_next;
+      owed_expected <= owed_expected + (address_handshake ? 12'(arlen) + 12'd1 : 12'd0) - 12'(response_handshake);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_applied && reset_n) begin
       assert (start == start_expected);
+      assert (owed_now == owed_expected);
       if (start && push && (frontier_count != 14'd0)) begin
         assert (word_loading);
       end
