@@ -277,6 +277,8 @@ module fetch (
   logic [11:0] owed_added;                      // beats of last cycle's address handshake
   logic        owed_taken;                      // last cycle's response
   logic [11:0] owed_now;
+  logic        owed_many;                       // owed_now above one
+  logic        owed_one;                        // owed_now equal to one
   logic        address_handshake;
   logic        response_handshake;
 
@@ -284,17 +286,52 @@ module fetch (
   assign address_handshake = request_valid && arready;
   assign response_handshake = beat_handshake && active;
   assign owed_now = owed + owed_added - 12'(owed_taken);
-  assign owed_after = address_handshake || (owed_now > 12'd1) || ((owed_now == 12'd1) && !response_handshake);
+  assign owed_after = address_handshake || owed_many || (owed_one && !response_handshake);
+
+  // The two flags for the next cycle are formed for each pair of handshakes
+  // from small compares alone, so that no adder or compare of the count
+  // stands behind a handshake on the way to edge_tready.
+  logic owed_zero;
+  logic owed_two;
+  logic length_zero;
+  logic length_one;
+  logic many_next;
+  logic one_next;
+
+  assign owed_zero = (owed_now == 12'd0);
+  assign owed_two = (owed_now == 12'd2);
+  assign length_zero = (arlen == 8'd0);
+  assign length_one = (arlen == 8'd1);
+
+  always_comb begin
+    if (address_handshake && response_handshake) begin
+      many_next = !((owed_zero && (length_zero || length_one)) || (owed_one && length_zero));
+      one_next = (owed_zero && length_one) || (owed_one && length_zero);
+    end else if (address_handshake) begin
+      many_next = !(owed_zero && length_zero);
+      one_next = owed_zero && length_zero;
+    end else if (response_handshake) begin
+      many_next = !(owed_one || owed_two);
+      one_next = owed_two;
+    end else begin
+      many_next = owed_many;
+      one_next = owed_one;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       owed <= 12'd0;
       owed_added <= 12'd0;
       owed_taken <= 1'b0;
+      owed_many <= 1'b0;
+      owed_one <= 1'b0;
     end else begin
       owed <= owed_now;
       owed_added <= address_handshake ? 12'(arlen) + 12'd1 : 12'd0;
       owed_taken <= response_handshake;
+      owed_many <= many_next;
+      owed_one <= one_next;
     end
   end
 
@@ -452,6 +489,8 @@ module fetch (
     if (reset_applied && reset_n) begin
       assert (start == start_expected);
       assert (owed_now == owed_expected);
+      assert (owed_many == (owed_now > 12'd1));
+      assert (owed_one == (owed_now == 12'd1));
       if (start && push && (frontier_count != 14'd0)) begin
         assert (word_loading);
       end
