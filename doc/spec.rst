@@ -101,7 +101,9 @@ Top units
   outstanding. In push it requests each queued vertex's row-pointer beat, then
   its edge-list beats. Every request carries the same ``arid``, so responses
   return in request order and the ingress keeps only the records of the vertex
-  that each beat was requested for (plan review P2).
+  that each beat was requested for (plan review P2). Push reads the frontier
+  queue a word of four vertices at a time, and the first word of a step is
+  read in the cycle before the start pulse (see Fetch pipeline).
 * ``frontier`` holds the current and next bitmaps and queues, the frontier
   count, and an offer queue of eight results a partition in front of its take
   logic.
@@ -222,6 +224,39 @@ by source as push needs it. Row pointer ``v`` is record ``v mod 8`` of beat
 record and its degree. Edge lists are packed without padding, so a beat can
 hold the end of one list and the start of the next.
 
+Fetch pipeline
+--------------
+
+The row pointer request of vertex ``v`` goes to ``ROWPTR_BASE + v / 8``. When a
+word of the frontier queue loads, ``v / 8`` of each of its four vertices is
+added to the low ten bits of ``ROWPTR_BASE``, and the four sums are registered
+with their carries. A request selects its entry's sum, and the carry picks the
+upper 20 bits of the base or a registered copy of them plus one. The request
+therefore starts at registers. The add behind the queue word's select was
+a ten-bit ripple that read -84.2 ps into the address channel at the top's
+placement (runs/top_timing_4.rst).
+
+For the first request of a push step to be valid on edge S+5, as in a pull
+step, the first word is read in the cycle before the start pulse, on
+``step_control``'s next state of that pulse, and loads on the pulse. A later
+word is read once the previous one is used up, and its first request follows
+the load by one cycle. Assertions check the sums, the copy of the upper bits
+and the prediction of the start pulse.
+
+Fetch counts the beats that it has requested and not yet received, and the
+ingress holds ``edge_tready`` low in a fetch step once none are owed. Both
+handshakes arrive late from the ports, so each loads a register of its own
+and the count takes them one cycle later. The beats owed in a cycle are the
+count plus those two registers. Whether one or more than one beat is owed is
+kept in two registered flags, formed for each pair of handshakes from
+compares of the count with 0, 1 and 2 and of the burst length with 0 and 1,
+so ``owed_after`` is two gates behind the handshakes. Assertions check the
+count and the flags against an exact count. When the handshakes selected
+among four precomputed counts instead, synthesis put the response handshake
+in front of an adder's carry (-43.0 ps from ``edge_tvalid`` at placement),
+and with the count's compare behind ``fetch_arready`` the ingress's
+``edge_ready`` read -59.9 ps (runs/top_timing_5.rst).
+
 Gather and distribution
 -----------------------
 
@@ -278,12 +313,26 @@ therefore starts from registers alone:
 * every lane keeps its head's partition and bank as one-hot registers, formed
   for both outcomes of the cycle's pop,
 * a full flag per partition and bank is registered beside the occupancy copy,
-* the second grant tests the first bank, the second bank and the full flags as
-  three one-hot masks, with no bank select or occupancy compare.
+* the two grants are searched side by side: the lanes at or after the
+  rotating pointer and the lanes before it each give their lowest and
+  second-lowest asking head, and the second grant is picked from those
+  without waiting for the first,
+* the hold-back is tested per lane, from each head's full flag and the pairs
+  of heads whose registered banks match, against the first grant, so no bank
+  select stands behind the second grant,
+* each lane's fill, open flag, reserved count and room, and each queue copy's
+  count and full flag, are formed for every grant outcome, and the grants
+  select last.
 
 The arbitration was logic depth at the top's placement, with 1,276 failing
 endpoints inside the distributor and a worst slack of -102.1 ps with ideal
-clocks (runs/top_timing_3.rst).
+clocks (runs/top_timing_3.rst). With one-hot heads and full flags it still
+read -80.5 ps into the room and -50.1 ps into the occupancy copy behind the
+serial search, where the second grant waited for the first
+(runs/top_timing_4.rst and runs/top_timing_5.rst). The room stays exact. A room that left the cycle's
+pops out for one cycle took the workload from 5,148 to 4,766 edges per
+kilocycle, below the target. Assertions check both grants and the hold-back
+against the serial search.
 
 Queue model
 ~~~~~~~~~~~
@@ -995,8 +1044,7 @@ has been taken since the last summary, and a pull step's first request must
 be valid on edge S+5 of its start packet when no visited clear is in front
 of it. doc/interface.rst states the same edge for push steps, and the run
 ``test=barrier,check=push_fetch`` holds the push steps of ``test=barrier``
-to it. That run fails, because the first row-pointer request of a push step
-is valid on edge S+7 (signoff/pending).
+to it.
 
 Assertions
 ~~~~~~~~~~

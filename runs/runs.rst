@@ -197,11 +197,39 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 
      - 
      - 56,619 um2 with macros and partitions, 56%
+   * - top_timing_5, trial A
+     - top, 87d4e49
+     - detailed placement
+     - -43.0
+     - -85.6
+     - 
+     - 
+     - 
+     - 56,650 um2 with macros and partitions, 56%
+   * - top_timing_5, trial B
+     - top, 63cac6a
+     - detailed placement
+     - -59.9
+     - -99.7
+     - 
+     - 
+     - 
+     - 56,620 um2 with macros and partitions, 56%
+   * - top_timing_5, trial C
+     - top, 2723f5f
+     - detailed placement
+     - -27.0
+     - -84.9
+     - 
+     - 
+     - 
+     - 56,690 um2 with macros and partitions, 56%
 
 Other records: mutants_1.rst, mutants_2.rst and mutants_3.rst (mutants of
 the top and of the partition), queue_model.csv (queue model), depth_sweep.csv and
 partition_depth_synthesis.csv (the depth choice), engine_rtl_1.rst
 (sign-off's RTL comparison on the synthesised top), reset_x_1.rst (four-state
 reset simulation), top_timing_3.rst (where the top's timing miss comes from),
+top_timing_5.rst (the fetch and distributor classes at placement),
 ir_125_1.rst (static IR at 1.25 times at both levels), signoff.csv (figures
 recorded by ``signoff run --record``).
