@@ -4,6 +4,7 @@ module fetch (
   input  logic        rst_n,
 
   input  logic        start,
+  input  logic        start_next,               // start in the next cycle
   input  logic        push,
   input  logic [29:0] edge_base,
   input  logic [23:0] edge_beats,
@@ -100,21 +101,22 @@ module fetch (
   logic [12:0] queued_vertex;
   logic        rowptr_ready;
 
-  // The word is taken from the queue's read data in the cycle it arrives,
-  // so a push step's first request leaves on the same edge as a pull step's.
-  assign queued_vertex = word_loading ? queue_data[16*queue_index[1:0] +: 13] : word[16*queue_index[1:0] +: 13];
-  assign rowptr_ready = (word_valid || word_loading) && (queue_index != queue_length) && (tracked != 3'(PENDING));
+  assign queued_vertex = word[16*queue_index[1:0] +: 13];
+  assign rowptr_ready = word_valid && (queue_index != queue_length) && (tracked != 3'(PENDING));
 
   // ROW POINTER ADDRESS
-  // The vertex adds into the low ten bits only, and the carry picks the
-  // upper bits or a registered copy of them plus one, so no carry runs the
-  // whole 30 bits behind the queue word's select. The copy follows the base
-  // one cycle later, long before a push step's first row pointer request.
-  logic [10:0] rowptr_low;
+  // Each of a word's four vertices is added into the low ten bits of the
+  // base as the word loads, and the registered carry picks the upper bits or
+  // a registered copy of them plus one. The request then needs only the
+  // word's entry select, because the add behind that select read -84 ps at
+  // placement. The copy follows the base one cycle later, long before a push
+  // step's first row pointer request.
+  logic [10:0] word_low [4];                    // base low bits plus each entry's vertex, with carry
   logic [19:0] rowptr_high_next;
+  logic [10:0] rowptr_low;
   logic [29:0] rowptr_address;
 
-  assign rowptr_low = {1'b0, rowptr_base[9:0]} + {1'b0, queued_vertex[12:3]};
+  assign rowptr_low = word_low[queue_index[1:0]];
   assign rowptr_address = {rowptr_low[10] ? rowptr_high_next : rowptr_base[29:10], rowptr_low[9:0]};
 
   always_ff @(posedge clk) begin
@@ -266,47 +268,80 @@ module fetch (
   end
 
   // BEATS OWED
-  logic [11:0] owed;
+  // Both handshakes arrive late from the ports, so each only loads a
+  // register of its own, and the count takes them in the next cycle. The
+  // beats owed now are the count plus those registers. An earlier form that
+  // selected among four outcomes was mapped with the handshakes in front of
+  // an adder's carry and read -43.0 ps from edge_tvalid at placement.
+  logic [11:0] owed;                            // one cycle behind the handshakes
+  logic [11:0] owed_added;                      // beats of last cycle's address handshake
+  logic        owed_taken;                      // last cycle's response
+  logic [11:0] owed_now;
+  logic        owed_many;                       // owed_now above one
+  logic        owed_one;                        // owed_now equal to one
   logic        address_handshake;
-
   logic        response_handshake;
 
   // Every beat taken while a fetch step runs is a response
   assign address_handshake = request_valid && arready;
   assign response_handshake = beat_handshake && active;
-  assign owed_after = address_handshake || (owed > 12'd1) || ((owed == 12'd1) && !response_handshake);
+  assign owed_now = owed + owed_added - 12'(owed_taken);
+  assign owed_after = address_handshake || owed_many || (owed_one && !response_handshake);
 
-  // Both handshakes arrive late from the ports, so the four outcomes are
-  // formed from registers and the handshakes only select. The select is an
-  // AND-OR rather than a case, because synthesis otherwise shares one adder
-  // between the outcomes and puts the handshakes in front of its carry.
-  logic [11:0] owed_grown;
-  logic [11:0] owed_more;
-  logic [11:0] owed_less;
-  logic [11:0] owed_next;
+  // The two flags for the next cycle are formed for each pair of handshakes
+  // from small compares alone, so that no adder or compare of the count
+  // stands behind a handshake on the way to edge_tready.
+  logic owed_zero;
+  logic owed_two;
+  logic length_zero;
+  logic length_one;
+  logic many_next;
+  logic one_next;
 
-  assign owed_grown = owed + 12'(arlen);
-  assign owed_more = owed_grown + 12'd1;
-  assign owed_less = owed - 12'd1;
+  assign owed_zero = (owed_now == 12'd0);
+  assign owed_two = (owed_now == 12'd2);
+  assign length_zero = (arlen == 8'd0);
+  assign length_one = (arlen == 8'd1);
 
-  assign owed_next = ({12{address_handshake && !response_handshake}} & owed_more)
-                   | ({12{address_handshake && response_handshake}} & owed_grown)
-                   | ({12{!address_handshake && response_handshake}} & owed_less)
-                   | ({12{!address_handshake && !response_handshake}} & owed);
+  always_comb begin
+    if (address_handshake && response_handshake) begin
+      many_next = !((owed_zero && (length_zero || length_one)) || (owed_one && length_zero));
+      one_next = (owed_zero && length_one) || (owed_one && length_zero);
+    end else if (address_handshake) begin
+      many_next = !(owed_zero && length_zero);
+      one_next = owed_zero && length_zero;
+    end else if (response_handshake) begin
+      many_next = !(owed_one || owed_two);
+      one_next = owed_two;
+    end else begin
+      many_next = owed_many;
+      one_next = owed_one;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       owed <= 12'd0;
+      owed_added <= 12'd0;
+      owed_taken <= 1'b0;
+      owed_many <= 1'b0;
+      owed_one <= 1'b0;
     end else begin
-      owed <= owed_next;
+      owed <= owed_now;
+      owed_added <= address_handshake ? 12'(arlen) + 12'd1 : 12'd0;
+      owed_taken <= response_handshake;
+      owed_many <= many_next;
+      owed_one <= one_next;
     end
   end
 
   // PULL GENERATOR AND QUEUE READ
-  // The first word is read on the start pulse itself.
-  assign queue_read = (start && push && (frontier_count != 14'd0))
+  // The first word is read in the cycle before the start pulse and loads on
+  // the pulse, so a push step's first request leaves on the same edge as a
+  // pull step's and is formed from registers.
+  assign queue_read = (start_next && push && (frontier_count != 14'd0))
                    || (active && push_step && !word_valid && !word_loading && (queue_index != queue_length));
-  assign queue_address = start ? 8'd0 : queue_index[9:2];
+  assign queue_address = start_next ? 8'd0 : queue_index[9:2];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -332,7 +367,7 @@ module fetch (
         end else begin
           queue_length <= frontier_count[10:0];
         end
-        word_valid <= 1'b0;
+        word_valid <= word_loading;
       end else begin
         if (done) begin
           active <= 1'b0;
@@ -356,6 +391,9 @@ module fetch (
   always_ff @(posedge clk) begin
     if (word_loading) begin
       word <= queue_data;
+      for (int entry = 0; entry < 4; entry++) begin
+        word_low[entry] <= {1'b0, rowptr_base[9:0]} + {1'b0, queue_data[16*entry+3 +: 10]};
+      end
     end
   end
 
@@ -434,9 +472,33 @@ module fetch (
     end
   end
 
+  logic        start_expected;
+  logic [11:0] owed_expected;
+
   always_ff @(posedge clk) begin
-    if (reset_applied && reset_n && create && create_rowptr) begin
-      assert (rowptr_high_next == rowptr_base[29:10] + 20'd1);
+    if (!reset_n) begin
+      start_expected <= 1'b0;
+      owed_expected <= 12'd0;
+    end else begin
+      start_expected <= start_next;
+      owed_expected <= owed_expected + (address_handshake ? 12'(arlen) + 12'd1 : 12'd0) - 12'(response_handshake);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_applied && reset_n) begin
+      assert (start == start_expected);
+      assert (owed_now == owed_expected);
+      assert (owed_many == (owed_now > 12'd1));
+      assert (owed_one == (owed_now == 12'd1));
+      if (start && push && (frontier_count != 14'd0)) begin
+        assert (word_loading);
+      end
+      if (create && create_rowptr) begin
+        assert (rowptr_high_next == rowptr_base[29:10] + 20'd1);
+        assert (rowptr_low == {1'b0, rowptr_base[9:0]} + {1'b0, queued_vertex[12:3]});
+        assert (rowptr_address == rowptr_base + 30'(queued_vertex[12:3]));
+      end
     end
   end
 
