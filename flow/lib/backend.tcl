@@ -269,6 +269,72 @@ proc balance_gated_branches {window buffer_cell {exclude {}}} {
     puts "CLOCK $added delay buffers ahead of early clock gates"
 }
 
+# LEAF BALANCE
+# On a wide top the tree builder leaves leaf clusters of one tree over
+# 100 ps apart, and the gated branches land wherever their gate sits. Every
+# leaf driver whose registers' mean arrival leads the target by more than
+# the window gets one more delay buffer on its clock input in each pass.
+# The target is a high quantile of the register arrivals, because the
+# latest leaves can only be reached by slowing all the others.
+proc leaf_groups {} {
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+        if {[is_macro_pin $pin]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaves [[$iterm getInst] getName] $pin
+            }
+        }
+    }
+    return $leaves
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc register_arrival_quantile {fraction} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[is_macro_pin $pin]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
+}
+
+proc balance_leaves {fraction window buffer_cell passes {exclude {}}} {
+    set block [ord::get_db_block]
+    set target [register_arrival_quantile $fraction]
+    set added 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set delayed 0
+        dict for {name pins} [leaf_groups] {
+            set skip 0
+            foreach pattern $exclude {
+                if {[string match $pattern $name]} { set skip 1 }
+            }
+            if {$skip || [mean_arrival $pins] >= $target - $window} continue
+            set driver [$block findInst $name]
+            set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+            if {$input eq "NULL"} {
+                stage_failed "leaf driver $name has no clock input"
+            }
+            delay_clock_pin $input $buffer_cell leaf_delay$pass
+            incr delayed
+        }
+        if {$delayed == 0} break
+        incr added $delayed
+        estimate_parasitics -placement
+    }
+    puts [format "CLOCK %d delay buffers ahead of early leaves, target %.1f ps" $added $target]
+}
+
 # Late arrival spread over the registers (clock gates and macros aside).
 proc register_clock_spread {} {
     set early ""

@@ -10,6 +10,14 @@ set clock_gate_window 25           ;# ps ahead of the registers' mean, slow corn
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set root_gates {u_clock_control/*}
 
+# LEAVES
+# Leaf drivers ahead of the late end of the register arrivals are delayed
+# towards it, so that the spread is what one leaf cluster holds.
+set leaf_quantile 0.95
+set leaf_window 15                 ;# ps, slow corner
+set leaf_delay_buffer BUFx4_ASAP7_75t_R
+set leaf_passes 8
+
 # GROUPS
 # The top's registers are balanced to the partitions' registers: the
 # partition clock pin's arrival plus the partition's own mean insertion,

@@ -129,6 +129,20 @@ foreach {name gate} $partition_gates {
 # GATED BRANCHES
 balance_gated_branches $clock_gate_window $clock_delay_buffer $root_gates
 
+# SRAM CLOCKS
+# The SRAMs' clock buffers load the nets they hang on, which made every leaf
+# below those nets up to 37 ps later, so they are attached and legalised
+# before the leaves are balanced. Their lead is taken from where the leaf
+# balance will put the registers, not from today's mean.
+set leaf_mean [expr {[register_arrival_quantile $leaf_quantile] - $leaf_window / 2.0}]
+set sram_lead [expr {$macro_clock_lead - ($leaf_mean - [mean_register_arrival])}]
+attach_macro_clocks $detached $macro_clock_root $sram_lead $macro_clock_buffer $macro_clock_tries
+detailed_placement
+estimate_parasitics -placement
+
+# LEAVES
+balance_leaves $leaf_quantile $leaf_window $leaf_delay_buffer $leaf_passes $root_gates
+
 # GROUPS
 # The later side gets nothing; the earlier side's root gates get buffers on
 # their clock input until the top's mean register arrival is within
@@ -175,8 +189,6 @@ if {abs($top - $partitions) > $group_limit} {
     stage_failed [format "top and partition registers are %.1f ps apart" [expr {$top - $partitions}]]
 }
 
-# SRAM CLOCKS
-attach_macro_clocks $detached $macro_clock_root $macro_clock_lead $macro_clock_buffer $macro_clock_tries
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree
