@@ -59,6 +59,14 @@ if {[llength $lockups]} {
     set_multicycle_path 2 -hold -from $lockups -to [get_ports {scan_out[*]}]    ;# hold stays on the launch edge
 }
 
+# Hops into a partition's scan_in launch from a lockup latch on the falling
+# edge, so with one clock they read as half-cycle paths through the
+# partition's 500 ps clock-to-scan_out arc. In shift every group has its own
+# clock and the shift mode times these hops against those clocks (3.5 ns
+# between neighbouring partitions); in func and capture the scan enable holds
+# them. The flow leaves them to the shift mode.
+set_false_path -to [get_pins {u_part*/scan_in[*]}]
+
 # RESET
 # The controller drives rst_n from a register, like the stream ports, but it
 # asserts asynchronously to the engine.

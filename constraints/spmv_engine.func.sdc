@@ -27,6 +27,11 @@ set_case_analysis 0 [get_pins -of_objects [get_nets {scan_enable scan_shift}] -f
 # Scan inputs reach only SI pins, which are not selected while scan_en is low, so they are held.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
+# The partitions' scan inputs are stitched to SI pins alone as well, with
+# SE from their scan_en pins through buffers (make scan-inputs-partition),
+# and those pins hang on the held scan_enable net.
+set_case_analysis 0 [get_pins {u_part*/scan_in[*]}]
+
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

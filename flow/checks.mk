@@ -15,6 +15,13 @@ scan-shift-partition:
 	python3 scripts/scan_shift.py --level partition --odb $(PARTITION_SCAN_ODB) \
 		--chains $(PARTITION_DIR)/chains.txt --out $(CHECKS_DIR)/scan_shift/partition
 
+# SCAN INPUTS
+# The top's func and capture SDCs hold the partitions' scan_in pins by case
+# analysis, which rests on this.
+.PHONY: scan-inputs-partition
+scan-inputs-partition:
+	python3 scripts/check_scan_inputs.py --netlist $(PARTITION_DIR)/final.v
+
 scan-shift-engine:
 	python3 scripts/scan_shift.py --level engine --odb $(ENGINE_SCAN_ODB) --chains $(ENGINE_DIR)/chains.txt \
 		--partition-odb $(PARTITION_SCAN_ODB) --partition-chains $(PARTITION_DIR)/chains.txt \

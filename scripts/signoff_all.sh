@@ -25,6 +25,7 @@ step partition_backend make backend-partition
 step partition_signoff signoff run signoff/spmv_partition.toml --out build/signoff/spmv_partition
 step partition_scan_shift make scan-shift-partition
 step partition_targets make targets-partition
+step partition_scan_inputs make scan-inputs-partition
 
 # TOP
 # A make of its own, so that the top picks up the partition's final views.
