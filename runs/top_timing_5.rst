@@ -3,7 +3,9 @@ Top timing at placement: the fetch row pointer carry and the distributor room
 
 Runs: the top's stages from synthesis to detailed placement (``make
 place-engine``, four threads) on commits of this record, with the partition's
-build copied from its routed run (partition_route_4) and not rebuilt. The
+build copied from a routed run and not rebuilt. That copy is the partition's
+first rebuild with the test-mode read data (flow of commit eb35141, die
+83.59 x 122.04 um), not the run of partition_route_4. The
 partition's views were therefore the final ones (``views``), where trial 4 of
 runs/top_timing_4.rst read those of its clock tree. Path classes come from a
 scratch read of each place.odb at the slow corner with ideal clocks (every
