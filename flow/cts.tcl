@@ -38,6 +38,9 @@ balance_gated_branches $clock_gate_window $clock_delay_buffer
 
 # REGISTER FILE CLOCKS
 attach_macro_clocks $detached clk $macro_clock_lead $macro_clock_buffer
+
+# LOCKUP CLOCKS
+hang_lockups $lockup_pattern $lockup_lead $lockup_window $lockup_reach
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree

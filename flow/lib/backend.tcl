@@ -335,6 +335,107 @@ proc balance_leaves {fraction window buffer_cell passes {exclude {}}} {
     puts [format "CLOCK %d delay buffers ahead of early leaves, target %.1f ps" $added $target]
 }
 
+# LOCKUP CLOCKS
+# The scan_out lockup latches are port registers, and sign-off holds port
+# registers to 50 ps of their mean arrival. They sit at the pins, where the
+# tree's leaves come last. Each latch further than window from its aim
+# (lead ahead of the port registers' mean) moves to the ungated clock net, a
+# leaf net or the net above one, whose arrival is nearest the aim within
+# reach um of its driver.
+proc ungated {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 1 }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc ungated_leaves {} {
+    set leaves {}
+    dict for {name pins} [leaf_groups] {
+        set driver [[ord::get_db_block] findInst $name]
+        set net [[$driver findITerm Y] getNet]
+        if {$net eq "NULL" || ![ungated $net]} continue
+        dict set leaves [$net getName] [list $driver [mean_arrival $pins]]
+        # The net one level up reaches the leaf driver's input a buffer
+        # earlier, so it is a candidate too.
+        set input [[$driver findITerm A] getNet]
+        dict set leaves [$input getName] [list $driver [late_arrival $name/A]]
+    }
+    return $leaves
+}
+
+proc port_register_arrival {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ni {rst_n test_mode scan_en}} { lappend inputs $port }
+    }
+    set pins {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {[string first / $end] < 0} continue
+        lappend pins {*}[get_pins -quiet [file dirname $end]/CLK]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set start [get_full_name [get_property $path startpoint]]
+        if {[string first / $start] < 0} continue
+        lappend pins {*}[get_pins -quiet [file dirname $start]/CLK]
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} {
+        stage_failed "no port register found"
+    }
+    return [list [llength $pins] [mean_arrival $pins]]
+}
+
+proc hang_lockups {pattern lead window reach} {
+    set block [ord::get_db_block]
+    lassign [port_register_arrival] port_registers port_mean
+    set target [expr {$port_mean - $lead}]
+    puts [format "CLOCK %d port registers, mean clock arrival %.1f ps, lockup aim %.1f ps" $port_registers $port_mean $target]
+    set leaves [ungated_leaves]
+    foreach latch [$block getInsts] {
+        if {![string match $pattern [$latch getName]]} continue
+        set clock_pin [$latch findITerm CLK]
+        set arrival [late_arrival [$latch getName]/CLK]
+        if {abs($arrival - $target) <= $window} continue
+        lassign [$clock_pin getAvgXY] found x y
+        set best ""
+        dict for {net_name info} $leaves {
+            lassign $info driver mean
+            lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+            set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+            if {$distance > $reach} continue
+            set score [expr {abs($mean - $target) + 0.5 * $distance}]
+            if {$best eq "" || $score < [lindex $best 0]} {
+                set best [list $score $net_name $mean $distance]
+            }
+        }
+        if {$best eq ""} {
+            stage_failed "no ungated leaf within $reach um of [$latch getName]"
+        }
+        lassign $best score net_name mean distance
+        set old_net [$clock_pin getNet]
+        if {[$old_net getName] eq $net_name} continue
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet $net_name]
+        puts [format "CLOCK %s clock %.1f ps, moved from %s to %s (net arrival %.1f ps, %.1f um)" \
+            [$latch getName] $arrival [$old_net getName] $net_name $mean $distance]
+    }
+    estimate_parasitics -placement
+    foreach latch [$block getInsts] {
+        if {![string match $pattern [$latch getName]]} continue
+        set arrival [late_arrival [$latch getName]/CLK]
+        if {abs($arrival - $port_mean) > 50.0} {
+            stage_failed [format "%s clock is %.1f ps from the port registers' mean" [$latch getName] [expr {$arrival - $port_mean}]]
+        }
+    }
+}
+
 # Late arrival spread over the registers (clock gates and macros aside).
 proc register_clock_spread {} {
     set early ""

@@ -33,3 +33,13 @@ set max_fanout 32
 # shift SDC gets a setup repair of its own, with room for routing.
 set repair_modes {shift}
 set mode_setup_margin 20           ;# ps
+
+# LOCKUP CLOCKS
+# Sign-off's set of port registers read 28 ps earlier on average than the
+# registers that our search finds at the ports (346.8 against 375.3 ps on
+# the first routed database of runs/partition_route_5.rst), so the latches
+# aim that much ahead of ours.
+set lockup_pattern scan_lockup_*
+set lockup_lead 25                 ;# ps ahead of the port registers' mean, slow corner
+set lockup_window 20               ;# ps around that aim
+set lockup_reach 40                ;# um to the leaf driver
