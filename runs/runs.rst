@@ -224,6 +224,33 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 
      - 
      - 56,690 um2 with macros and partitions, 56%
+   * - partition_route_5, first build
+     - partition, 5eb091f
+     - GDS, whole sign-off run, SIGNOFF FAIL (clocks: lockup latches 3.9 ps over the port-register window)
+     - +7.6 (sign-off, every mode); +2.4 (flow's final report)
+     - 0
+     - +9.7
+     - 0
+     - 0 router violations, DRC pass
+     - 4,038 um2, 56.5%
+   * - top_tree_2, trial C
+     - top, trial 4's placement, tree of 9309ce7 (scratch)
+     - clock tree, before repair
+     - -275.8 (a scan hop)
+     - -42,449
+     - -52.8
+     - 
+     - 
+     - spread 73.3 ps
+   * - top_tree_2, run D
+     - top, 07d7dec (scratch worktree)
+     - global route, stopped during repair
+     - -39.8 (placement), -171.5 (tree), -515.0 (global route before repair)
+     - -1,152 (placement), -30,332 (tree), -316,410 (global route)
+     - +7.2 (tree), -178.5 (global route)
+     - 0
+     - 
+     - 48,256 logic cells; spread 119.1 ps (tree), 307.8 ps (global route)
 
 Other records: mutants_1.rst, mutants_2.rst and mutants_3.rst (mutants of
 the top and of the partition), queue_model.csv (queue model), depth_sweep.csv and
@@ -231,6 +258,7 @@ partition_depth_synthesis.csv (the depth choice), engine_rtl_1.rst
 (sign-off's RTL comparison on the synthesised top), reset_x_1.rst (four-state
 reset simulation), top_timing_3.rst (where the top's timing miss comes from),
 top_timing_5.rst (the fetch and distributor classes at placement),
+top_tree_2.rst (leaf balance, SRAM clocks and scan hops in the top's tree),
 ir_125_1.rst (static IR at 1.25 times at both levels), scan_shift_1.rst
 (the top's scan shift from separate start states), signoff.csv (figures
 recorded by ``signoff run --record``).
