@@ -68,4 +68,4 @@ is 56.5% against 53% plus or minus 2 points (listed).
 Second build
 ------------
 
-SECOND_BUILD
+The rebuild from the tree stage with the lockup change (commit d31296d) has no sign-off run on record at this commit.
