@@ -10,8 +10,12 @@ design in doc/spec.rst. These notes give what the chip needs to place, feed,
 clock, reset and test it.
 
 The design is not signed off. The partition on record carries the current
-partition RTL, with the test-mode read data of the memory wrappers, and
-fails sign-off on one shift input by 3.2 ps (runs/partition_route_4.rst).
+partition RTL. Its last whole sign-off run meets setup and hold in every
+mode and fails one check, the clock arrival of its eight scan_out lockup
+latches, by 3.9 ps (runs/partition_route_5.rst); the flow now moves those
+latches at the tree stage. The run before it missed one shift input by
+3.2 ps (runs/partition_route_4.rst), which the flow's port budgets now
+cover.
 The partition before it passed sign-off in every mode but predates that RTL
 (runs/partition_route_3.rst). The top on record is the first routed pass
 (runs/engine_route_1.rst), built from the RTL at freeze (commit 1906b83)
@@ -589,14 +593,10 @@ Each miss stands in signoff/pending with its figure and cause. In short:
 
    * - item
      - state
-   * - ``spmv_partition:slack``
-     - shift setup -3.2 ps at the slow corner on one endpoint,
-       ``upd_value[20]``, where func hold repair put seven BUFx2 on an input
-       with 0.4 ns of shift budget (runs/partition_route_4.rst)
    * - ``targets_partition``
-     - utilisation 56.9% against 53% plus or minus 2 points, because the
+     - utilisation 56.5% against 53% plus or minus 2 points, because the
        outline goal holds the die at 10,050 um2 on the grown netlist
-       (runs/partition_route_4.rst)
+       (runs/partition_route_5.rst)
    * - ``spmv_engine:slack``
      - the routed top on record has no timing repair: -907 ps setup and
        -177 ps hold in func at sign-off (runs/engine_signoff_2.rst),
