@@ -648,6 +648,12 @@ top's registers and the partitions' in ``func`` and ``capture``, measured flat.
 The top's tree is balanced to the partitions' insertion delay as their timing
 views state it.
 
+Skew through the hierarchy is taken from the late rising clock arrival at the
+slow corner, with both levels' netlists and SPEF read together. It is the
+largest difference between a top register and a partition register, either
+way round. SRAM and register-file clock pins are left out, because those
+macros are clocked ahead of the registers on purpose.
+
 Functional clock gates
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1108,6 +1114,11 @@ These cover what the sign-off command does not measure:
   orientation, chains with no register between partition scan ports, routing
   layers)
 * SLVT share, hold-buffer area and chain balance per level
+* skew within the stagger group per level, and skew through the hierarchy from
+  the register clock arrivals that flat timing writes for ``func`` and
+  ``capture`` (scripts/targets.py). ``make targets-hierarchy-skew-cases`` runs
+  the hierarchy check on a good case, which must pass, and on a missing, a
+  truncated and two over-limit arrival files, which must fail.
 * static IR at 1.25 times the power of the pull workload and of random-pattern
   shift (``make ir-125``), with the SRAMs at 2.0 mW and 0.2 mW, the top fed
   at its bumps and the partition where the top's M7 straps cross its M6 pins

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Flat timing across the hierarchy: the top's and the partition's final
 # netlists and parasitics in sta, every sign-off mode at the slow and fast
-# corners, setup and hold.
+# corners, setup and hold. The func and capture sessions at the slow corner
+# also write the register clock arrivals that targets.py reads for the skew
+# through the hierarchy.
 set -u
 cd "$(dirname "$0")/.."
 export ENGINE_NETLIST=${ENGINE_NETLIST:-build/flow/spmv_engine/final.v}
@@ -11,6 +13,10 @@ export PARTITION_SPEF=${PARTITION_SPEF:-build/flow/spmv_partition/final.spef}
 export OUT=${OUT:-build/ownchecks/flat_timing}
 threads=${THREADS:-4}
 mkdir -p "$OUT"
+
+# Arrivals of an earlier run are removed first, so that the skew check never
+# reads them after a session of this run has failed.
+rm -f "$OUT"/*_clock_arrivals.txt
 
 for input in "$ENGINE_NETLIST" "$ENGINE_SPEF" "$PARTITION_NETLIST" "$PARTITION_SPEF"; do
     if [ ! -s "$input" ]; then

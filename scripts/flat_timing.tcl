@@ -14,7 +14,8 @@ foreach vt {RVT LVT SLVT} {
     }
     read_liberty $libdir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
-foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+set macros {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
+foreach macro $macros {
     read_liberty $libdir/$macro.lib
 }
 
@@ -42,3 +43,26 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 puts [format "FLAT %s %s setup %.1f ps tns %.1f ps hold %.1f ps" $mode $corner $setup $tns $hold]
+
+# CLOCK ARRIVALS
+# targets.py takes the skew through the hierarchy from these files. The SRAM
+# and register-file clock pins are listed apart because those macros are
+# clocked ahead of the registers on purpose.
+if {$corner eq "slow" && $mode in {func capture}} {
+    set handle [open $::env(OUT)/${mode}_${corner}_clock_arrivals.txt w]
+    puts $handle "mode $mode"
+    puts $handle "corner $corner"
+    puts $handle "parasitics $::env(ENGINE_SPEF) with $::env(PARTITION_SPEF) at u_part0 to u_part3"
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell in $macros} {
+            puts $handle "macro [get_full_name $pin] $cell"
+            continue
+        }
+        puts $handle "pin [get_full_name $pin] $cell [get_property $pin arrival_max_rise]"
+        incr count
+    }
+    puts $handle "end $count pins"
+    close $handle
+}

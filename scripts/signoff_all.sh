@@ -32,10 +32,11 @@ step partition_scan_inputs make scan-inputs-partition
 step engine_backend make backend-engine
 step engine_signoff signoff run signoff/spmv_engine.toml --out build/signoff/spmv_engine
 step engine_scan_shift make scan-shift-engine
-step engine_targets make targets-engine
 
 # ACROSS THE LEVELS
+# The top's targets read the clock arrivals of flat timing.
 step flat_timing make flat-timing
+step engine_targets make targets-engine
 step ir_125 make ir-125
 step reset_x make reset-x
 

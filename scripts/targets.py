@@ -25,12 +25,19 @@ TARGETS = {
 }
 
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
+HIERARCHY_MODES = ["func", "capture"]
 PLACED = ("PLACED", "FIRM", "LOCKED", "COVER")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
 CHAIN_HEADER = re.compile(r"^chain (\d+) in (\S+) out (\S+) flops (\d+) inverted ([01]) lockup (\S+)$")
 CHAIN_FLOP = re.compile(r"^  (\S+)$")
 ARRIVAL = re.compile(r"^pin (\S+) (\S+) (-?[0-9.]+)$")
+MACRO_PIN = re.compile(r"^macro (\S+) (\S+)$")
+FLAT_HEADER = re.compile(r"^(mode|corner|parasitics) (.+)$")
+PARTITION_PIN = re.compile(r"^(u_part[0-3])/")
+
+# Skew through the hierarchy reads flat timing's files, not the database.
+NO_DATABASE = {"hierarchy_skew"}
 
 failures = []
 
@@ -168,9 +175,77 @@ def check_group_skew(args, block, limits):
            f"latest {late[1]:.1f} ps at {late[0]}; {left_out} macro and partition clock pins left out)")
 
 
+def read_flat_arrivals(path, mode):
+    header = {}
+    arrivals = []
+    macros = []
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            match = ARRIVAL.match(line)
+            macro = MACRO_PIN.match(line)
+            field = FLAT_HEADER.match(line)
+            if ended:
+                raise ValueError(f"{path}:{number}: '{line}' after the count line")
+            if match:
+                arrivals.append((match.group(1), float(match.group(3))))
+            elif macro:
+                macros.append(macro.group(2))
+            elif field:
+                header[field.group(1)] = field.group(2)
+            elif re.match(r"^end \d+ pins$", line):
+                if int(line.split()[1]) != len(arrivals):
+                    raise ValueError(f"{path}: the count line states {line.split()[1]} pins "
+                                     f"and the file lists {len(arrivals)}")
+                ended = True
+            else:
+                raise ValueError(f"{path}:{number}: cannot read '{line}'")
+    if not ended:
+        raise ValueError(f"{path} is incomplete, it has no count line")
+    if header.get("mode") != mode or header.get("corner") != "slow" or "parasitics" not in header:
+        raise ValueError(f"{path} does not state mode {mode}, corner slow and its parasitics")
+    return header["parasitics"], arrivals, macros
+
+
 def check_hierarchy_skew(args, block, limits):
-    unmeasured(f"skew through the hierarchy (limit {limits['hierarchy_skew_ps']:.0f} ps)",
-               "it needs flat timing of the top with the partitions' own trees, which this script does not build")
+    limit = limits["hierarchy_skew_ps"]
+    for mode in HIERARCHY_MODES:
+        target = f"skew through the hierarchy in {mode}"
+        path = os.path.join(args.flat_timing, f"{mode}_slow_clock_arrivals.txt")
+        try:
+            parasitics, arrivals, macros = read_flat_arrivals(path, mode)
+        except (OSError, ValueError) as error:
+            unmeasured(target, str(error))
+            continue
+
+        top = []
+        instances = {name: [] for name in PARTITIONS}
+        for pin, arrival in arrivals:
+            match = PARTITION_PIN.match(pin)
+            if match:
+                instances[match.group(1)].append(arrival)
+            else:
+                top.append(arrival)
+        partition = [arrival for name in PARTITIONS for arrival in instances[name]]
+        missing = [name for name in PARTITIONS if not instances[name]]
+        if not top or missing:
+            unmeasured(target, f"{path} has no register clock pins "
+                       + (f"in {', '.join(missing)}" if missing else "at the top"))
+            continue
+
+        # The skew is the largest arrival difference between a top register
+        # and a partition register, either way round: max(top latest -
+        # partition earliest, partition latest - top earliest).
+        skew = max(max(top) - min(partition), max(partition) - min(top))
+        means = ", ".join(f"{name} {sum(values) / len(values):.1f}" for name, values in instances.items())
+        counts = ", ".join(f"{macros.count(name)} {name}" for name in sorted(set(macros))) or "none"
+        result(skew <= limit,
+               f"{target}: {skew:.1f} ps, limit {limit:.0f} ps (slow corner, late rising arrival, flat, "
+               f"parasitics {parasitics}; top {len(top)} register clock pins, mean {sum(top) / len(top):.1f} ps, "
+               f"{min(top):.1f} to {max(top):.1f} ps; partitions {len(partition)}, "
+               f"mean {sum(partition) / len(partition):.1f} ps, {min(partition):.1f} to {max(partition):.1f} ps "
+               f"({means}); macro clock pins left out: {counts})")
 
 
 # UTILISATION
@@ -323,26 +398,34 @@ CHECKS = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--odb", default="")
+    parser.add_argument("--chains", default="")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--flat-timing", default="build/ownchecks/flat_timing")
+    parser.add_argument("--only", action="append", default=[], metavar="TARGET")
     parser.add_argument("--partition-lib", default="")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--limit", action="append", default=[], metavar="NAME=VALUE")
     args = parser.parse_args()
 
     limits = read_limits(args.limit)
+    names = args.only or TARGETS[args.level]
+    for name in names:
+        if name not in TARGETS[args.level]:
+            sys.exit(f"FAIL {name} is not a target of {args.level}")
     os.makedirs(args.out, exist_ok=True)
-    print(f"TARGETS {args.level} on {args.odb}")
+    print(f"TARGETS {args.level} on {args.odb or 'no database'}")
 
-    db = odb.dbDatabase.create()
-    if not os.path.exists(args.odb) or odb.read_db(db, args.odb) is None:
-        result(False, f"database {args.odb} cannot be read, so no target is measured")
-        sys.exit(1)
-    block = db.getChip().getBlock()
+    block = None
+    if set(names) - NO_DATABASE:
+        db = odb.dbDatabase.create()
+        if not args.odb or not os.path.exists(args.odb) or odb.read_db(db, args.odb) is None:
+            result(False, f"database {args.odb or '(none given)'} cannot be read, so no target is measured")
+            sys.exit(1)
+        block = db.getChip().getBlock()
 
     # A check that stops on an unexpected database counts as failed.
-    for name in TARGETS[args.level]:
+    for name in names:
         try:
             CHECKS[name](args, block, limits)
         except Exception as error:

@@ -99,7 +99,7 @@ and reads the ASAP7 platform of OpenROAD-flow-scripts in place from
 | `make backend-engine`, `make views-engine` | top scan, placement, clock tree, routing, finish and GDS, and its views |
 | `make depth-sweep`, `make depth-synthesis` | workload throughput and partition size at several `UPDATE_QUEUE_DEPTH` defaults |
 | `make queue-model` | the cycle-level gather and distributor model |
-| `make scan-shift-partition`, `make scan-shift-engine`, `make scan-inputs-partition`, `make reset-x`, `make flat-timing`, `make ir-125`, `make targets-partition`, `make targets-engine` | our own netlist and target checks |
+| `make scan-shift-partition`, `make scan-shift-engine`, `make scan-inputs-partition`, `make reset-x`, `make flat-timing`, `make ir-125`, `make targets-partition`, `make targets-engine`, `make targets-hierarchy-skew-cases` | our own netlist and target checks |
 | `make signoff`, `make views` | the whole rebuild with sign-off and our own checks, and the hand-off views of both levels collected under `build/views` and read back against the layout and the block's timing |
 | `make pictures` | the layout pictures in `runs/` |
 
