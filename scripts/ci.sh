@@ -39,6 +39,10 @@ verdict "synthesis of spmv_engine" build/ci/synth_engine.log $?
 bash tb/wrapper_test_mode.sh build/ci/wrapper_test_mode > build/ci/wrapper_test_mode.log 2>&1
 verdict "memory wrappers return their test registers in test mode" build/ci/wrapper_test_mode.log $?
 
+# The hierarchy skew check against hand-written arrival files.
+make targets-hierarchy-skew-cases > build/ci/hierarchy_skew.log 2>&1
+verdict "hierarchy skew check passes a good case and fails four bad ones" build/ci/hierarchy_skew.log $?
+
 python3 scripts/check_depth.py > build/ci/check_depth.log 2>&1
 verdict "update queue depth equal in the partition and the distributor" build/ci/check_depth.log $?
 
