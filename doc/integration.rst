@@ -9,19 +9,16 @@ Its ports, records and registers are given in doc/interface.rst, and its
 design in doc/spec.rst. These notes give what the chip needs to place, feed,
 clock, reset and test it.
 
-The design is not signed off. The partition on record carries the current
-partition RTL. Its last whole sign-off run meets setup and hold in every
-mode and fails one check, the clock arrival of its eight scan_out lockup
-latches, by 3.9 ps (runs/partition_route_5.rst); the flow now moves those
-latches at the tree stage. The run before it missed one shift input by
-3.2 ps (runs/partition_route_4.rst), which the flow's port budgets now
-cover.
-The partition before it passed sign-off in every mode but predates that RTL
-(runs/partition_route_3.rst). The top on record is the first routed pass
-(runs/engine_route_1.rst), built from the RTL at freeze (commit 1906b83)
-against the first partition (runs/partition_route_1.rst) with an earlier
-flow. The top's RTL has since changed for timing, and trial builds of it
-reached the clock tree but were not routed (runs/top_timing_4.rst). No top
+The design is not signed off as a whole. The partition on record carries
+the current partition RTL and is signed off (SIGNOFF PASS in func, shift and
+capture, second build of runs/partition_route_5.rst). Its utilisation misses
+its target and stays listed.
+
+The top on record is the first routed pass (runs/engine_route_1.rst), built
+from the RTL at freeze (commit 1906b83) against the first partition
+(runs/partition_route_1.rst) with an earlier flow. The top's RTL has since
+changed for timing, and trial builds of it reached global routing but were
+not routed in detail (runs/top_tree_2.rst, runs/top_tree_3.rst). No top
 layout on record carries the current RTL, and none carries the partition on
 record.
 
@@ -594,9 +591,9 @@ Each miss stands in signoff/pending with its figure and cause. In short:
    * - item
      - state
    * - ``targets_partition``
-     - utilisation 56.5% against 53% plus or minus 2 points, because the
+     - utilisation 56.6% against 53% plus or minus 2 points, because the
        outline goal holds the die at 10,050 um2 on the grown netlist
-       (runs/partition_route_5.rst)
+       (second build of runs/partition_route_5.rst)
    * - ``spmv_engine:slack``
      - the routed top on record has no timing repair: -907 ps setup and
        -177 ps hold in func at sign-off (runs/engine_signoff_2.rst),

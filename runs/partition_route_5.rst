@@ -68,4 +68,56 @@ is 56.5% against 53% plus or minus 2 points (listed).
 Second build
 ------------
 
-The rebuild from the tree stage with the lockup change (commit d31296d) has no sign-off run on record at this commit.
+The rebuild from the tree stage with the lockup change (commit d31296d), six
+threads, moved all eight latches to the ungated leaf nets
+``clknet_3_5__leaf_clk_regs`` and ``clknet_3_7__leaf_clk_regs``:
+
+.. code-block:: text
+
+   CLOCK scan_lockup_0 clock 402.3 ps, moved from clknet_leaf_22_clk_regs to clknet_3_5__leaf_clk_regs (net arrival 355.4 ps, 10.7 um)
+   STAGE global_route setup wns slow -7.3 ps
+   STAGE final setup wns slow -1.4 ps
+   STAGE final hold wns fast 10.4 ps
+   STAGE final register clock slow 331.8 to 399.4 ps, spread 67.5 ps
+   ROUTE detailed route violations 0
+
+``signoff run signoff/spmv_partition.toml -j 6 --record`` on this build:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk: 0.024831 ns (at most 0.05), update_destination[18]$_DFF_P_/CLK at 0.3726, mean 0.3478; 0 of 299 port registers over
+   setup/shift/SS 0.00224 ns, upd_dst[10] to update_destination[10]$_DFF_P_/D
+   setup/func/SS 0.010201 ns, u_sweep/current_emit[0]$_SDFF_PN0_/QN to u_sweep/result_value[17]$_DFFE_PP_/D
+   hold/func/FF 0.010396 ns, g_bank[3].u_queue/tail[2]$_SDFFE_PN0P_/QN to u_sweep/current_data[250]$_DFFE_PP_/SI
+   SIGNOFF PASS spmv_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The flow's own last figure (-1.4 ps on one endpoint) was 3.6 ps below
+sign-off's. Own checks on this build (``make targets-partition``):
+register spread 67.6 ps against 80, SLVT 6.7%, hold-buffer area 5.43%
+(3,010 buffers), chains of 520 to 521 flops; utilisation 56.6% against 53
+plus or minus 2 points fails and stays listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build
+     - second build
+   * - sign-off
+     - FAIL (clocks, port skew 53.9 ps)
+     - PASS
+   * - worst port-register offset, slow
+     - 53.9 ps (scan_lockup_5)
+     - 24.8 ps
+   * - setup, slow (worst mode)
+     - +7.6 ps
+     - +2.2 ps (shift)
+   * - hold, fast
+     - +9.7 ps
+     - +10.4 ps
+   * - register spread, own check
+     - 62.9 ps
+     - 67.6 ps
+   * - hold buffers, area
+     - 2,917, 5.41%
+     - 3,010, 5.43%
