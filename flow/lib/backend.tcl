@@ -70,6 +70,66 @@ proc report_stage {stage} {
     tee -file $reports/${stage}_summary.rpt -append {report_design_area}
     tee -file $reports/${stage}_summary.rpt -append {report_clock_skew -scenes slow -digits 1}
     tee -file $reports/${stage}_summary.rpt -append {report_clock_skew -scenes fast -digits 1}
+    report_clock_wires $stage $reports/${stage}_clock_wires.rpt
+}
+
+# CLOCK WIRES
+# Each clock net's worst wire delay, driver output to sink input, at the slow
+# corner with the parasitics loaded, and its pins' bounding box. With global
+# route parasitics a detoured clock net shows here first.
+proc report_clock_wires {stage file} {
+    set rows {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || $sinks eq {}} continue
+        set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set start [get_property $driver_pin arrival_max_rise]
+        lassign [$driver getAvgXY] found x y
+        set xs [list $x]
+        set ys [list $y]
+        set worst 0.0
+        set worst_slew 0.0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set wire [expr {[get_property $pin arrival_max_rise] - $start}]
+            if {$wire > $worst} {
+                set worst $wire
+                set worst_slew [get_property $pin slew_max]
+            }
+        }
+        set box [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        lappend rows [list [$net getName] [llength $sinks] $box $worst $worst_slew]
+    }
+    set rows [lsort -real -decreasing -index 3 $rows]
+    set count 0
+    foreach row $rows {
+        if {[lindex $row 3] > 20.0} { incr count }
+    }
+    set handle [open $file w]
+    puts $handle "clock net, sinks, pin box half-perimeter (um), worst wire delay (ps), its slew (ps)"
+    foreach row $rows {
+        puts $handle [format "%-60s %5d %8.1f %8.1f %8.1f" {*}$row]
+    }
+    close $handle
+    if {$rows eq {}} {
+        stage_failed "no clock net with a driver and sinks"
+    }
+    lassign [lindex $rows 0] name sinks box wire slew
+    puts [format "STAGE %s clock wires over 20 ps: %d of %d, worst %.1f ps (%s, %.1f um box)" \
+        $stage $count [llength $rows] $wire $name $box]
 }
 
 # REGISTER FILE CLOCKS
@@ -132,8 +192,10 @@ proc clock_tree_drivers {root} {
 # Each register file gets a buffer of its own beside its clock pins, fed from
 # the tree net that puts the pins closest to lead ps ahead of the registers'
 # mean. Wire and buffer delay are not known until the buffer is in, so the
-# best candidates (ten unless tries says otherwise) are tried in turn.
-proc attach_macro_clocks {detached root lead buffer_cell {tries 10}} {
+# best candidates (ten unless tries says otherwise) are tried in turn. Each
+# um from the candidate's driver counts distance_weight ps against it, since
+# a long clock wire's routed delay can be far from its estimate.
+proc attach_macro_clocks {detached root lead buffer_cell {tries 10} {distance_weight 0.2}} {
     set block [ord::get_db_block]
     set target [expr {[mean_register_arrival] - $lead}]
     set drivers {}
@@ -169,7 +231,7 @@ proc attach_macro_clocks {detached root lead buffer_cell {tries 10}} {
             lassign $candidate output arrival
             lassign [$output getAvgXY] found x y
             set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-            lappend ranked [list [expr {abs($arrival + $buffer_delay - $target) + 0.2 * $distance}] $output $arrival]
+            lappend ranked [list [expr {abs($arrival + $buffer_delay - $target) + $distance_weight * $distance}] $output $arrival]
         }
         set best ""
         foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
@@ -321,11 +383,20 @@ proc balance_leaves {fraction window buffer_cell passes {exclude {}}} {
             }
             if {$skip || [mean_arrival $pins] >= $target - $window} continue
             set driver [$block findInst $name]
-            set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-            if {$input eq "NULL"} {
-                stage_failed "leaf driver $name has no clock input"
+            set sinks [lmap pin $pins {sta::sta_to_db_pin $pin}]
+            set output [[lindex $sinks 0] getNet]
+            if {[llength [$output getITerms]] > [llength $sinks] + 1} {
+                # The driver also feeds other clock cells: delaying it would
+                # delay every leaf below it, so its registers get a delay
+                # buffer of their own instead.
+                delay_clock_sinks $output $sinks $buffer_cell leaf_split$pass
+            } else {
+                set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+                if {$input eq "NULL"} {
+                    stage_failed "leaf driver $name has no clock input"
+                }
+                delay_clock_pin $input $buffer_cell leaf_delay$pass
             }
-            delay_clock_pin $input $buffer_cell leaf_delay$pass
             incr delayed
         }
         if {$delayed == 0} break
@@ -466,6 +537,32 @@ proc delay_clock_pin {iterm buffer_cell tag} {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $iterm connect $net
+    return $buffer
+}
+
+# A delay buffer between a clock net and some of its sinks, placed at their
+# centre, which takes those sinks over.
+proc delay_clock_sinks {net sinks buffer_cell tag} {
+    set block [ord::get_db_block]
+    set buffer_name [string map {\\ {} [ _ ] _ / _ . _} [$net getName]]_$tag
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $buffer_name]
+    set sx 0
+    set sy 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        incr sx $x
+        incr sy $y
+    }
+    $buffer setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${buffer_name}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
     return $buffer
 }
 

@@ -2,6 +2,10 @@
 set clock_buffer BUFx12_ASAP7_75t_R
 set clock_sink_cluster 20
 set clock_sink_diameter 30
+# The tree builder's own latency balance stacks about 150 ps of delay
+# buffers ahead of the register tree, but without it the leaf balance left
+# the registers 390 ps apart (run G of runs/top_tree_3.rst).
+set clock_insertion_balance 1
 
 # GATED BRANCHES
 # Functional clock gates behind the top group's gate are balanced as in the
@@ -25,7 +29,8 @@ set leaf_passes 8
 # The root gates are found as the drivers of top_clk and of each partition's
 # clock pin.
 set partition_clock_pin clk
-set clock_repeater_spacing 40     ;# um, BUFx12 on M5
+set clock_repeater_spacing 80     ;# um, BUFx12 on M5
+set partition_pin_window 10        ;# ps, slow corner, between partition clock pins
 set top_clock_net top_clk
 set group_window 10                ;# ps, slow corner, aim
 set group_limit 50                 ;# ps, half the hierarchy's skew target
@@ -38,9 +43,14 @@ set group_delay_limit 12
 set macro_clock_masters fakeram*
 set macro_clock_pins {clk}
 set macro_clock_lead 50            ;# ps, slow corner
+set macro_clock_window 15          ;# ps, slow corner, early side of the lead
 set macro_clock_buffer BUFx12_ASAP7_75t_R
 set macro_clock_root top_clk
 set macro_clock_tries 3
+# At 0.2 ps a um, run D hung an SRAM on a net 87 um away, whose wire read
+# 15 ps with placement estimates and 125 ps (400 ps of slew) after global
+# routing (runs/top_tree_3.rst).
+set macro_clock_distance_weight 1.0   ;# ps per um
 
 # REPAIR
 set hold_margin 10                 ;# ps

@@ -58,7 +58,8 @@ foreach {inst pin net} $detached {
     }
 }
 puts "CLOCK [expr {[llength $detached] / 3}] SRAM clock pins taken off the tree"
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+set insertion_option [expr {$clock_insertion_balance ? {} : {-no_insertion_delay}}]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$insertion_option \
     -sink_clustering_enable \
     -sink_clustering_size $clock_sink_cluster \
     -sink_clustering_max_diameter $clock_sink_diameter \
@@ -114,16 +115,90 @@ proc repeat_clock_net {net buffer_cell spacing tag} {
     return [list $length $count]
 }
 
+# Placement's repair_design buffers a root gate's long net to a partition
+# with whatever buffers it likes (BUFx4f in SLVT, for one), which the tree
+# builder then leaves alone. Those buffers are taken out again, so that the
+# repeaters below drive the whole distance.
+proc strip_clock_buffers {iterm stop} {
+    set removed 0
+    while {1} {
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            stage_failed "net [$net getName] has no driving cell"
+        }
+        set inst [$driver getInst]
+        if {$inst eq $stop} break
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] || [llength [$net getITerms]] != 2} {
+            stage_failed "[$inst getName] ($master) stands between [$stop getName] and a partition clock pin"
+        }
+        set input [[$inst findITerm A] getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        $iterm connect $input
+        incr removed
+    }
+    return $removed
+}
+
 # PARTITION CLOCK PINS
 foreach {name gate} $partition_gates {
-    set net [[$block findInst $name] findITerm $partition_clock_pin]
-    lassign [repeat_clock_net [$net getNet] $clock_buffer $clock_repeater_spacing repeater] length count
-    puts [format "CLOCK %s clock pin: %d repeaters over %.1f um" $name $count $length]
+    set pin [[$block findInst $name] findITerm $partition_clock_pin]
+    set removed [strip_clock_buffers $pin $gate]
+    lassign [repeat_clock_net [$pin getNet] $clock_buffer $clock_repeater_spacing repeater] length count
+    puts [format "CLOCK %s clock pin: %d buffers removed, %d repeaters over %.1f um" $name $removed $count $length]
 }
 estimate_parasitics -placement
 foreach {name gate} $partition_gates {
     puts [format "CLOCK %s clock pin slew %.1f ps" $name \
         [get_property [get_pins $name/$partition_clock_pin] slew_max]]
+}
+
+# The partitions lie at different distances from their root gates, so their
+# clock pins are evened out first: an early partition's gate gets a buffer
+# on its clock input while that brings the pin nearer the latest one. The
+# group balance below then moves all four together.
+set latest 0.0
+set settled {}
+foreach {name gate} $partition_gates {
+    set latest [expr {max($latest, [late_arrival $name/$partition_clock_pin])}]
+}
+for {set step 0} {$step <= $group_delay_limit} {incr step} {
+    set arrivals {}
+    foreach {name gate} $partition_gates {
+        lappend arrivals $name [late_arrival $name/$partition_clock_pin]
+    }
+    puts "CLOCK partition clock pins: [join [lmap {name arrival} $arrivals {format "%s %.1f" $name $arrival}] {, }] ps"
+    if {$step == $group_delay_limit} break
+    set added {}
+    foreach {name gate} $partition_gates {
+        if {$name ni $settled && $latest - [dict get $arrivals $name] > $partition_pin_window} {
+            lappend added $name [delay_clock_pin [$gate findITerm CLK] $group_delay_buffer pin_delay$step]
+        }
+    }
+    if {$added eq {}} break
+    estimate_parasitics -placement
+    # A buffer that leaves its pin further from the latest than before goes.
+    set undone 0
+    foreach {name buffer} $added {
+        set before [expr {$latest - [dict get $arrivals $name]}]
+        set after [expr {abs($latest - [late_arrival $name/$partition_clock_pin])}]
+        if {$after >= $before} {
+            remove_clock_delay $buffer
+            lappend settled $name
+            incr undone
+        }
+    }
+    if {$undone} {
+        estimate_parasitics -placement
+    }
 }
 
 # GATED BRANCHES
@@ -136,7 +211,7 @@ balance_gated_branches $clock_gate_window $clock_delay_buffer $root_gates
 # balance will put the registers, not from today's mean.
 set leaf_mean [expr {[register_arrival_quantile $leaf_quantile] - $leaf_window / 2.0}]
 set sram_lead [expr {$macro_clock_lead - ($leaf_mean - [mean_register_arrival])}]
-attach_macro_clocks $detached $macro_clock_root $sram_lead $macro_clock_buffer $macro_clock_tries
+attach_macro_clocks $detached $macro_clock_root $sram_lead $macro_clock_buffer $macro_clock_tries $macro_clock_distance_weight
 detailed_placement
 estimate_parasitics -placement
 
@@ -188,6 +263,35 @@ puts [format "CLOCK groups balanced: top registers %.1f ps, partition registers 
 if {abs($top - $partitions) > $group_limit} {
     stage_failed [format "top and partition registers are %.1f ps apart" [expr {$top - $partitions}]]
 }
+
+# SRAM CLOCK DELAY
+# The leaf and group balance move the registers by up to 150 ps after the
+# SRAMs are attached, and the attach cannot always find a net as late as its
+# aim near the SRAM. Each SRAM's clock buffer now gets delay buffers on its
+# input until its pin is within the window of the lead behind the
+# registers' final mean.
+set aim [expr {[mean_register_arrival] - $macro_clock_lead}]
+set added 0
+for {set pass 0} {$pass < $leaf_passes} {incr pass} {
+    set delayed 0
+    foreach {inst pin net} $detached {
+        set arrival [late_arrival $inst/$pin]
+        if {$arrival >= $aim - $macro_clock_window} continue
+        set buffer [$block findInst [string map {\\ {} [ _ ] _ / _ . _} $inst]_clock]
+        if {$buffer eq "NULL"} {
+            stage_failed "no clock buffer for $inst"
+        }
+        delay_clock_pin [$buffer findITerm A] $leaf_delay_buffer macro_delay$pass
+        incr delayed
+    }
+    if {$delayed == 0} break
+    incr added $delayed
+    estimate_parasitics -placement
+}
+foreach {inst pin net} $detached {
+    puts [format "CLOCK %s at %.1f ps, aim %.1f ps" $inst [late_arrival $inst/$pin] $aim]
+}
+puts "CLOCK $added delay buffers ahead of early SRAM clocks"
 
 detailed_placement
 estimate_parasitics -placement

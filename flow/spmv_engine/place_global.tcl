@@ -25,7 +25,11 @@ global_connect
 check_supply_pins
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+# Routability-driven too: at 0.75 the column of logic between the SRAM tiers
+# and the notch overflowed at first, and the global router's detours there
+# made clock nets of 45 to 60 um up to 290 um long (runs/top_tree_3.rst).
+global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $place_padding -pad_right $place_padding
 
 # PORT BUFFERS
 ports::buffer_all $port_buffer $unbuffered_ports

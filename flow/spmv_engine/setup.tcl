@@ -27,7 +27,7 @@ set scan_out_enable scan_enable
 set scan_column 20                 ;# um
 
 # PLACEMENT
-set place_density 0.75
+set place_density 0.65
 set place_padding 1
 
 # PORT BUFFERS
@@ -36,10 +36,12 @@ set port_buffer BUFx2_ASAP7_75t_R
 set unbuffered_ports {clk}
 
 # ROUTING EFFORT
-# Over the partitions the top routes on M7 only; elsewhere the lower layers
-# keep more tracks in reserve, as in the partition. The first pass stops the
+# Over the partitions the top routes on M7 only. M2 and M3 keep more tracks
+# in reserve, as in the partition, but M4 to M7 only 5%: the clock nets may
+# use nothing else, and with 15% held back there the global router detoured
+# them over the SRAM tiers (runs/top_tree_3.rst). The first pass stops the
 # detailed router after 12 passes and keeps what is left for sign-off.
-set layer_adjustments {M2 0.55 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set layer_adjustments {M2 0.55 M3 0.45 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_end_iteration 12
 # The first pass routes the top with its timing open and without timing
 # repair, so that a whole sign-off run shows every miss. Setup repair after
