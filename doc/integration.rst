@@ -284,8 +284,9 @@ All figures are at the slow corner unless the row says otherwise.
      - 74.5 ps
      - runs/partition_route_3.rst
    * - partition on record, registers from the clock pin, final
-     - 344.0 to 419.3 ps, spread 75.3 ps
-     - runs/partition_route_4.rst
+     - 331.8 to 399.4 ps, spread 67.5 ps; mean 331.9 ps in the slow timing
+       view's clock file, which the top balances to
+     - runs/partition_route_5.rst, second build
    * - routed top on record, tree stage, mean from ``clk``
      - top registers 735.1 ps, partition registers 741.0 ps (the partitions'
        clock pins at 434 ps)
@@ -307,10 +308,10 @@ All figures are at the slow corner unless the row says otherwise.
        to 873.9 ps (spread 120.9 ps), partition clock pins at 34.6 ps of slew
      - runs/top_timing_4.rst
 
-The mean insertion of the partitions on record after partition_route_1 is in
-each timing view's clock file (``spmv_partition_slow_clock.txt``) but not in
-a run record. No top of the current RTL has been routed, so its insertion
-delay after routing is not measured. The top's timing views are written from the final database with
+The partition's mean insertion is written to each timing view's clock file
+(``spmv_partition_slow_clock.txt``) from a session with that corner alone.
+No top of the current RTL has been routed, so its insertion delay after
+routing is not measured. The top's timing views are written from the final database with
 propagated clocks, so they carry the insertion of whatever database they
 are built from.
 

@@ -27,6 +27,16 @@ estimate_parasitics -global_routing
 report_stage global_route_initial
 
 # REPAIR AT GLOBAL ROUTE
+# At the top, legalising the repair buffers moved registers and clock
+# buffers, and the incremental route then detoured their clock nets again
+# (runs/top_tree_3.rst, run F). There the clock cells that the repair leaves
+# as they are stay in place.
+set clock_masters [dict create]
+if {[info exists hold_clock_cells] && $hold_clock_cells} {
+    foreach inst [clock_cells] {
+        dict set clock_masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
 repair_design
 if {$timing_repair} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
@@ -39,7 +49,18 @@ if {$timing_repair} {
 }
 
 global_route -start_incremental
+set held {}
+dict for {name master} $clock_masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_legal_placement
 global_connect

@@ -92,7 +92,9 @@ threads, moved all eight latches to the ungated leaf nets
    SIGNOFF PASS spmv_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The flow's own last figure (-1.4 ps on one endpoint) was 3.6 ps below
-sign-off's. Own checks on this build (``make targets-partition``):
+sign-off's. The slow timing view's clock file, which the top balances to,
+gives a register mean of 331.9 ps from the clock pin (331.4 ps on the first
+build). Own checks on this build (``make targets-partition``):
 register spread 67.6 ps against 80, SLVT 6.7%, hold-buffer area 5.43%
 (3,010 buffers), chains of 520 to 521 flops; utilisation 56.6% against 53
 plus or minus 2 points fails and stays listed.

@@ -251,6 +251,42 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 
      - 48,256 logic cells; spread 119.1 ps (tree), 307.8 ps (global route)
+   * - partition_route_5, second build
+     - partition, d31296d
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +2.2 (sign-off, shift); -1.4 (flow's final report)
+     - 0
+     - +10.4
+     - 0
+     - 0 router violations, DRC pass
+     - 4,040 um2, 56.6%
+   * - top_tree_3, run E
+     - top, 5a3442a's flow but 15% reserve on M4 to M7 (scratch)
+     - global route
+     - -36.9 (placement), -197.6 (tree), -434.3 (global route)
+     - -918 (placement), -20,052 (tree), -164,976 (global route)
+     - +9.1 (tree), -48.5 (global route)
+     - 0
+     - 
+     - spread 54.6 ps (tree), 143.8 ps (global route)
+   * - top_tree_3, run R1
+     - top, run E's tree, 5% reserve on M4 to M7 (scratch)
+     - global route
+     - -280.8
+     - -101,949
+     - -24.4
+     - 0
+     - 
+     - spread 126.0 ps
+   * - top_tree_3, runs F and F2
+     - top, run E's placement, tree of 5a3442a with the SRAM clock delay, 5% reserve (scratch); F2 holds the clock cells through the repair
+     - global route
+     - -167.4 (tree), -283.5 (global route before repair), -351.6 (F), -236.0 (F2)
+     - -15,717 (tree), -91,869 (F), -87,926 (F2)
+     - +9.0 (tree), -59.0 (F), -34.4 (F2)
+     - 0
+     - 
+     - spread 52.5 ps (tree), 200.3 ps (F), 124.9 ps (F2); hold buffers 2.65%
 
 Other records: mutants_1.rst, mutants_2.rst and mutants_3.rst (mutants of
 the top and of the partition), queue_model.csv (queue model), depth_sweep.csv and
@@ -259,6 +295,7 @@ partition_depth_synthesis.csv (the depth choice), engine_rtl_1.rst
 reset simulation), top_timing_3.rst (where the top's timing miss comes from),
 top_timing_5.rst (the fetch and distributor classes at placement),
 top_tree_2.rst (leaf balance, SRAM clocks and scan hops in the top's tree),
+top_tree_3.rst (routed clock wires and the partition clock pins),
 ir_125_1.rst (static IR at 1.25 times at both levels), scan_shift_1.rst
 (the top's scan shift from separate start states), signoff.csv (figures
 recorded by ``signoff run --record``).

@@ -46,7 +46,12 @@ group balance done, they read:
 
    u_part0/clk 361.8 ps   u_part1/clk 404.1 ps   u_part2/clk 391.0 ps   u_part3/clk 521.2 ps
 
-The group balance brings the top's registers to the mean of the four, so
+Flat timing of run D's tree (the top's netlist with placement-estimated
+parasitics, the partition's first-build netlist and SPEF in each copy) put
+the partitions' register means at 699.2 ps (``u_part0``) to 858.7 ps
+(``u_part3``), and the new hierarchy check of ``scripts/targets.py`` read
+197.4 ps in func and capture against 100 ps. The group balance brings the
+top's registers to the mean of the four, so
 paths to and from partition 3 saw about 100 ps of skew and those of
 partition 0 about 60 ps the other way. Partition 3's root gate drove three
 buffers that placement's repair had put on its 175 um net (two BUFx4f and a
@@ -163,3 +168,116 @@ registers' mean came down from 790 to 705 ps, but the leaf balance had to
 add 2,901 delay buffers (1,235 in run E) and still left the registers 390.2 ps
 apart (364.2 to 754.3 ps) with 3,883 hold buffers. It was stopped before
 global routing, and the latency balance stays on.
+
+Run F
+-----
+
+Run F rebuilt the tree of run E's placement with the SRAM clock delay and
+routed it globally with the 5% reserve:
+
+.. code-block:: text
+
+   CLOCK u_frontier/g_store\[1\].u_bitmap/u_macro at 737.1 ps, aim 740.6 ps
+   CLOCK u_frontier/g_store\[0\].u_bitmap/u_macro at 806.3 ps, aim 740.6 ps
+   CLOCK 11 delay buffers ahead of early SRAM clocks
+   STAGE cts setup wns slow -167.4 ps
+   STAGE cts hold wns fast 9.0 ps
+   STAGE cts register clock slow 768.3 to 820.8 ps, spread 52.5 ps
+   STAGE global_route_initial setup wns slow -283.5 ps
+   STAGE global_route_initial hold wns fast -34.7 ps
+   STAGE global_route_initial register clock slow 786.5 to 911.4 ps, spread 124.9 ps
+   STAGE global_route setup wns slow -351.6 ps
+   STAGE global_route hold wns fast -59.0 ps
+   STAGE global_route register clock slow 788.2 to 988.5 ps, spread 200.3 ps
+
+Ten of the twelve SRAMs now sit within 15 ps of their aim; two hang on nets
+that are already late (806.3 and 775.2 ps) and cannot be moved earlier by
+delay. The tree stage gained 30 ps over run E (-197.6 ps), and its worst
+path is still ``u_frontier/offer_read`` into the address of
+``u_frontier/g_store[1].u_bitmap``. That path has about 850 ps of logic
+(23 cells) between the register and the SRAM pin, so it misses by about
+100 ps even with the SRAM at its aim. It is a logic depth to be fixed in
+the RTL, not in the tree.
+
+Before repair, global routing gave the best figures so far (-283.5 ps,
+spread 124.9 ps). The repair then made them worse: 96 buffers for 71 slew
+misses were legalised by moving their neighbours, registers and clock
+buffers among them, and the incremental route redrew those clock nets with
+the new congestion. ``clknet_4_2__leaf_top_clk_regs`` went from 45.3 to
+82.0 ps of wire, and the spread from 124.9 to 200.3 ps. The global route
+stage now holds the placed cells on clock nets in place while the repair is
+legalised (``hold_clock_cells`` in ``flow/spmv_engine/setup.tcl``; the
+partition does not set it). The first try held every such cell and stopped
+in legalisation (DPL-0033): the repair had resized two registers
+(SDFHx1 to SDFHx2) that could then not move off their neighbours. Cells
+whose master the repair changed are now left free.
+
+Run F2 repeated run F's global route on its tree database with the clock
+cells held:
+
+.. code-block:: text
+
+   STAGE global_route_initial setup wns slow -283.5 ps
+   STAGE global_route setup wns slow -236.0 ps
+   STAGE global_route setup tns slow -87925.9 ps
+   STAGE global_route hold wns fast -34.4 ps
+   STAGE global_route register clock slow 786.5 to 911.4 ps, spread 124.9 ps
+   STAGE global_route clock wires over 20 ps: 10 of 2607, worst 45.3 ps (clknet_4_2__leaf_top_clk_regs, 107.8 um box)
+
+The clock wires and the spread came through the repair unchanged, and the
+repair now gains 47.5 ps instead of losing 68.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run D
+     - run E
+     - run R1
+     - run F
+     - run F2
+   * - placement WNS
+     - -39.8 ps
+     - -36.9 ps
+     - (E)
+     - (E)
+     - (E)
+   * - tree: setup, spread
+     - -171.5 ps, 119.1 ps
+     - -197.6 ps, 54.6 ps
+     - (E)
+     - -167.4 ps, 52.5 ps
+     - (F)
+   * - global route before repair: setup, spread
+     - -515.0 ps, 307.8 ps
+     - -480.7 ps, 241.5 ps
+     - -359.1 ps, 173.2 ps
+     - -283.5 ps, 124.9 ps
+     - (F)
+   * - global route after repair: setup, hold (fast), spread
+     - not reached
+     - -434.3 ps, -48.5 ps, 143.8 ps
+     - -280.8 ps, -24.4 ps, 126.0 ps
+     - -351.6 ps, -59.0 ps, 200.3 ps
+     - -236.0 ps, -34.4 ps, 124.9 ps
+   * - hold buffers after the tree
+     - 3,177
+     - 3,188
+     - (E)
+     - 3,159 (2.65% of cell area)
+     - (F)
+
+What is left
+------------
+
+- The register spread at global route (124.9 ps) comes from about ten clock
+  nets, most of them upper tree nets of 100 to 165 um that cross the SRAM
+  tiers, where the router detours them on M6. Neither the reserve change nor
+  the lower density removed it; the tree's topology over the tiers is the
+  next thing to change.
+- The frontier bitmap address path needs a register stage in the RTL.
+- The tree's insertion is about 790 ps. By estimate, the 5% derate on a
+  path's unshared clock (about 500 ps on each side between units) costs it
+  about 50 ps.
+- Not run: detailed routing, sign-off and the own checks on any of these
+  trials, since none came near enough to timing at global route.

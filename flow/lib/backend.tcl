@@ -73,6 +73,22 @@ proc report_stage {stage} {
     report_clock_wires $stage $reports/${stage}_clock_wires.rpt
 }
 
+# Placed instances on clock nets: the tree's buffers and gates, and the
+# registers and macros that they clock.
+proc clock_cells {} {
+    set cells [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                dict set cells $inst 1
+            }
+        }
+    }
+    return [dict keys $cells]
+}
+
 # CLOCK WIRES
 # Each clock net's worst wire delay, driver output to sink input, at the slow
 # corner with the parasitics loaded, and its pins' bounding box. With global

@@ -43,6 +43,7 @@ set unbuffered_ports {clk}
 # detailed router after 12 passes and keeps what is left for sign-off.
 set layer_adjustments {M2 0.55 M3 0.45 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_end_iteration 12
+set hold_clock_cells 1             ;# through the repair at global route
 # The first pass routes the top with its timing open and without timing
 # repair, so that a whole sign-off run shows every miss. Setup repair after
 # the tree made no progress in 25 minutes at -436 ps (runs/engine_backend_1.rst).

@@ -10,10 +10,14 @@ direction, step control and clock control units with twelve SRAM macros, and
 four copies of the hardened `spmv_partition` (two lanes, four update queues,
 four accumulator banks and the sweep, five register-file macros each).
 
-**Status: not signed off.** The partition's last whole sign-off run (`runs/partition_route_5.rst`, first build) failed one check, the clock arrival of its scan_out lockup latches (3.9 ps over the port-register window), with setup and hold met in all three modes; the flow now moves those latches at the tree stage (commit d31296d), and that rebuild has no sign-off run on record yet. The top is not signed
-off: its routed database on record (`runs/engine_route_1.rst`) predates the
-current RTL, and the current RTL reaches -171.5 ps after the clock tree and
--515.0 ps at global route before repair (`runs/top_tree_2.rst`). Every miss
+**Status: the partition is signed off, the top is not.** The partition's
+second build of `runs/partition_route_5.rst` gives SIGNOFF PASS in func, shift
+and capture; its utilisation (56.6% against 53% plus or minus 2) misses and
+is listed. The top is not signed off: its routed database on record
+(`runs/engine_route_1.rst`) predates the current RTL, and trial builds of the
+current RTL reach global routing at -236.0 ps of setup with the register
+spread at 124.9 ps (run F2 of `runs/top_tree_3.rst`), short of the point
+where detailed routing is worth starting. Every miss
 is listed in `signoff/pending`. Release 1.0 has not been made.
 
 ![Routed partition: five register files on the left and right edges, pins on the top edge](runs/partition_final.png)
@@ -29,15 +33,15 @@ Each row names the run record or table under `runs/` that it comes from.
 | partition about 22,000 cells | 22,606 logic cells (25,315 cells) | `runs/partition_route_5.rst` |
 | top about 15,000 cells (sign-off allows 45,000) | 48,256 logic cells, listed | `runs/top_tree_2.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 26 of 30 (bar 26) and 17 of 20 on commit 3c5c3cf; lines 99.9%, branches 99.6% | CI, `runs/mutants_3.rst` |
-| partition at 1 GHz in func, shift and capture | first build: setup +7.6 ps and hold +9.7 ps over func, shift and capture, SIGNOFF FAIL on `clocks` only (lockup latches) | `runs/partition_route_5.rst` |
-| partition utilisation 53% plus or minus 2 | 56.5% at the outline's 10,050 um2 die, listed | `runs/partition_route_5.rst` |
-| register spread within a group 80 ps | partition 62.9 ps; top 119.1 ps after the tree, 307.8 ps at global route | `make targets-partition`, `runs/top_tree_2.rst` |
-| hold buffers under 8% of cell area | partition 5.41%; top 3,177 buffers after the tree, area not measured | `make targets-partition`, `runs/top_tree_2.rst` |
-| SLVT at most 32% of cells | partition 6.5% | `make targets-partition` |
+| partition at 1 GHz in func, shift and capture | SIGNOFF PASS: setup +2.2 ps (shift, slow), hold +10.4 ps (fast) | `runs/partition_route_5.rst`, second build |
+| partition utilisation 53% plus or minus 2 | 56.6% at the outline's 10,050 um2 die, listed | `runs/partition_route_5.rst`, second build |
+| register spread within a group 80 ps | partition 67.6 ps; top 52.5 ps after the tree, 124.9 ps at global route | `make targets-partition`, run F of `runs/top_tree_3.rst` |
+| hold buffers under 8% of cell area | partition 5.43%; top 2.65% after the tree (3,159 buffers) | `make targets-partition`, run F of `runs/top_tree_3.rst` |
+| SLVT at most 32% of cells | partition 6.7%; top 1.8% after the tree | `make targets-partition`, run F of `runs/top_tree_3.rst` |
 | scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, no unknown bit; top chains of 3,326 to 3,331 flops from four start states on a tree-stage trial | `make scan-shift-partition`, `runs/scan_shift_1.rst` |
 | four-state reset: no unknown control output | both levels pass on the synthesis of run D | `runs/top_tree_2.rst` |
 | static IR 0.5% in the partition, 2.5% top share, at 1.25 times | 0.24% and 0.20% (partition_route_3's partition); top 1.24% and 1.54% on the top on record | `runs/ir_125_1.rst` |
-| top timing at 1 GHz | placement -39.8 ps, tree -171.5 ps, global route before repair -515.0 ps | `runs/top_tree_2.rst` |
+| top timing at 1 GHz | placement -36.9 ps, tree -167.4 ps, global route -236.0 ps | runs E, F and F2 of `runs/top_tree_3.rst` |
 
 ## What is closed and what is open
 
@@ -49,18 +53,22 @@ a read-back check of the views (`make views-check-partition`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing. The RTL's placement classes are closed (-39.8 ps against the
-  -30 ps gate is placement variation in the gather and frontier), but the
-  tree leaves 240 gather registers about 90 ps late, the SRAM clocks land 30
-  to 95 ps ahead of the registers, and with global-route parasitics the
-  register spread grows to 307.8 ps (`runs/top_tree_2.rst`).
+- Top timing. Placement reads -36.9 ps against the -30 ps gate. After the
+  tree the registers are within 52.5 ps and the SRAM clocks near their aim,
+  and the worst path, `u_frontier/offer_read` into a frontier bitmap
+  address, is about 850 ps of logic that needs an RTL fix. At global route
+  (-236.0 ps) the register spread grows to 124.9 ps, because the router
+  detours a few long clock nets over the SRAM tiers, where only M6 runs
+  across (`runs/top_tree_3.rst`).
 - Top size: 48,256 logic cells against the 45,000 that sign-off allows. No
   function is cut to meet it.
 - The top's routed database, sign-off items and own checks on record
   (gatesim, RTL match, crossings, routing, LVS, clocks, electrical, levels,
   flat timing, IR at 1.25 times) are from the first pass and wait for a
-  routed top of the current RTL.
-- Partition utilisation (56.5%) and the outline goal cannot both hold.
+  routed top of the current RTL. Skew through the hierarchy is now measured
+  by `make targets-engine` from flat timing, but no routed top has given it
+  a figure.
+- Partition utilisation (56.6%) and the outline goal cannot both hold.
 - The installed detailed router reroutes every net after an incremental
   global route, so ECOs on a routed database are made at the stage that
   causes them instead (`runs/partition_route_5.rst`).
