@@ -460,6 +460,68 @@ The result beat registers are two registers in a ring. A free register loads
 the offered beat in every cycle and keeps it in the cycle that offers one, so
 ``result_tready`` reaches neither their load enables nor the send decision.
 
+Bitmap writes and the swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frontier builds the next bitmap one 64-vertex word at a time. Each
+partition's results ascend, so the frontier keeps one open word a partition
+and writes it once, when that partition's next result falls in another word
+or when the step's results are flushed. The macro has a single port, so one
+word is written a cycle, and a result that opens a new word waits until its
+partition is granted the write.
+
+Every write of the next bitmap, the reset clear and the clear after a swap
+included, passes through a write stage of registers: the enable, the address,
+the data and a flag for the reset clear of both copies. The macros' enable,
+write, address and write-data pins come from these registers through the copy
+select alone, and the take decision, the grant and the word select end at the
+stage. Before the stage, the path from an offer queue's read pointer through
+the queue heads, the take decision and the word select into the address of
+the bitmap being written was the worst setup path of the top after the clock
+tree (runs/top_tree_2.rst and runs/top_tree_3.rst). At synthesis it reached
+the macro pins at 794.8 ps, and with the stage the write-side pins are 225.9 ps
+from the clock and the take logic ends at the stage with 177.2 ps of slack
+(ideal clocks, runs/top_timing_6.rst). A write lands on the macro in the cycle
+after it is chosen, on the copy that is next in that cycle.
+
+The flush and the swap run as below, counted from the first cycle of the
+flush. The swap makes the next copy current in cycle 7, so the last word of
+the step has landed two cycles earlier, and the new current copy is first
+read by a vector load after the swap has finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - frontier
+     - bitmap write stage
+   * - 1 to 4
+     - flush of partitions 0 to 3
+     - the partition's open word, if it has one, is chosen and lands a
+       cycle later
+   * - 5
+     - ``flush_done``, the queue's partial word is written
+     - partition 3's word lands, nothing is chosen
+   * - 6
+     - the swap is accepted at the earliest, ``current`` changes at its end
+     - empty
+   * - 7 to 134
+     - clear of the old current copy, ``swap_done`` in cycle 134
+     - word ``n`` of the clear is chosen in cycle ``7 + n``
+   * - 135
+     - results and loads are taken again
+     - the last cleared word lands
+
+After reset both copies are cleared the same way in 128 cycles, and the last
+cleared word lands in the cycle in which the frontier reports itself ready.
+No bitmap read can come that early, because a vector load needs the
+partitions' clear and a restart packet first. The flush, the swap and the
+reset clear take as many cycles as before the stage, and nothing changes at
+the ports. The bench takes 35,674 cycles with and without the stage, and the
+workload gives 5,148 edges per kilocycle (runs/top_timing_6.rst). The queue's
+writes are not staged. Its last write of a step, the partial word in cycle 5,
+also comes before the swap, so both stores change copies together.
+
 Latency budget and barrier
 --------------------------
 
@@ -1083,6 +1145,9 @@ Assertions
 * Every update queue never overflows. The gather queue has no such
   assertion yet, which is an open gap.
 * The sweep and a read-modify-write never use one bank in the same cycle.
+* The frontier chooses no bitmap write in the cycle that accepts a swap, and
+  no bitmap read comes while the write stage still holds the reset clear of
+  both copies.
 * While ``rst_n`` is low, ``edge_tready``, ``result_tvalid`` and
   ``fetch_arvalid`` are low and no handshake completes.
 * The ``scan_en`` register loads only in phase 4, and no group pulse follows

@@ -176,10 +176,19 @@ module frontier (
   assign load_take = load_valid && (state == STATE_COLLECT);
 
   // BITMAP WRITE PORT
+  // The write goes through a stage of registers, so the take decision and
+  // the word select end there and not at the macro pins. A write lands in
+  // the cycle after it is chosen, on the copy that is next in that cycle.
+  // The last word of a flush lands while flush_done is high, a cycle before
+  // a swap can be accepted, so it always lands on the copy it was chosen for.
   logic        bitmap_write;
   logic [6:0]  bitmap_write_address;
   logic [63:0] bitmap_write_data;
   logic [1:0]  flush_part;
+  logic        stage_write;
+  logic [6:0]  stage_address;
+  logic [63:0] stage_data;
+  logic        stage_both;                      // reset clear of both copies
 
   always_comb begin
     bitmap_write = 1'b0;
@@ -203,6 +212,13 @@ module frontier (
         end
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    stage_write <= bitmap_write;
+    stage_address <= bitmap_write_address;
+    stage_data <= bitmap_write_data;
+    stage_both <= (state == STATE_CLEAR_BOTH);
   end
 
   always_ff @(posedge clk) begin
@@ -381,6 +397,24 @@ module frontier (
     end
   end
 
+  // STAGE CHECKS
+  // No write is chosen in the cycle that accepts a swap, and no read comes
+  // while the last cleared word of reset is still in the stage.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_applied && reset_n) begin
+      assert (!((state == STATE_COLLECT) && swap && bitmap_write));
+      assert (!(stage_both && bitmap_read));
+    end
+  end
+
   // MEMORIES
   // Bitmap and queue x are current while current == x. The reset clear
   // writes both bitmaps at once.
@@ -389,19 +423,19 @@ module frontier (
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_store
     logic is_current;
-    logic clearing_both;
+    logic reading;
 
     assign is_current = (current == 1'(copy));
-    assign clearing_both = (state == STATE_CLEAR_BOTH);
+    assign reading = is_current && !stage_both;
 
     sram_128x64 u_bitmap (
       .clk        (clk),
       .test_mode  (test_mode),
       .scan_shift (scan_shift),
-      .enable     ((is_current && !clearing_both) ? bitmap_read : bitmap_write),
-      .write      (!is_current || clearing_both),
-      .address    ((is_current && !clearing_both) ? bitmap_address : bitmap_write_address),
-      .write_data (bitmap_write_data),
+      .enable     (reading ? bitmap_read : stage_write),
+      .write      (!reading),
+      .address    (reading ? bitmap_address : stage_address),
+      .write_data (stage_data),
       .read_data  (bitmap_out[copy])
     );
 

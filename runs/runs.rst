@@ -258,6 +258,7 @@ partition_depth_synthesis.csv (the depth choice), engine_rtl_1.rst
 (sign-off's RTL comparison on the synthesised top), reset_x_1.rst (four-state
 reset simulation), top_timing_3.rst (where the top's timing miss comes from),
 top_timing_5.rst (the fetch and distributor classes at placement),
+top_timing_6.rst (the frontier's bitmap write stage, at synthesis),
 top_tree_2.rst (leaf balance, SRAM clocks and scan hops in the top's tree),
 ir_125_1.rst (static IR at 1.25 times at both levels), scan_shift_1.rst
 (the top's scan shift from separate start states), signoff.csv (figures

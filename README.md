@@ -27,7 +27,7 @@ Each row names the run record or table under `runs/` that it comes from.
 | pull throughput at least 5,000 edges per kilocycle at depth 8 | 5,148 (depths 4 to 16) | `runs/depth_sweep.csv`, bench `test=workload` |
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
 | partition about 22,000 cells | 22,606 logic cells (25,315 cells) | `runs/partition_route_5.rst` |
-| top about 15,000 cells (sign-off allows 45,000) | 48,256 logic cells, listed | `runs/top_tree_2.rst` |
+| top about 15,000 cells (sign-off allows 45,000) | 48,358 logic cells, listed | `runs/top_timing_6.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 26 of 30 (bar 26) and 17 of 20 on commit 3c5c3cf; lines 99.9%, branches 99.6% | CI, `runs/mutants_3.rst` |
 | partition at 1 GHz in func, shift and capture | first build: setup +7.6 ps and hold +9.7 ps over func, shift and capture, SIGNOFF FAIL on `clocks` only (lockup latches) | `runs/partition_route_5.rst` |
 | partition utilisation 53% plus or minus 2 | 56.5% at the outline's 10,050 um2 die, listed | `runs/partition_route_5.rst` |
@@ -54,7 +54,7 @@ Open, each with its figure in `signoff/pending`:
   tree leaves 240 gather registers about 90 ps late, the SRAM clocks land 30
   to 95 ps ahead of the registers, and with global-route parasitics the
   register spread grows to 307.8 ps (`runs/top_tree_2.rst`).
-- Top size: 48,256 logic cells against the 45,000 that sign-off allows. No
+- Top size: 48,358 logic cells against the 45,000 that sign-off allows. No
   function is cut to meet it.
 - The top's routed database, sign-off items and own checks on record
   (gatesim, RTL match, crossings, routing, LVS, clocks, electrical, levels,
