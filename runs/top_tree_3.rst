@@ -275,7 +275,9 @@ What is left
   tiers, where the router detours them on M6. Neither the reserve change nor
   the lower density removed it; the tree's topology over the tiers is the
   next thing to change.
-- The frontier bitmap address path needs a register stage in the RTL.
+- The frontier bitmap address path needed a register stage in the RTL. The
+  write stage of runs/top_timing_6.rst is that stage; none of the runs here
+  has it.
 - The tree's insertion is about 790 ps. By estimate, the 5% derate on a
   path's unshared clock (about 500 ps on each side between units) costs it
   about 50 ps.

@@ -31,7 +31,7 @@ Each row names the run record or table under `runs/` that it comes from.
 | pull throughput at least 5,000 edges per kilocycle at depth 8 | 5,148 (depths 4 to 16) | `runs/depth_sweep.csv`, bench `test=workload` |
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
 | partition about 22,000 cells | 22,606 logic cells (25,315 cells) | `runs/partition_route_5.rst` |
-| top about 15,000 cells (sign-off allows 45,000) | 48,256 logic cells, listed | `runs/top_tree_2.rst` |
+| top about 15,000 cells (sign-off allows 45,000) | 48,358 logic cells, listed | `runs/top_timing_6.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 26 of 30 (bar 26) and 17 of 20 on commit 3c5c3cf; lines 99.9%, branches 99.6% | CI, `runs/mutants_3.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS: setup +2.2 ps (shift, slow), hold +10.4 ps (fast) | `runs/partition_route_5.rst`, second build |
 | partition utilisation 53% plus or minus 2 | 56.6% at the outline's 10,050 um2 die, listed | `runs/partition_route_5.rst`, second build |
@@ -54,13 +54,14 @@ a read-back check of the views (`make views-check-partition`).
 Open, each with its figure in `signoff/pending`:
 
 - Top timing. Placement reads -36.9 ps against the -30 ps gate. After the
-  tree the registers are within 52.5 ps and the SRAM clocks near their aim,
-  and the worst path, `u_frontier/offer_read` into a frontier bitmap
-  address, is about 850 ps of logic that needs an RTL fix. At global route
-  (-236.0 ps) the register spread grows to 124.9 ps, because the router
-  detours a few long clock nets over the SRAM tiers, where only M6 runs
-  across (`runs/top_tree_3.rst`).
-- Top size: 48,256 logic cells against the 45,000 that sign-off allows. No
+  tree the registers are within 52.5 ps and the SRAM clocks near their aim.
+  The worst path of those runs, `u_frontier/offer_read` into a frontier
+  bitmap address with about 850 ps of logic, now ends at a write stage in
+  the RTL (`runs/top_timing_6.rst`), which has not been through layout yet.
+  At global route (-236.0 ps) the register spread grows to 124.9 ps,
+  because the router detours a few long clock nets over the SRAM tiers,
+  where only M6 runs across (`runs/top_tree_3.rst`).
+- Top size: 48,358 logic cells against the 45,000 that sign-off allows. No
   function is cut to meet it.
 - The top's routed database, sign-off items and own checks on record
   (gatesim, RTL match, crossings, routing, LVS, clocks, electrical, levels,
