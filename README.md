@@ -32,7 +32,7 @@ Each row names the run record or table under `runs/` that it comes from.
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
 | partition about 22,000 cells | 22,606 logic cells (25,315 cells) | `runs/partition_route_5.rst` |
 | top about 15,000 cells (sign-off allows 45,000) | 48,358 logic cells, listed | `runs/top_timing_6.rst` |
-| bench, mutants, coverage | 15 runs pass; top mutants 26 of 30 (bar 26) and 17 of 20 on commit 3c5c3cf; lines 99.9%, branches 99.6% | CI, `runs/mutants_3.rst` |
+| bench, mutants, coverage | 15 runs pass; top mutants 26 of 30 (bar 26) and 18 of 20 with the bitmap write stage; lines 99.9%, branches 99.7% | CI, `runs/top_timing_6.rst`, `runs/mutants_3.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS: setup +2.2 ps (shift, slow), hold +10.4 ps (fast) | `runs/partition_route_5.rst`, second build |
 | partition utilisation 53% plus or minus 2 | 56.6% at the outline's 10,050 um2 die, listed | `runs/partition_route_5.rst`, second build |
 | register spread within a group 80 ps | partition 67.6 ps; top 52.5 ps after the tree, 124.9 ps at global route | `make targets-partition`, run F of `runs/top_tree_3.rst` |
