@@ -48,3 +48,27 @@ reset-x: $(PARTITION_DIR)/synth.v $(ENGINE_DIR)/synth.v
 # fails the check rather than starting the back end.
 flat-timing:
 	bash scripts/flat_timing.sh
+
+# DRC MARKERS ON NESTED MACROS
+# At the top, sign-off's deck does not draw the register files inside the
+# partitions as their LEF pins, as the partition's own run does, so the M4
+# landing of each supply via on a register file's supply bar stands alone and
+# breaks M4.W.3. This check reads the markers that sign-off wrote and fails
+# on any that is not on such a bar.
+NESTED_DRC_RUN = python3 scripts/check_nested_drc.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: nested-drc-engine nested-drc-cases
+nested-drc-engine:
+	$(NESTED_DRC_RUN) --violations build/signoff/spmv_engine/drc/violations.txt --top-def $(ENGINE_DIR)/final.def \
+		--block spmv_partition=$(PARTITION_DIR)/final.def=$(PARTITION_DIR)/views/spmv_partition.lef
+
+NESTED_DRC_CASE = $(NESTED_DRC_RUN) --top-def tests/cases/nested_drc/top.def \
+	--block test_block=tests/cases/nested_drc/block.def=tests/cases/nested_drc/block.lef
+nested-drc-cases:
+	$(NESTED_DRC_CASE) --violations tests/cases/nested_drc/good.txt
+	for case in bad_height bad_outside bad_line missing; do \
+		if $(NESTED_DRC_CASE) --violations tests/cases/nested_drc/$$case.txt > build/nested_drc_$$case.log 2>&1; then \
+			echo "nested DRC case $$case: passed, and it must fail"; exit 1; \
+		fi; \
+		grep "^NESTED FAIL" build/nested_drc_$$case.log || { echo "nested DRC case $$case: no verdict"; exit 1; }; \
+	done
+	@echo "nested DRC cases: PASS"

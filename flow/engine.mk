@@ -56,7 +56,7 @@ ENGINE_BACKEND := flow/lib/backend.tcl flow/spmv_engine/clock.tcl $(ENGINE_SETUP
 $(PARTITION_DIR)/views_cts/spmv_partition_%.lib: $(PARTITION_DIR)/cts.odb flow/views.tcl $(PARTITION_SDC)
 	VIEW=$* VIEW_STAGE=cts $(call run_openroad,spmv_partition,flow/views.tcl,views_cts_$*)
 
-.PHONY: scan-engine place-engine cts-engine global-route-engine route-engine finish-engine gds-engine backend-engine
+.PHONY: scan-engine place-engine cts-engine global-route-engine route-engine eco-engine finish-engine gds-engine backend-engine
 
 # SCAN, PLACEMENT
 $(ENGINE_DIR)/scan.odb: $(ENGINE_DIR)/pdn.odb flow/scan.tcl flow/lib/scan.tcl
@@ -81,8 +81,24 @@ $(ENGINE_DIR)/global_route.odb: $(ENGINE_DIR)/cts.odb flow/global_route.tcl $(EN
 $(ENGINE_DIR)/route.odb: $(ENGINE_DIR)/global_route.odb flow/route.tcl $(ENGINE_BACKEND)
 	$(call run_engine,flow/route.tcl,route)
 
-$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef &: $(ENGINE_DIR)/route.odb flow/finish.tcl $(ENGINE_BACKEND)
-	$(call run_engine,flow/finish.tcl,finish)
+# ECO
+# Threshold swaps on the routed database (flow/eco.tcl): setup and data slew
+# in the flow's own constraints and in capture, the clock pins' slew at the
+# typical corner, then setup in shift, which writes the database.
+run_eco = ECO_MODE=$(1) ECO_WRITE=$(2) BLOCK_VIEWS_TYPICAL=$(PARTITION_TIMING_DIR)/spmv_partition_typical.lib \
+	$(call run_engine,flow/eco.tcl,eco_$(1)); grep '^ECO' $(ENGINE_DIR)/logs/eco_$(1).log
+
+$(ENGINE_DIR)/route_eco.odb: FLOW_THREADS := 8
+$(ENGINE_DIR)/route_eco.odb: $(ENGINE_DIR)/route.odb flow/eco.tcl $(ENGINE_BACKEND) constraints/spmv_engine.flow.sdc \
+		constraints/spmv_engine.capture.sdc constraints/spmv_engine.shift.sdc $(PARTITION_TIMING_DIR)/spmv_partition_typical.lib
+	rm -f $(ENGINE_DIR)/eco_swaps.tcl $(ENGINE_DIR)/eco.spef $@
+	$(call run_eco,flow,0)
+	$(call run_eco,capture,0)
+	$(call run_eco,clock,0)
+	$(call run_eco,shift,1)
+
+$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef &: $(ENGINE_DIR)/route_eco.odb flow/finish.tcl $(ENGINE_BACKEND)
+	ROUTE_DB=$(ENGINE_DIR)/route_eco.odb $(call run_engine,flow/finish.tcl,finish)
 
 # STREAM OUT
 # The partitions' own GDS is merged in.
@@ -96,6 +112,7 @@ place-engine: $(ENGINE_DIR)/place.odb
 cts-engine: $(ENGINE_DIR)/cts.odb
 global-route-engine: $(ENGINE_DIR)/global_route.odb
 route-engine: $(ENGINE_DIR)/route.odb
+eco-engine: $(ENGINE_DIR)/route_eco.odb
 finish-engine: $(ENGINE_DIR)/final.odb
 gds-engine: $(ENGINE_DIR)/final.gds
 backend-engine: gds-engine

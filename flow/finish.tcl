@@ -6,7 +6,12 @@ suppress_message STA 1212
 suppress_message STA 1111    ;# arcs that differ between the SS and FF views
 suppress_message STA 1140    ;# the register files' one view, read for each corner
 
-load_clocked_stage $::env(OUT)/route.odb $macros constraints/$design.flow.sdc {slow fast}
+# The top finishes from its ECO database (flow/eco.tcl).
+set routed $::env(OUT)/route.odb
+if {[info exists ::env(ROUTE_DB)]} {
+    set routed $::env(ROUTE_DB)
+}
+load_clocked_stage $routed $macros constraints/$design.flow.sdc {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # FILL

@@ -43,6 +43,11 @@ verdict "memory wrappers return their test registers in test mode" build/ci/wrap
 make targets-hierarchy-skew-cases > build/ci/hierarchy_skew.log 2>&1
 verdict "hierarchy skew check passes a good case and fails four bad ones" build/ci/hierarchy_skew.log $?
 
+# The check of DRC markers on the register files' supply bars inside the
+# partitions, against hand-written placements and marker lists.
+make nested-drc-cases > build/ci/nested_drc.log 2>&1
+verdict "nested macro DRC check passes a good case and fails four bad ones" build/ci/nested_drc.log $?
+
 python3 scripts/check_depth.py > build/ci/check_depth.log 2>&1
 verdict "update queue depth equal in the partition and the distributor" build/ci/check_depth.log $?
 

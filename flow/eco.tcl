@@ -1,0 +1,274 @@
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+source flow/lib/backend.tcl
+source flow/$::env(LEVEL)/setup.tcl
+suppress_message STA 1212
+suppress_message STA 1111    ;# arcs that differ between the SS and FF views
+suppress_message STA 1140    ;# the register files' one view, read for each corner
+
+# The ECO on the routed database changes threshold flavours only. The three
+# flavours of a cell share their LEF but for the implant layers, so the wires
+# stay as routed and no router is run. Extraction drops the router's patches
+# from the database in memory, so the mode that extracts writes only its
+# swap list, and the last mode applies every swap to a fresh copy of the
+# routed database and writes it.
+# The clock step reads the typical corner alone, at which the specification
+# bounds the clock pins' slew, in the flow's constraints.
+set mode $::env(ECO_MODE)
+set swaps_file $::env(OUT)/eco_swaps.tcl
+set spef $::env(OUT)/eco.spef
+if {$mode eq "clock"} {
+    set sdc constraints/$design.flow.sdc
+    set corners {typical}
+} else {
+    set sdc constraints/$design.$mode.sdc
+    set corners {slow fast}
+}
+load_clocked_stage $::env(OUT)/route.odb $macros $sdc $corners
+set block [ord::get_db_block]
+set reports $::env(OUT)/reports
+file mkdir $reports
+
+proc swap_master {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+        stage_failed "no instance $name or master $master to swap"
+    }
+    $inst swapMaster $cell
+}
+
+proc flavour_base {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+    return $base
+}
+
+proc faster_master {master} {
+    if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+        return $faster
+    }
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
+        return $faster
+    }
+    return ""
+}
+
+# EARLIER SWAPS
+set swaps {}
+if {[file exists $swaps_file]} {
+    set handle [open $swaps_file]
+    set swaps [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach line $swaps {
+        swap_master {*}[lrange $line 1 end]
+    }
+    puts "ECO $mode: [llength $swaps] earlier swaps applied"
+}
+
+# PARASITICS
+# The threshold swaps leave every wire as it is, so one extraction serves
+# every mode.
+if {![file exists $spef]} {
+    define_process_corner -ext_model_index 0 rcx
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    set extracted 1
+} else {
+    set extracted 0
+}
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+
+proc eco_figures {label} {
+    global mode
+    if {$mode eq "clock"} {
+        set worst 0.0
+        foreach pin [all_registers -clock_pins] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        puts [format "ECO %s %s: worst clock pin slew %.1f ps typical" $mode $label $worst]
+        return
+    }
+    set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+    set slews [sta::max_slew_violation_count]
+    puts [format "ECO %s %s: setup %.1f ps slow, hold %.1f ps fast, %d slew violations" $mode $label $setup $hold $slews]
+}
+
+# SNAPSHOT
+# Every cell and every pin's net are recorded, so that a move other than a
+# threshold swap stops the stage.
+set masters [dict create]
+set connections [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set connections [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+}
+eco_figures before
+
+# SETUP
+set eco_setup_margin 5.0           ;# ps
+
+# repair_timing cannot run here: on a routed database read back from disk
+# its threshold move calls the global router's callback, which holds no
+# routes, and the tool stops (a segmentation fault in
+# GRouteDbCbk::instItermsDirty). Each cell on a path within the margin
+# moves one flavour faster instead, a pass at a time.
+proc swap_paths {margin passes} {
+    global masters mode
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set paths [find_timing_paths -scenes slow -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $margin]
+        set cells {}
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                    continue
+                }
+                set inst [get_full_name [get_cells -of_objects $pin]]
+                if {[dict exists $masters $inst]} {
+                    lappend cells $inst
+                }
+            }
+        }
+        set swapped 0
+        foreach inst [lsort -unique $cells] {
+            set dbinst [[ord::get_db_block] findInst $inst]
+            set faster [faster_master [[$dbinst getMaster] getName]]
+            if {$faster ne ""} {
+                swap_master $inst $faster
+                incr swapped
+            }
+        }
+        puts "ECO $mode setup pass $pass: [llength $paths] endpoints within the margin, $swapped cells moved to a faster flavour"
+        if {$swapped == 0} {
+            break
+        }
+    }
+}
+
+if {$mode ne "clock"} {
+    swap_paths $eco_setup_margin 3
+    eco_figures "after setup repair"
+}
+
+# SLEW
+# The driver of each net that breaks a slew limit moves to a faster flavour,
+# twice at most: data pins against the library's limits at the slow corner,
+# clock pins against 60 ps at the typical corner.
+set clock_pin_slew 60.0            ;# ps
+
+proc swap_net_drivers {pins} {
+    global masters
+    set drivers {}
+    foreach pin $pins {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [get_full_name [get_cells -of_objects $driver]]
+            if {[dict exists $masters $inst]} {
+                lappend drivers $inst
+            }
+        }
+    }
+    set swapped 0
+    foreach inst [lsort -unique $drivers] {
+        set faster [faster_master [[[[ord::get_db_block] findInst $inst] getMaster] getName]]
+        if {$faster ne ""} {
+            swap_master $inst $faster
+            incr swapped
+        }
+    }
+    return $swapped
+}
+
+proc slew_violators {file} {
+    tee -quiet -variable text "report_check_types -max_slew -violators -no_line_splits -scenes slow -max_count 100000"
+    set handle [open $file w]
+    puts $handle $text
+    close $handle
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins {*}[get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+        }
+    }
+    return $pins
+}
+
+proc clock_pins_over {limit} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $limit} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+foreach pass {1 2} {
+    if {$mode eq "clock"} {
+        set pins [clock_pins_over $clock_pin_slew]
+    } else {
+        set pins [slew_violators $reports/eco_${mode}_slew_$pass.rpt]
+    }
+    set swapped [swap_net_drivers $pins]
+    puts "ECO $mode slew pass $pass: [llength $pins] pins over the limit, $swapped drivers moved to a faster flavour"
+}
+eco_figures "after slew repair"
+
+# HOLD
+# The swaps make paths faster, so hold is read again. A miss here is
+# reported and left for sign-off.
+if {$mode ne "clock"} {
+    report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_${mode}_hold.rpt
+    report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_${mode}_setup.rpt
+}
+
+# CHECK AND RECORD
+set changes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        stage_failed "the ECO added $name"
+    }
+    set master [[$inst getMaster] getName]
+    set before [dict get $masters $name]
+    if {$master ne $before} {
+        if {[flavour_base $master] ne [flavour_base $before]} {
+            stage_failed "the ECO resized $name from $before to $master"
+        }
+        lappend changes [list swap_master $name $master]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set key $name/[[$iterm getMTerm] getName]
+        set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+        set was [expr {[dict exists $connections $key] ? [dict get $connections $key] : ""}]
+        if {$now ne $was} {
+            stage_failed "the ECO moved $key from net '$was' to '$now'"
+        }
+    }
+}
+if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $masters]} {
+    stage_failed "the ECO removed cells"
+}
+puts "ECO $mode: [llength $changes] threshold swaps"
+set handle [open $swaps_file a]
+foreach line $changes {
+    puts $handle $line
+}
+close $handle
+
+# DATABASE
+if {[info exists ::env(ECO_WRITE)] && $::env(ECO_WRITE)} {
+    if {$extracted} {
+        stage_failed "the mode that writes the database must not extract"
+    }
+    write_db $::env(OUT)/route_eco.odb
+}
