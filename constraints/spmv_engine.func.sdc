@@ -36,6 +36,12 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # and those pins hang on the held scan_enable net.
 set_case_analysis 0 [get_pins {u_part*/scan_in[*]}]
 
+# The top's own segment of each chain starts at partition 0's scan_out,
+# whose lockup latch follows the partition's chain in every mode. Those nets
+# reach only SI pins of flops enabled from the held scan_enable net (make
+# scan-inputs-engine), so they are held as well.
+set_case_analysis 0 [get_pins {u_part0/scan_out[*]}]
+
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

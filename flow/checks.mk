@@ -22,6 +22,12 @@ scan-shift-partition:
 scan-inputs-partition:
 	python3 scripts/check_scan_inputs.py --netlist $(PARTITION_DIR)/final.v
 
+# The same for partition 0's scan outputs, which start the top's own segment.
+.PHONY: scan-inputs-engine
+scan-inputs-engine:
+	python3 scripts/check_scan_inputs.py --netlist $(ENGINE_DIR)/final.v --from-port u_part0.scan_out \
+		--scan-enable scan_enable
+
 scan-shift-engine:
 	python3 scripts/scan_shift.py --level engine --odb $(ENGINE_SCAN_ODB) --chains $(ENGINE_DIR)/chains.txt \
 		--partition-odb $(PARTITION_SCAN_ODB) --partition-chains $(PARTITION_DIR)/chains.txt \

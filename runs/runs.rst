@@ -299,6 +299,9 @@ top_tree_2.rst (leaf balance, SRAM clocks and scan hops in the top's tree),
 top_tree_3.rst (routed clock wires and the partition clock pins),
 top_repair_1.rst (setup repair, two repair rounds at global route and the
 routed trial run I2 with its sign-off),
+top_eco_1.rst (the threshold-swap ECO on the routed top, the M4.W.3 markers
+on the partitions' register files, the traced gate-level failures and the
+first top routed by make),
 ir_125_1.rst (static IR at 1.25 times at both levels), scan_shift_1.rst
 (the top's scan shift from separate start states), signoff.csv (figures
 recorded by ``signoff run --record``).

@@ -18,6 +18,7 @@ def read_netlist(path):
     loads = defaultdict(list)
     driver = {}
     cells = {}
+    buses = {}
     for match in INSTANCE.finditer(body):
         cell, name, pins = match.groups()
         if cell in ("module", "input", "output", "wire", "assign"):
@@ -26,11 +27,14 @@ def read_netlist(path):
         for pin, net in PIN.findall(pins):
             if not net:
                 continue
+            if net.startswith("{"):
+                buses[(name, pin)] = [part.strip() for part in net.strip("{}").split(",")]
+                continue
             if pin in OUTPUTS:
                 driver[net] = (name, pin)
             else:
                 loads[net].append((name, pin))
-    return cells, loads, driver
+    return cells, loads, driver, buses
 
 
 def kind(cell):
@@ -49,10 +53,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--from-port", help="INSTANCE.PORT whose bus nets are the roots instead of the scan_in nets")
     args = parser.parse_args()
 
     try:
-        cells, loads, driver = read_netlist(args.netlist)
+        cells, loads, driver, buses = read_netlist(args.netlist)
     except OSError as error:
         print(f"FAIL scan_inputs: {error}")
         return 1
@@ -65,7 +70,14 @@ def main():
 
     failures = []
     scan_flops = set()
-    roots = sorted(net for net in loads if re.fullmatch(rf"{args.scan_in}\[\d+\]", net))
+    if args.from_port:
+        instance, port = args.from_port.rsplit(".", 1)
+        roots = buses.get((instance, port), [])
+        if not roots:
+            print(f"FAIL scan_inputs: no bus on {args.from_port} in {args.netlist}")
+            return 1
+    else:
+        roots = sorted(net for net in loads if re.fullmatch(rf"{args.scan_in}\[\d+\]", net))
     if not roots:
         print(f"FAIL scan_inputs: no {args.scan_in}[*] net in {args.netlist}")
         return 1

@@ -12,18 +12,18 @@ four accumulator banks and the sweep, five register-file macros each).
 
 **Status: the partition is signed off, the top is not.** The partition's
 second build of `runs/partition_route_5.rst` gives SIGNOFF PASS in func, shift
-and capture; its utilisation (56.6% against 53% plus or minus 2) misses and
-is listed. The top is not signed off. With setup repair after the tree
-and two repair rounds at global route, the current RTL reaches global routing
-at +2.5 ps of setup and +9.6 ps of hold with the registers 85.2 ps apart
-(`make global-route-engine`, runs/top_repair_1.rst). A trial twin of that
-database (run I2) was routed with no router violation and gives SIGNOFF FAIL:
-setup -39.4 ps in func and capture, shift hold -292.4 ps at partition 3's
-scan inputs, 1,180 M4.W.3 DRC markers, clock pin and signal slew over their
-limits and gate-level simulation failures, all open. Every miss
-is listed in `signoff/pending`. Release 1.0 has not been made.
+and capture, again on the current RTL; its utilisation (56.6% against 53% plus
+or minus 2) misses and is listed. The top was routed by make with no router
+violation and an ECO of threshold swaps after routing (`runs/top_eco_1.rst`).
+Its sign-off gives SIGNOFF OPEN, every miss on the pending list: shift hold
+-292.4 ps at partition 3's scan inputs, clock pin slew 60.6 ps against 60,
+63 pins over the signal slew limit, 1,330 M4.W.3 markers that lie on the
+partitions' register-file supply bars (a 'tool:' row, with
+`make nested-drc-engine` standing in), gate-level simulation in test mode, and
+the top's size. Func and capture setup pass once their SDCs hold partition 0's
+scan outputs (`signoff run --only slack`). Release 1.0 has not been made.
 
-![Routed partition: five register files on the left and right edges, pins on the top edge](runs/partition_final.png)
+![Routed top: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
 ## Targets and results
 
@@ -38,13 +38,13 @@ Each row names the run record or table under `runs/` that it comes from.
 | bench, mutants, coverage | 15 runs pass; top mutants 26 of 30 (bar 26) and 18 of 20 with the bitmap write stage; lines 99.9%, branches 99.7% | CI, `runs/top_timing_6.rst`, `runs/mutants_3.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS: setup +2.2 ps (shift, slow), hold +10.4 ps (fast) | `runs/partition_route_5.rst`, second build |
 | partition utilisation 53% plus or minus 2 | 56.6% at the outline's 10,050 um2 die, listed | `runs/partition_route_5.rst`, second build |
-| register spread within a group 80 ps | partition 67.6 ps; top 38.8 ps after the tree, 85.2 ps with global-route parasitics | `make targets-partition`, runs I and I2 of `runs/top_repair_1.rst` |
+| register spread within a group 80 ps | partition 67.6 ps; top 89.4 ps routed, listed | `make targets-partition`, `make targets-engine`, `runs/top_eco_1.rst` |
 | hold buffers under 8% of cell area | partition 5.43%; top 5.05% at global route (6,171 buffers) | `make targets-partition`, `targets.py` on run I's global-route database |
 | SLVT at most 32% of cells | partition 6.7%; top 3.7% at global route | `make targets-partition`, `targets.py` on run I's global-route database |
 | scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, no unknown bit; top chains of 3,326 to 3,331 flops from four start states on a tree-stage trial | `make scan-shift-partition`, `runs/scan_shift_1.rst` |
 | four-state reset: no unknown control output | both levels pass on the synthesis of e48df41 (`edge_tready` first high 134 cycles after release) | `make reset-x`, `runs/top_repair_1.rst` |
 | static IR 0.5% in the partition, 2.5% top share, at 1.25 times | 0.24% and 0.20% (partition_route_3's partition); top 1.24% and 1.54% on the top on record | `runs/ir_125_1.rst` |
-| top timing at 1 GHz | placement -41.5 ps (ideal clocks), tree -7.0 ps, global route +2.5 ps setup and +9.6 ps hold (flow SDC); routed trial at sign-off: setup -39.4 ps (func, capture), -10.0 ps (shift), hold -292.4 ps (shift, SS) | runs H, I and I2 of `runs/top_repair_1.rst`, `runs/signoff.csv` |
+| top timing at 1 GHz | routed by make, after the ECO: func and capture setup pass (after the scan_out case analysis), shift setup passes, shift hold -292.4 ps (SS) at 8 scan inputs | `runs/top_eco_1.rst`, `runs/signoff.csv` |
 
 ## What is closed and what is open
 
