@@ -9,30 +9,40 @@ Its ports, records and registers are given in doc/interface.rst, and its
 design in doc/spec.rst. These notes give what the chip needs to place, feed,
 clock, reset and test it.
 
-The design is not signed off as a whole. The partition on record carries
-the current partition RTL and is signed off (SIGNOFF PASS in func, shift and
-capture, second build of runs/partition_route_5.rst). Its utilisation misses
-its target and stays listed.
+The design is not signed off as a whole, and no release has been made.
 
-The top on record is the first routed pass (runs/engine_route_1.rst), built
-from the RTL at freeze (commit 1906b83) against the first partition
-(runs/partition_route_1.rst) with an earlier flow. The top's RTL has since
-changed for timing, and trial builds of it reached global routing but were
-not routed in detail (runs/top_tree_2.rst, runs/top_tree_3.rst). No top
-layout on record carries the current RTL, and none carries the partition on
-record.
+- The partition on record is the second build of
+  runs/partition_route_5.rst. It gives SIGNOFF PASS in func, shift and
+  capture, and passed again on its unchanged build with the RTL of the top
+  below (runs/top_eco_1.rst). Its utilisation misses its target and stays
+  listed.
+- The top on record is the first top routed by make (runs/top_eco_1.rst),
+  routed at commit 0598c27 against that partition, with the RTL of the
+  frontier's bitmap write stage (commit e48df41) and the threshold-swap ECO
+  of flow/eco.tcl after routing. Its sign-off gives
+  SIGNOFF OPEN, and every miss stands in signoff/pending (see Open items).
+- Two RTL changes came after both builds: ``clock_control`` keeps every root
+  gate closed while its scan enable register is set outside test mode, and
+  the partitions' check-only assertions arm after two reset edges. The
+  second adds 10 cells to the partition's synthesis. No layout on record
+  carries either, so both levels need a rebuild before their views match
+  the RTL.
 
 Every measured figure below names the run record it comes from, and every
-setting names the script that holds it. Where a figure comes from the routed
-top on record, the text says so.
+setting names the script that holds it.
 
 Outline and notch
 -----------------
 
-The die is an L polygon. flow/spmv_engine/floorplan.tcl derives it from the
-partition's outline and the SRAM sizes, so the figures move with the
-partition. The top on record, built on the partition at depth 14
-(runs/engine_floorplan_2.rst), has these sizes:
+The die is an L polygon, which flow/spmv_engine/floorplan.tcl derives from
+the partition's outline and the SRAM sizes. The bottom band is four
+partitions and three channels wide, and a partition plus the 19.98 um spine
+high. The arm above it is three tiers of SRAMs high, and the notch takes a
+quarter of the bounding rectangle. The partition's outline has stayed at
+82.35 x 122.04 um (runs/partition_fixes_1.rst, and the goal on
+``die_area_um2`` in signoff/spmv_partition.toml), and sign-off's record of
+the top on record gives the bounding rectangle of
+runs/engine_floorplan_2.rst:
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +50,8 @@ partition. The top on record, built on the partition at depth 14
    * - item
      - size
    * - bounding rectangle
-     - 361.638 x 280.260 um
+     - 361.638 x 280.260 um (101,353 um2, the die area in sign-off's record of
+       the top on record, runs/signoff.csv)
    * - notch, top right
      - 186.246 x 136.080 um, 25.0% of the rectangle
    * - inner corner (notch origin)
@@ -50,13 +61,7 @@ partition. The top on record, built on the partition at depth 14
    * - core margin, every edge of the L
      - 1.08 um
    * - partition outline
-     - 82.35 x 122.04 um at RTL freeze (runs/partition_fixes_1.rst)
-
-The partition of runs/partition_route_3.rst was slightly narrower
-(9,991 um2). The partition with the test-mode read data is held to the
-outline, 82.35 x 122.04 um and 10,050 um2 (runs/partition_route_4.rst), so
-the rebuilt top's rectangle is the one above. That top has not been taken
-through the floorplan stage on record.
+     - 82.35 x 122.04 um, placed R0
 
 The notch holds nothing of ours. The floorplan puts a placement blockage
 over it, because the placer works on the die's bounding box, and an
@@ -64,16 +69,17 @@ obstruction on every routing layer, because the global router does as well.
 The obstructions stop 50 nm short of the notch's edges, where the pins stand.
 No bump pad that reaches into the notch is kept. No run record checks that
 the power grid leaves the notch empty. The top's abstract blocks every layer
-that the top uses, and no run has checked that it leaves the notch open: the
-views check (see Hand-off views) holds the obstructions to cover the layout,
-not to stay out of the notch.
+that the top uses, and no run has checked that it leaves the notch open,
+because the views check (see Hand-off views) holds the obstructions to cover
+the layout, not to stay out of the notch. The chip must confirm both before
+it places the memory controller there.
 
 Inside the L, the four partitions stand in a row along the bottom edge,
-``u_part0`` on the left under the inner corner, on a pitch of the partition
-width plus about 10 um, rounded up to the M5 pitch. The channels between
-them are blocked for cells. The spine runs above the partitions (19.98 um),
-and the twelve SRAMs stand in four columns at the top left of the vertical
-arm, with their pins facing the logic channels.
+``u_part0`` at the left end, on a pitch of the partition width plus about
+10 um, rounded up to the M5 pitch. The channels between them are blocked for
+cells. The spine runs above the partitions, and the twelve SRAMs stand in
+four columns at the top left of the vertical arm, with their pins facing the
+logic channels.
 
 Pins
 ----
@@ -113,21 +119,22 @@ edge.
      - 8, 0.192 um apart
      - M5 and M7, alternating
 
-The counts are the floorplan's own report (runs/engine_floorplan_2.rst). The
-spacings follow from the outline above. ``clk`` and ``rst_n`` come first on
-the vertical edge, next to ``clock_control``, and the fetch request comes
+The counts are the floorplan's own report (runs/engine_floorplan_2.rst), and
+the spacings follow from the outline above. ``clk`` and ``rst_n`` come first
+on the vertical edge, next to ``clock_control``, and the fetch request comes
 next, because the raw ``rst_n`` gates ``fetch_arvalid`` with the least time
-to spare (see Reset).
+to spare (see Reset). Each partition's 160 ports stand on its top edge on M5,
+facing the spine.
 
-The routed top on record still alternates M4 and M6 on the vertical edge.
-Two of its M6 pins (``edge_tdata[320]`` and ``edge_tdata[344]``) short to VSS
-where they meet the ends of the core's M6 straps (runs/engine_route_1.rst).
-The flow has put that edge on M4 since, and the rebuilt top to global route
-carries it (runs/engine_backend_2.rst).
+The vertical edge is on M4 alone. The first routed pass alternated M4 and M6
+there, and two of its M6 pins shorted to VSS where the core's M6 straps end
+(runs/engine_route_1.rst). The top on record routes with no router violation
+and passes LVS (runs/top_eco_1.rst).
 
-Every port but ``clk`` has a buffer of its own (``BUFx2``) in the current flow.
-The routed top on record has none. Sign-off assumes a ``BUFx4`` driving each
-input and a 10 fF load on each output (signoff/spmv_engine.limits.toml).
+Every port but ``clk`` has a ``BUFx2`` of its own
+(flow/spmv_engine/setup.tcl). Sign-off assumes a ``BUFx4`` driving each input
+and a 10 fF load on each output (signoff/spmv_engine.limits.toml and
+signoff/spmv_engine.toml).
 
 Layers and power grid
 ---------------------
@@ -172,25 +179,25 @@ Bumps
 
 The bumps stand on a 50 um array centred on the die, VDD and VSS alternating
 in a checkerboard, with 16 um pads. Only sites whose pad lies wholly on the L
-are kept, and each pad feeds every M9 strap of its net that it covers. The
-power stage of the flow writes the sites (build/flow/spmv_engine/bumps.tsv)
+are kept, and each pad feeds every M9 strap of its net that it covers. Each
+rail's bumps are therefore 70.7 um apart and serve about 5,000 um2. The power
+stage of the flow writes the sites (``bumps.tsv`` in the top's build folder)
 and the feed points that sign-off reads. signoff/spmv_engine.bumps.toml is
 the committed copy of the feed points, and sign-off holds it equal to the
 built one.
 
-The top on record has 15 VDD and 15 VSS bumps, which feed the M9 straps at
-250 and 260 points (runs/engine_floorplan_2.rst). The committed copy of the
-feed points is that top's, and it is refreshed with the next top sign-off,
-because the bump array moves with the partition's width. Each rail's bumps
-are 70.7 um apart and serve about 5,000 um2 (doc/spec.rst, "Layers and power
-grid"). The package's own drop is in none of the figures below.
+The L holds 15 VDD and 15 VSS bumps, which feed the M9 straps at 250 and 260
+points (runs/engine_floorplan_2.rst). The array moves only with the die, so
+the committed copy also serves the top on record, whose sign-off IR check
+passed with it (runs/top_eco_1.rst). The package's own drop is in none of
+the figures below.
 
 IR drop
 ~~~~~~~
 
 The specification's limit is 3% static drop per rail at 1.25 times the power
 of a full-rate pull step, and likewise for random-pattern shift. The two
-levels' drops add, so the limit is shared as 0.5% to the partition and 2.5%
+levels' drops add, so we share the limit as 0.5% to the partition and 2.5%
 to the top, which is 0.4% and 2.0% at the workload's own power (the
 ``ir_drop_pct`` of each level's limits file). SRAMs and register files count
 2.0 mW at 1 GHz and 0.2 mW in shift.
@@ -198,23 +205,26 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
 .. list-table::
    :header-rows: 1
 
-   * - level, case
+   * - level, build, case
      - share
      - measured
      - run
-   * - partition on record, pull at the workload (43.38 mW), sign-off
+   * - partition on record, pull at the workload (43.31 mW), sign-off
      - 0.4%
-     - 0.18%
-     - runs/partition_route_4.rst
-   * - signed-off partition, pull at the workload (43.07 mW), sign-off
+     - passes; the figure is not in the record
+     - runs/partition_route_5.rst, runs/signoff.csv
+   * - partition of runs/partition_route_3.rst, pull at the workload
+       (43.07 mW), sign-off
      - 0.4%
      - 0.18%
      - runs/partition_route_3.rst
-   * - partition, pull at 1.25 times (19.35 mW a copy)
+   * - partition of runs/partition_route_3.rst, pull at 1.25 times
+       (19.35 mW a copy)
      - 0.5%
      - 0.241% VDD, 0.202% VSS
      - runs/ir_125_1.rst
-   * - partition, shift at 1.25 times (5.81 mW a copy)
+   * - partition of runs/partition_route_3.rst, shift at 1.25 times
+       (5.81 mW a copy)
      - 0.5%
      - 0.046% VDD, 0.056% VSS
      - runs/ir_125_1.rst
@@ -222,30 +232,32 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
      - 2.5%
      - 1.14% VDD, 1.25% VSS
      - runs/engine_floorplan_2.rst
-   * - top, pull at the workload (244.8 mW), sign-off
+   * - top on record, pull at the workload (250.3 mW), sign-off
+     - 2.0%
+     - passes; the figure is not in the record
+     - runs/top_eco_1.rst, runs/signoff.csv
+   * - first routed pass of the top, pull at the workload (244.8 mW),
+       sign-off
      - 2.0%
      - 1.61% (11.3 mV)
      - runs/engine_signoff_2.rst
-   * - top, pull at 1.25 times (125.82 mW)
+   * - first routed pass of the top, pull at 1.25 times (125.82 mW)
      - 2.5%
      - 1.240% VDD, 1.541% VSS
      - runs/ir_125_1.rst
-   * - top, shift at 1.25 times (36.88 mW)
+   * - first routed pass of the top, shift at 1.25 times (36.88 mW)
      - 2.5%
      - 0.573% VDD, 0.349% VSS
      - runs/ir_125_1.rst
 
-The 1.25-times figures of the partition are from the signed-off partition,
-not the one on record, which has not been through that check. The top's
-figures are from the routed top on record, which read the first partition,
-and they leave the partition's own drop out. The sum of the worst
-figures at 1.25 times (1.54% and 0.24%) is within the 3%, but no run has
-measured the two levels as one consistent pair, so ``ir_125`` stays listed
-in signoff/pending. Sign-off's figures use its own power (43.07 mW for a
-partition, 244.8 mW for the top with its partitions and SRAMs), in which the
-macros draw more than their set power (flow/spmv_partition/pdn.tcl gives
-about 7.5 mW a register file). The 1.25-times runs count them at 2.0 mW, so
-the two sets of figures are not in proportion.
+Neither build on record has been through the 1.25-times check. The top's
+figures leave the partition's own drop out. The sum of the worst figures at
+1.25 times (1.54% and 0.24%) is within the 3%, but no run has measured the
+two levels as one consistent pair, so ``ir_125`` stays listed in
+signoff/pending. Sign-off's figures use its own power, in which the macros
+draw more than their set power (flow/spmv_partition/pdn.tcl gives about
+7.5 mW a register file). The 1.25-times runs count them at 2.0 mW, so the
+two sets of figures are not in proportion.
 
 Clock
 -----
@@ -255,21 +267,23 @@ inner corner and reaches five root clock gates (``clock_gate`` around an
 ``ICGx1``) in ``clock_control``. ``u_top_gate`` drives ``top_clk``, which
 clocks the top's own registers and SRAMs, and
 ``g_partition_gate[k].u_gate`` drives the ``clk`` pin of ``u_part<k>``. In
-functional mode every gate is open. Only the phase counter, the
+functional mode every gate is open. Outside test mode the gates close only
+while the scan enable register still reads 1, for one edge after a shift or
+at power-up (see Protocol). Only the phase counter, the
 ``test_mode`` synchroniser, the scan enable register, the withheld-frame flag
 and ``scan_frame`` run on the ungated ``clk``.
 
 The tree is built from ``BUFx12`` cells (flow/spmv_engine/clock.tcl). Each
 SRAM is clocked about 50 ps ahead of the registers that drive it, for its
-input hold, and the top's registers are balanced to the partitions' registers
-(the arrival at the partition's clock pin plus the partition's own mean
-insertion from its slow timing view). The skew targets are 80 ps within a
-group and 100 ps between the top's and the partitions' registers.
+input hold, and the top's registers are balanced to the partitions'
+registers (the arrival at the partition's clock pin plus the partition's own
+mean insertion from its slow timing view). The skew targets are 80 ps within
+a group and 100 ps between the top's and the partitions' registers.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-All figures are at the slow corner unless the row says otherwise.
+Figures are at the slow corner unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -277,43 +291,30 @@ All figures are at the slow corner unless the row says otherwise.
    * - item
      - figure
      - run
-   * - partition, clock pin to registers, mean (first block)
-     - 307.5 ps slow, 222.5 ps typical, 172.6 ps fast
-     - runs/partition_route_1.rst
-   * - partition, register spread (signed-off block)
-     - 74.5 ps
-     - runs/partition_route_3.rst
-   * - partition on record, registers from the clock pin, final
+   * - partition on record, registers from its clock pin, final
      - 331.8 to 399.4 ps, spread 67.5 ps; mean 331.9 ps in the slow timing
        view's clock file, which the top balances to
      - runs/partition_route_5.rst, second build
-   * - routed top on record, tree stage, mean from ``clk``
-     - top registers 735.1 ps, partition registers 741.0 ps (the partitions'
-       clock pins at 434 ps)
-     - runs/engine_backend_1.rst
-   * - routed top on record, final, extracted
-     - registers 674.1 to 874.7 ps, spread 200.6 ps
-     - runs/engine_route_1.rst
-   * - routed top on record, sign-off mean clock arrival
-     - 689.6 ps
-     - runs/engine_signoff_2.rst
-   * - rebuilt top, tree stage, placement estimates
-     - top registers 745.3 ps, partition registers 728.7 ps
-     - runs/engine_backend_2.rst
-   * - rebuilt top, global route
-     - register spread 159.9 ps
-     - runs/engine_backend_2.rst
-   * - current top RTL, trial 4, tree stage, placement estimates
-     - top registers 797.8 ps, partition registers 797.3 ps, registers 753.0
-       to 873.9 ps (spread 120.9 ps), partition clock pins at 34.6 ps of slew
-     - runs/top_timing_4.rst
+   * - first partition, clock pin to registers, mean at three corners
+     - 307.5 ps slow, 222.5 ps typical, 172.6 ps fast
+     - runs/partition_route_1.rst
+   * - top on record, registers from ``clk``, final, extracted
+     - 765.4 to 854.8 ps, spread 89.4 ps (target 80)
+     - runs/top_eco_1.rst
+   * - top on record, skew between the top's and the partitions' registers
+     - 113.3 ps in capture (target 100); func not measured
+     - runs/top_eco_1.rst
+   * - tree of the top on record (run I), placement estimates
+     - registers 776.6 to 815.4 ps; root gates clocked at 137 to 370 ps at
+       global route of the same tree (run I2)
+     - runs/top_repair_1.rst
 
 The partition's mean insertion is written to each timing view's clock file
 (``spmv_partition_slow_clock.txt``) from a session with that corner alone.
-No top of the current RTL has been routed, so its insertion delay after
-routing is not measured. The top's timing views are written from the final database with
-propagated clocks, so they carry the insertion of whatever database they
-are built from.
+No record gives the arrival at the partitions' clock pins on the top on
+record, nor its insertion at the typical and fast corners. The top's timing
+views are written from the final database with propagated clocks, so they
+carry the insertion of whatever database they are built from.
 
 Shift clocks and ``scan_frame``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,37 +376,47 @@ reset.
   every cycle that starts with ``rst_n`` low, from the first. Inside the
   block only ``port_open`` closes ``edge_tvalid``, ``result_tready`` and
   ``fetch_arready``. A unit can therefore count a handshake that the pin
-  withheld in the two cycles before its reset arrives, and that reset then
-  clears it, so ``rst_n`` has no path into any unit's state
+  withheld in the first cycle of the reset, and the reset clears it when it
+  arrives, so ``rst_n`` has no path into any unit's state
   (rtl/spmv_engine.sv). The path from ``rst_n`` to the three outputs has
   a 1,400 ps maximum delay with the 400 ps input delay counted in, which
   leaves 600 ps inside for ``edge_tready`` and ``result_tvalid`` and 500 ps
-  for ``fetch_arvalid``, and no hold check.
+  for ``fetch_arvalid``, and no hold check (constraints/spmv_engine.*.sdc).
+  Flat timing of the top on record reads +226.6 ps on it in func
+  (runs/top_eco_1.rst).
 - Internal reset. ``clock_control`` takes ``rst_n`` through a two-register
   synchroniser on ``top_clk`` and one copy register in each unit and each
-  partition link, so every unit enters and leaves reset on the same edge,
-  three rising edges after the pin is sampled low. The three ports stay
-  closed until the reset has reached the units, so a one-cycle pulse
-  completes no handshake after ``rst_n`` has risen again.
+  partition link, so every unit takes its reset on the third edge after the
+  first one that samples the pin low, and every unit leaves reset on the
+  same edge. The three ports stay closed until the reset has reached the
+  units, so a one-cycle pulse completes no handshake after ``rst_n`` has
+  risen again.
 - Power-up. The registers are unknown until the reset has reached them, so
   ``rst_n`` must stay low for at least eight ``clk`` cycles at power-up. The
   four-state reset simulation holds it low for eight and finds no unknown
-  control output on either level's synthesis (runs/reset_x_1.rst). A later
-  reset may be one cycle long.
+  control output on either level's synthesis of commit e48df41
+  (runs/top_repair_1.rst, and runs/reset_x_1.rst for the earlier ones). The
+  synchroniser moves only on ``top_clk``, and at power-up the root gates
+  can hold the clock back until the ``test_mode`` synchroniser and the scan
+  enable register have cleared, which takes one edge longer since the
+  change to ``clock_control``. The simulation has not been run since that
+  change. A later reset may be one cycle long.
 - After release. The partitions clear their accumulators and visited stores,
   and in the four-state simulation ``ctl_ready`` is first high in cycle 128
-  and ``edge_tready`` in cycle 134 after release (runs/reset_x_1.rst). The
-  bench holds ``edge_tready`` to the edge given in doc/interface.rst,
-  "Reset", in every reset run. The ingress then accepts and discards every
+  and ``edge_tready`` in cycle 134 after release (runs/top_repair_1.rst).
+  The bench holds ``edge_tready`` to edge 135 of doc/interface.rst,
+  "Reset", in every reset run. The ingress then takes and discards every
   beat until a restart packet (opcode 0x05), so the controller must drain
   the fetch data owed from before the reset first.
 - In mid-traffic. A reset abandons the step, the packet and the fetches
   under way, and sends no summary for that step. doc/interface.rst, "Reset",
-  lists what is lost and what the controller sends again.
+  gives what each port does during the reset, the first cycle in which each
+  may be used again, and what the controller sends again.
 
 The reset synchroniser is clocked by ``top_clk``, so in test mode it moves
-only on the top group's pulses. The phase counter and the ``test_mode``
-synchroniser take no functional reset.
+only on the top group's pulses. The phase counter, the ``test_mode``
+synchroniser, the scan enable register and ``scan_frame`` take no functional
+reset.
 
 Scan
 ----
@@ -425,37 +436,34 @@ is gated low by the internal scan enable outside shift.
    * - chain part
      - flops a chain
      - run
-   * - partition (signed-off block), each of 8
-     - 524 or 525
-     - runs/partition_route_3.rst
-   * - partition on record
-     - 4,213 flops swapped into the eight chains; lengths not in the record
-     - runs/partition_route_4.rst
-   * - top segment, routed top on record
-     - 1,139 (9,112 flops swapped, 8 unscanned)
-     - runs/engine_backend_1.rst
-   * - whole chain, routed top on record
-     - 3,235 to 3,240 with the first partition
-     - runs/engine_backend_1.rst
-   * - top, rebuilt to global route
-     - 9,110 flops swapped, 10 unscanned; chain lengths not reported
-     - runs/engine_backend_2.rst
+   * - partition on record, each of 8
+     - 520 or 521
+     - runs/partition_route_5.rst
+   * - top's own segment, top on record, each of 8
+     - 1,239
+     - runs/top_eco_1.rst (``make targets-engine``)
+   * - whole chain, top on record
+     - 3,319 or 3,323, the sum of the two rows above; no scan shift
+       simulation has been run on this top
+     -
+   * - whole chain, tree-stage trial of an earlier top RTL, simulated
+     - 3,326 to 3,331 (4 x 527 in the partitions, 1,223 at the top), every
+       chain shifting exactly its length from four start states
+     - runs/scan_shift_1.rst
 
-A load or unload of the routed top on record therefore takes 3,240 frames,
-16,200 ``clk`` cycles or 16.2 us at 1.000 ns.
-
-Chain 0 of the routed top on record has one inversion in its top segment
-(runs/engine_backend_1.rst). The chains, with their order and inversions,
-are in each level's ``chains.txt``, which the flow writes at the scan stage
-and ``make views`` collects.
+A load or unload of the top on record therefore takes 3,323 frames,
+16,615 ``clk`` cycles or 16.6 us at 1.000 ns. The chains, with their order,
+inversions and lockup latches, are in each level's ``chains.txt``, which the
+flow writes at the scan stage and ``make views`` collects.
 
 Unscanned registers are those of ``clock_control`` that must run while the
 groups shift (phase counter 3, ``test_mode`` synchroniser 2, scan enable
 register 1, withheld-frame flag 1, ``scan_frame`` 1), the reset
 synchroniser (2), whose first stage may feed nothing but the second, and
 the registered ``test_mode`` in each of the top's 12 SRAM wrappers, which
-must hold in shift and capture. The top on record still has the reset
-synchroniser in a chain.
+must hold in shift and capture (``scan_exclude`` in
+flow/spmv_engine/setup.tcl). The top on record passes sign-off's crossing
+check with the reset synchroniser out of the chains (runs/top_eco_1.rst).
 
 Protocol
 ~~~~~~~~
@@ -475,6 +483,21 @@ Protocol
    all five groups the same two ``clk`` pulses, on the edges of phases 0 and
    1, for launch and capture at speed.
 5. Raise ``scan_en`` again to unload, which costs one more withheld frame.
+6. Lower ``test_mode``, with ``scan_en`` high or low. The groups keep the
+   staggered sequence for the next two edges. The scan enable register
+   clears on the third, and while it still reads high every root gate stays
+   closed, so leaving test mode from a shift moves no group outside its slot
+   and never shifts the groups together. Every group takes every edge from
+   the fourth edge that samples ``test_mode`` low (the third after a
+   capture). A scan test leaves shifted data in every register, so
+   ``rst_n`` must be asserted before functional use.
+
+In the RTL of the top on record the root gates open one edge before the
+scan enable register clears, so every group shifts at once when test mode
+is left with the register set, and likewise at power-up when it starts at 1.
+Gate-level simulation of the routed trial run I2 failed from one random
+start on that (runs/top_eco_1.rst). The RTL now holds the gates closed, and
+no layout carries it yet.
 
 In test mode every SRAM and register-file wrapper returns the value of four
 scan flops, repeated 16 times, as read data instead of the macro's contents,
@@ -485,10 +508,11 @@ the top's SRAMs they run as a twisted ring, because those inputs arrive too
 late for a parity tree, so the logic that drives the top's SRAM inputs is
 not observed by scan. The top's select is a register of ``test_mode`` in
 each wrapper, one cycle after the synchroniser. Scan therefore does not
-test the macros. On the partition on record the scan shift simulation
-captures no unknown bit with no mask (runs/partition_route_4.rst). The top's
-scan shift simulation on record is from the top before this change, and the
-current top has no final netlist to run it on.
+test the macros. The partition on record passes the scan shift simulation
+with no unknown capture bit (first build of runs/partition_route_5.rst,
+whose scan netlist the second build keeps, as it was rebuilt from the tree
+stage). The top's scan shift simulation on record is the tree-stage trial
+above, and the top on record has not been through it.
 
 Hand-off views
 --------------
@@ -549,13 +573,9 @@ Liberty view as text and fails on any line it cannot read. It compares:
   the session sees. The tolerance is 0.5 ps for constraints and 2.0 ps for
   table delays.
 
-Run on a copy of the partition's final build files, the check passed every
-item: all 162 pins, obstructions on M1 to M6, and 160 ports at each of the
-three corners, with constraints within 0.01 ps and output delays within
-0.98 ps. Those files are the first rebuild of the current partition RTL
-(10,202 um2), not the database of runs/partition_route_4.rst. The top has no
-final database, so neither its views nor its check have been run, and no
-view is on record for a top that carries the current RTL.
+No run record holds the views or a views check of either build on record,
+so the views that chip integration receives must be built and checked from
+the final databases first.
 
 Estimates
 ---------
@@ -584,72 +604,65 @@ These figures are estimates:
 Open items
 ----------
 
-Each miss stands in signoff/pending with its figure and cause. In short:
+Each miss stands in signoff/pending with its figure and cause. The figures
+are from the top on record (runs/top_eco_1.rst) unless the row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - ``targets_partition``
-     - utilisation 56.6% against 53% plus or minus 2 points, because the
-       outline goal holds the die at 10,050 um2 on the grown netlist
-       (second build of runs/partition_route_5.rst)
    * - ``spmv_engine:slack``
-     - the routed top on record has no timing repair: -907 ps setup and
-       -177 ps hold in func at sign-off (runs/engine_signoff_2.rst),
-       -449.4 ps and -177.2 ps with the corrected SDCs
-       (runs/top_constraints_1.rst); rebuilt to global route, -403.8 ps and
-       -57.2 ps (runs/engine_backend_2.rst); the current RTL in trials,
-       -84.2 ps placed with ideal clocks and -265.6 ps after the tree
-       (runs/top_timing_4.rst)
+     - shift hold -292.4 ps (SS), -222.3 ps (TT) and -180.3 ps (FF) at the
+       eight ``scan_in`` paths into partition 3, whose scan flops see the
+       clock about 330 ps after the arrival that the input delay counts from;
+       the routed database cannot take the delay cells, and the next build
+       repairs hold in the shift constraints at global route. Func and
+       capture setup pass once their SDCs hold partition 0's scan outputs
+       (-18.0 ps on those two scan hops before)
    * - ``spmv_engine:clocks``
-     - register spread 200.6 ps against 80, clock pin slew up to 139.8 ps
-       against 60, port registers up to 71.9 ps from the mean against 50, on
-       the top on record (runs/engine_signoff_2.rst)
+     - clock pin slew up to 60.6 ps at TT against 60 (6 of 9,942 pins, on one
+       leaf whose slew is set by its wire); port registers within 50 ps of
+       their mean
    * - ``spmv_engine:electrical``
-     - failed on the top on record (runs/engine_signoff_2.rst); its figures,
-       173 pins over the 320 ps slew limit and 655 ports without a port
-       buffer, are in the pending row only, not in a run record
-   * - ``spmv_engine:routing``, ``spmv_engine:lvs``
-     - 4 router markers and one LVS short between two vertical-edge M6 pins
-       and VSS (runs/engine_route_1.rst); the flow now puts that edge on M4
-   * - ``spmv_engine:crossings``
-     - the reset synchroniser's first stage sits in a scan chain on record
-       (runs/engine_signoff_2.rst); the flow now keeps it out
-   * - ``spmv_engine:rtl``
-     - 6,805 of 6,877 registers' next states differ from the RTL in
-       sign-off's comparison on the top on record, because synthesis gave
-       flops the names of other RTL bits; the synthesis script now keeps the
-       names, and the check passes before layout (runs/engine_rtl_1.rst)
+     - 63 pins over the 320 ps slew limit at SS (worst 371.8 ps), 17 at TT
+       and FF (worst 325.4 ps), after the ECO took the count from 148; the
+       rest need larger cells or buffers at global route
    * - ``spmv_engine:gatesim``
-     - failed on check-only assertions before the reset on the top on
-       record; fixed by commit d99a08b, and the top's gatesim has not been
-       run since
-   * - ``spmv_engine:levels``
-     - the top on record was signed off against the first partition, not
-       a later one
-   * - ``spmv_engine:mutants``
-     - 25 of 30 against 26 over all modules; one survivor, the distributor's
-       room withheld after the gather's last lane group, has no better test
-       yet (runs/mutants_3.rst)
+     - 23 of 24 items pass. ``test=test_mode`` fails from every start on
+       partition 0's sweep check, armed by a scan-loaded reset copy. The
+       check flags that arm after two reset edges answer it, and the root
+       gates held closed while the scan enable register is set answer the
+       all-groups shift seen on run I2. Both are in the RTL, and neither is
+       in a layout yet.
+   * - ``spmv_engine:drc``
+     - tool: sign-off draws the register files inside the partitions as empty
+       cells, so each supply via landing on their M4 bars breaks M4.W.3
+       (1,330 markers); ``make nested-drc-engine`` stands in and places all
+       1,330 on the bars of seven register files
    * - ``spmv_engine:size``
-     - 47,537 logic cells at the top after the RTL timing changes against the
-       45,000 that sign-off allows (runs/top_timing_4.rst)
+     - 48,358 logic cells at the top's synthesis of the current RTL against
+       the 45,000 that sign-off allows (runs/top_timing_6.rst)
    * - ``flat_timing``
-     - func -449.4 ps setup and -177.2 ps hold, shift -267.3 ps and
-       -177.2 ps, on the databases on record (runs/top_constraints_1.rst);
-       skew through the hierarchy not measured
+     - shift and capture pass at both corners (capture setup +5.1 ps slow,
+       hold +1.4 ps fast); func is not measured, because OpenSTA with the
+       stock libraries passes no clock through a root gate whose enable is
+       held by case analysis
    * - ``targets_engine``
-     - skew within the top's group 200.6 ps against 80 on the top on record
-       (runs/engine_route_1.rst)
+     - register spread within the top's group 89.4 ps against 80; skew
+       through the hierarchy 113.3 ps in capture against 100, and not
+       measured in func for the reason above
    * - ``ir_125``
      - not run on one consistent pair of final databases (see IR drop,
        runs/ir_125_1.rst)
+   * - ``targets_partition``
+     - utilisation 56.6% against 53% plus or minus 2 points on the partition
+       on record, because the outline goal holds the die at 10,050 um2 on the
+       grown netlist (runs/partition_route_5.rst)
 
-The top's flow changed after its routed database (M4 pins, the reset
-synchroniser out of the chains, port buffers, hold repair, the corrected
-SDCs, the tree from registered gate enables and buffered partition clock
-pins), so the routed top and its views predate both later partitions. The
-committed bump list is that top's (see Bumps). Both levels need a layout of
-the current RTL before their views match it.
+Not run on the top on record: IR at 1.25 times, the scan shift simulation
+and the four-state reset of its final netlist (runs/top_eco_1.rst), nor the
+hand-off views. The installed detailed router reroutes every net
+after an incremental global route, so ECOs on a routed database are limited
+to threshold swaps, which leave every wire valid (runs/top_eco_1.rst).

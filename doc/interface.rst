@@ -9,93 +9,145 @@ Records are 64 bits wide, and a beat of a stream carries eight of them, record
 Top-level ports
 ---------------
 
+The reset column gives an output's value from the first cycle in which
+``rst_n`` is low. An output that is 0 after unit reset keeps its value until
+the reset has reached the units, on the third edge after the pin is first
+sampled low (see Reset). An output that is not reset has no meaning while
+its valid is low. The functional inputs are ignored while ``rst_n`` is low,
+and ``rst_n`` does not act on the test ports.
+
 .. list-table::
    :header-rows: 1
 
    * - port
      - dir
      - width
+     - clock
+     - reset
      - meaning
    * - ``clk``
      - in
      - 1
-     - core clock, 1.000 ns
+     -
+     -
+     - core clock, 1.000 ns in every mode
    * - ``rst_n``
      - in
      - 1
-     - reset, asserted low asynchronously, released through a two-register synchroniser
+     - ``clk``, asserts asynchronously
+     -
+     - reset, active low, released through a two-register synchroniser;
+       driven from a register on ``clk``
    * - ``edge_tvalid``
      - in
      - 1
+     - ``clk``
+     -
      - edge stream valid (AXI4-Stream slave)
    * - ``edge_tready``
      - out
      - 1
-     - edge stream ready; low while ``rst_n`` is low and until the reset has reached the units
+     - ``clk``
+     - 0
+     - edge stream ready, gated low by ``rst_n`` at the pin
    * - ``edge_tdata``
      - in
      - 512
+     - ``clk``
+     -
      - eight records
    * - ``edge_tlast``
      - in
      - 1
+     - ``clk``
+     -
      - carried for the controller's framing and not used by the engine
    * - ``result_tvalid``
      - out
      - 1
-     - result stream valid (AXI4-Stream master); low while ``rst_n`` is low and until the reset has reached the units
+     - ``clk``
+     - 0
+     - result stream valid (AXI4-Stream master), gated low by ``rst_n`` at the
+       pin
    * - ``result_tready``
      - in
      - 1
+     - ``clk``
+     -
      - result stream ready
    * - ``result_tdata``
      - out
      - 512
+     - ``clk``
+     - not reset
      - eight records
    * - ``result_tlast``
      - out
      - 1
+     - ``clk``
+     - 0 after unit reset
      - high on the step summary beat, the last beat of a step
    * - ``fetch_arvalid``
      - out
      - 1
-     - read request valid (AXI4 read address); low while ``rst_n`` is low and until the reset has reached the units
+     - ``clk``
+     - 0
+     - read request valid (AXI4 read address), gated low by ``rst_n`` at the
+       pin
    * - ``fetch_arready``
      - in
      - 1
+     - ``clk``
+     -
      - read request ready
    * - ``fetch_araddr``
      - out
      - 36
+     - ``clk``
+     - not reset
      - byte address, always a multiple of 64
    * - ``fetch_arlen``
      - out
      - 8
+     - ``clk``
+     - not reset
      - beats minus one, at most 63
    * - ``fetch_arid``
      - out
      - 4
+     - ``clk``
+     - 0 after unit reset
      - the value of register ``FETCH_ID``, the same for every request
    * - ``test_mode``
      - in
      - 1
+     - asynchronous, two-register synchroniser on ``clk``
+     - not affected
      - test mode, static in functional operation
    * - ``scan_en``
      - in
      - 1
-     - scan enable, sampled once a shift frame
+     - ``clk``, sampled once a frame in test mode
+     - not affected
+     - scan enable, ignored outside test mode
    * - ``scan_in``
      - in
      - 8
+     - ``shift_p3`` in shift
+     - not affected
      - scan chain inputs
    * - ``scan_out``
      - out
      - 8
+     - ``shift_top`` in shift
+     - not affected
      - scan chain outputs, low while the internal scan enable is low
    * - ``scan_frame``
      - out
      - 1
-     - registered on ``clk``, low outside test mode, and in test mode inverted on the edge of the top
+     - ungated ``clk``
+     - not affected
+     - low outside test mode; in test mode inverted on the edge of the top
        group's pulse (phase 0), then held for the frame
 
 Records
@@ -157,7 +209,8 @@ and its fields are these:
    * - edge records applied
      - edge records written to an accumulator in the step; dropped records are not counted
    * - step number
-     - steps since reset, counting from 0; a frontier load is not a step
+     - steps since reset, counting from 0 and modulo 4,096 (12 bits); a
+       frontier load is not a step
 
 Semirings
 ---------
@@ -207,22 +260,30 @@ beats, which are never decoded as records.
 
    * - opcode
      - name
+     - beats
      - action
    * - 0x01
      - write register
-     - writes ``value`` to register ``register``
+     - 1
+     - writes ``value`` to register ``register``; value bits above the
+       register's width are ignored
    * - 0x02
      - load vector
-     - 256 payload beats follow; beat ``k`` holds ``x[32k+j]`` in bits ``[16j+15:16j]``
+     - 1 + 256
+     - payload beat ``k`` holds ``x[32k+j]`` in bits ``[16j+15:16j]``
    * - 0x03
      - load frontier
-     - ``value[13:0]`` = n vertices, in ascending order and distinct; ``ceil(n/32)``
-       payload beats of 16-bit vertex numbers follow, unused entries ignored
+     - 1 + ``ceil(n/32)``
+     - ``value[13:0]`` = n vertices, in ascending order and distinct; entry
+       ``j`` of a payload beat holds a vertex number in bits ``[16j+12:16j]``,
+       and entries past the n-th are ignored
    * - 0x04
      - start step
+     - 1
      - starts a step with the configuration in force
    * - 0x05
      - restart
+     - 1
      - ends the discard state that follows a reset
 
 A loaded vector entry whose vertex is not in the current frontier is stored as
@@ -248,6 +309,9 @@ bitmap, the queue and the count disagreeing.
 
 Registers
 ---------
+
+The registers are written by packets on the edge stream, on ``clk``, and
+cannot be read back. Every one returns to its reset value on a reset.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +341,8 @@ Registers
      - ``THRESHOLD``
      - 14
      - 0
-     - automatic choice takes push while the frontier count is at most this and at most 1,024
+     - automatic choice takes push while the frontier count is at most this
+       and at most 1,024, so with the reset value an empty frontier is pushed
    * - 0x04
      - ``EDGE_BASE``
      - 30
@@ -347,57 +412,95 @@ A step runs configure, stream or fetch, barrier, sweep and frontier swap.
 Reset
 -----
 
-``rst_n`` resets every functional register. While it is low, ``edge_tready``,
-``result_tvalid`` and ``fetch_arvalid`` are low from the first cycle. The reset
-reaches the units through a synchroniser and a copy register, three rising
-edges after the pin is sampled low, and the three ports stay closed until it
-has, so a pulse of one cycle also completes no handshake after ``rst_n`` has
-risen again. After its release the partitions clear their accumulators and
-visited bits (128 cycles), and the ingress then accepts and discards every
-beat until a restart packet. The controller sends the restart packet only
-after all fetch data owed from before the reset, and any interrupted packet,
-have drained.
+``rst_n`` resets every functional register. The reset reaches the units
+through a two-register synchroniser and a copy register in each unit, so
+every unit takes its reset values on the third rising edge of ``clk`` after
+the first one that samples the pin low, and all units leave reset on the
+same edge. The pin itself gates ``edge_tready``, ``result_tvalid`` and
+``fetch_arvalid`` low in every cycle in which ``rst_n`` is low, from the
+first, and the three stay low until the reset has reached the units, so a
+pulse of one cycle completes no handshake after ``rst_n`` has risen again.
+After the release the partitions clear their accumulators and visited bits
+(128 cycles), and the ingress then takes and discards every beat until a
+restart packet. The controller sends the restart packet only once all fetch
+data owed from before the reset, and any interrupted packet, have drained.
+
+At power-up the registers hold unknown values until the reset has reached
+them, so ``rst_n`` must then stay low for at least eight ``clk`` cycles. A
+later reset may be as short as one cycle. The four-state reset simulation
+(scripts/reset_x.py) holds the pin low for eight cycles and finds no unknown
+control output after release, on netlists synthesised before
+``clock_control`` held its gates closed while the scan enable register is
+set outside test mode (see Test mode). That change can withhold one more
+edge from every group at power-up, and the simulation has not been run on it.
 
 A reset in mid-traffic abandons whatever is under way:
 
-- A step stops where it is. Result beats already taken stay taken, no summary
-  beat follows for that step, and ``result_tvalid`` falls in the first cycle
-  of the reset even while ``result_tready`` is low.
+- A step stops where it is. Result beats already taken stay taken, and no
+  summary beat follows for that step.
 - An edge beat accepted before the reset, whose records are still in the
   gather, on the spine or in an update queue, is lost, and so is a
   configuration packet or load that was under way. The controller sends it
   again after the restart.
 - Responses owed for requests issued before the reset still arrive and are
-  discarded with every other beat until the restart packet.
-- Every register of the table above returns to its reset value, the visited
-  bits are cleared, the current frontier is empty, the step number restarts
-  at 0 and each partition's 16 result credits are home.
+  taken and discarded with every other beat until the restart packet.
+- Every register returns to its reset value, the visited bits are cleared,
+  the current frontier is empty, the step number restarts at 0 and each
+  partition's 16 result credits are home.
 
-At power-up the registers hold unknown values until the reset has reached
-them, so ``rst_n`` must then stay low for at least eight ``clk`` cycles. The
-four-state reset simulation (scripts/reset_x.py) holds it low for eight and
-finds no unknown control output after release. A later reset may be as short
-as one cycle.
+In the first cycle in which ``rst_n`` is low, a unit can still count a
+handshake that the pin withheld. The reset clears it when it reaches the
+unit, so nothing of it is seen at the ports.
 
-Counting the first rising edge of ``clk`` that samples ``rst_n`` high as
-edge 1, the first handshakes after a reset are these:
+Each port behaves as below, for a reset of any length. Edge 1 is the first
+rising edge of ``clk`` that samples ``rst_n`` high, and S is the edge on
+which a step's start packet is taken. In test mode the synchroniser and the
+units move only on their group's pulses, so the edges are counted in top
+group pulses there.
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - first handshake
+     - while ``rst_n`` is low
+     - first use after release
    * - ``edge_tready``
-     - high in the cycle that ends with edge 135, so the first beat is taken on
-       edge 135
-   * - ``fetch_arvalid``
-     - five edges after the handshake of the start packet of a pull or push
-       step (edge 143 when the restart is taken on edge 135 and is followed at
-       once by two register writes and the start packet)
+     - low from the first cycle; a beat on offer is not taken, and the
+       controller may keep or withdraw it
+     - high in the cycle that ends with edge 135, so the first beat is taken
+       on edge 135. Beats are discarded up to the restart packet, and the
+       beat after it is decoded as a packet, at the earliest on edge 136.
    * - ``result_tvalid``
-     - at the end of the first step's sweep; for a pull step with
-       ``EDGE_BEATS`` of 0 whose start packet is taken on edge S, the summary
-       beat is first valid in the cycle that ends with edge S+151
+     - low from the first cycle, even while ``result_tready`` is low; the
+       beat on offer is dropped
+     - at the end of the first step's sweep. For a pull step with
+       ``EDGE_BEATS`` of 0 the summary beat is first valid in the cycle that
+       ends with edge S+151.
+   * - ``result_tdata``, ``result_tlast``
+     - ``result_tlast`` keeps its value until the reset reaches the units and
+       is 0 from then. Neither has a meaning while ``result_tvalid`` is low.
+     - with ``result_tvalid``
+   * - ``fetch_arvalid``
+     - low from the first cycle; a request on offer is withdrawn without a
+       handshake
+     - valid in the cycle that ends with edge S+5 of a pull or push step
+       that has a request to make. The earliest is edge 143, with the
+       restart on edge 135, ``DIRECTION`` (pull) and ``EDGE_BEATS`` written
+       on edges 136 and 137 and the start packet on 138, because at their
+       reset values an automatic step pushes the empty frontier and
+       ``EDGE_BEATS`` is 0.
+   * - ``fetch_araddr``, ``fetch_arlen``, ``fetch_arid``
+     - ``fetch_arid`` keeps its value until the reset reaches the units and
+       is 0 from then. The others have no meaning while ``fetch_arvalid`` is
+       low.
+     - with ``fetch_arvalid``
+   * - ``edge_tvalid``, ``result_tready``, ``fetch_arready``
+     - ignored
+     - may be driven at any time, and act from the cycles above
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``scan_frame``
+     - not affected, because the registers on the ungated ``clk`` take no
+       reset and ``scan_out`` stays low outside shift
+     - not affected
 
 Requests that meet
 ------------------
@@ -415,13 +518,16 @@ accept any order.
      - one read of the source bank, whose word is returned to every lane
        that asked for it; a beat whose records need several words of one
        bank takes one cycle a word, and ``edge_tready`` can fall meanwhile
-   * - two updates to one destination, in one beat or in different beats of
-       a step
-     - both are applied, and the result is the semiring sum of both; the
-       order in which they reach the bank is free, because every sum
-       (saturating ones included) is associative and commutative with zero
-       as identity, and the bank forwards a write to a younger update of the
-       same word
+   * - two edge records of one beat with one destination
+     - both are applied, and the accumulator holds the semiring sum of both;
+       a partition takes at most two updates a cycle and its bank applies
+       one a cycle, forwarding each write to the next update of the same
+       word, so the two arrive in one cycle or several cycles apart; the
+       order is free, because every sum (saturating ones included) is
+       associative and commutative with zero as identity; both count in the
+       summary's edge records applied
+   * - two edge records of different beats of a step with one destination
+     - as for one beat
    * - one edge record sent twice
      - applied twice, and counted twice in the summary's edge records applied
    * - two queued vertices whose row pointers share a beat, or whose edge
@@ -430,12 +536,12 @@ accept any order.
        once for each; of a row-pointer beat only the requested vertex's
        record is read, and of an edge-list beat only edge records whose
        source is the requested vertex are applied
-   * - a packet behind a running step
+   * - a configuration packet behind a running step
      - ``edge_tready`` is low in the cycle after a start packet is taken and
        from the end of the stream phase until the frontier swap has
        finished, so a waiting packet is applied after the step's results,
        its summary beat and the swap, even while ``result_tready`` holds the
-       sweep
+       sweep; the first beat taken after the swap is decoded as a packet
    * - a packet sent during the stream phase of a pull or push step
      - taken as a fetch response: its edge records count as the response's
        records and its header is not applied; the controller must not send
@@ -454,9 +560,12 @@ accept any order.
      - its source value is the vector loaded before the start, and its result
        goes to the accumulators and the next frontier, which becomes current
        only at the swap, so a step never reads its own results
-   * - one frontier fetched by push or streamed by pull
-     - the same results, because the stored vector is zero off the frontier;
-       only the summary's direction bit differs
+   * - push and pull on one vertex
+     - a step runs in one direction, chosen when its start packet is
+       applied, so push and pull never meet within a step; a frontier fetched
+       by push or streamed by pull gives the same results, because the
+       stored vector is zero off the frontier, and only the summary's
+       direction bit differs
    * - more than 1,024 results in a step
      - the next bitmap and count hold every result and the next queue the
        first 1,024 in order of arrival; the summary's queue overflow is set,
@@ -467,7 +576,8 @@ accept any order.
        interleaving of partitions and the slot of a result are free, and the
        summary beat follows every result of its step
    * - a reset in mid-traffic
-     - see Reset
+     - the step, packet and fetches under way are abandoned, and each port
+       behaves as the table in Reset gives
 
 Test mode
 ---------
@@ -495,15 +605,21 @@ edge 2, and frame ``m`` (from 0) then gives these edges:
      - ``6+5m``, with the pulse of ``u_part3``
 
 When the sampled ``scan_en`` differs from the value held, the five edges that
-follow (``7+5m`` to ``11+5m``) carry no pulse in any group. The internal scan
-enable is cleared while the synchronised ``test_mode`` is low, so a return to
-functional mode starts with it low.
+follow (``7+5m`` to ``11+5m``) carry no pulse in any group.
 
 ``scan_frame`` is launched on the same ``clk`` edge as ``scan_out`` and holds
 its value for five cycles, so the tester samples both the same way. It also
-inverts at the start of a frame whose pulses are withheld. When ``test_mode``
-falls, ``scan_frame`` is low from the third rising edge of ``clk`` that samples
-``test_mode`` low.
+inverts at the start of a frame whose pulses are withheld.
+
+When ``test_mode`` falls, counting the first rising edge of ``clk`` that
+samples it low as edge 1, the groups keep the test-mode sequence up to
+edge 2. The scan enable register and ``scan_frame`` clear on edge 3. While
+that register still reads 1 outside test mode every root gate stays closed,
+so after a shift edge 3 carries no pulse in any group, and every group takes
+every edge from edge 4 on (from edge 3 when the register held 0). Leaving
+test mode with ``scan_en`` high therefore shifts no group outside its slot,
+and the groups never shift together. At power-up the register may start at
+1, and the same rule holds every gate closed until it has cleared.
 
 A scan shift leaves every register holding shifted data. After a scan test,
 ``rst_n`` must be asserted before functional use, and until that reset the
@@ -524,94 +640,143 @@ Vectors of two lanes hold lane 0 in the low bits.
    * - port
      - dir
      - width
+     - clock
+     - reset
      - meaning
    * - ``clk``
      - in
      - 1
-     - the partition's group clock
+     -
+     -
+     - the partition's group clock, ``clk`` itself in functional mode
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from the top's reset copy
+     - ``clk``
+     -
+     - synchronous reset, active low, from the partition link's copy of the
+       top's synchronised reset
    * - ``upd_valid``
      - in
      - 2
+     - ``clk``
+     -
      - an update on each lane
    * - ``upd_dst``
      - in
      - 22
+     - ``clk``
+     -
      - destination (11 bits a lane)
    * - ``upd_value``
      - in
      - 32
+     - ``clk``
+     -
      - source value (16 bits a lane)
    * - ``upd_weight``
      - in
      - 16
+     - ``clk``
+     -
      - edge weight (8 bits a lane)
    * - ``ctl_semiring``
      - in
      - 2
+     - ``clk``
+     -
      - semiring code, stable while updates or a sweep are in flight
    * - ``ctl_mask``
      - in
      - 1
+     - ``clk``
+     -
      - output masking
    * - ``ctl_visited_clear``
      - in
      - 1
+     - ``clk``
+     -
      - one-cycle pulse: clear every visited bit (64 cycles)
    * - ``ctl_sweep_start``
      - in
      - 1
+     - ``clk``
+     -
      - one-cycle pulse: sweep every accumulator word
    * - ``ctl_ready``
      - out
      - 1
-     - high once the post-reset clear and any visited clear have finished
+     - ``clk``
+     - 0
+     - high once the clear after reset (128 cycles) and any visited clear
+       have finished
    * - ``ctl_sweep_done``
      - out
      - 1
+     - ``clk``
+     - 0
      - one-cycle pulse after the sweep's last result has left ``res_``
    * - ``ctl_retired``
      - out
      - 3
-     - updates written to an accumulator in this cycle (0 to 4)
+     - ``clk``
+     - 0
+     - updates written to an accumulator in the previous cycle (0 to 4)
    * - ``res_valid``
      - out
      - 2
+     - ``clk``
+     - 0
      - a result on each lane
    * - ``res_vertex``
      - out
      - 22
+     - ``clk``
+     - not reset
      - destination of each result (11 bits a lane)
    * - ``res_value``
      - out
      - 32
+     - ``clk``
+     - not reset
      - plain result value (16 bits a lane)
    * - ``res_credit``
      - in
      - 2
-     - returned result credits, one a bit; the partition starts with 16
+     - ``clk``
+     -
+     - returned result credits, one a bit; the partition holds 16 after reset
    * - ``test_mode``
      - in
      - 1
-     - test mode
+     - static
+     -
+     - the top's synchronised ``test_mode``
    * - ``scan_en``
      - in
      - 1
-     - internal scan enable from the top
+     - ungated ``clk`` at the top
+     -
+     - the top's scan enable register
    * - ``scan_in``
      - in
      - 8
+     - group clock of ``u_part<p+1>``, or ``scan_in`` of the top for ``u_part3``
+     -
      - scan chain inputs
    * - ``scan_out``
      - out
      - 8
+     - ``clk``, through a lockup latch
+     - not reset
      - scan chain outputs
 
 The top keeps these rules at the partition ports, and an assertion in the
-partition checks each of them in every bench run:
+partition checks each of them in every bench run. The assertions arm once
+the partition's ``rst_n`` has been low on two edges in a row and disarm at a
+shift pulse, so after a scan test they hold again only from a reset of at
+least two cycles.
 
 - No update is in a bank's pipeline while the sweep reads that bank. The top
   starts a sweep only after its barrier count has reached zero.

@@ -594,7 +594,8 @@ top's own registers and macros and one for each partition's ``clk`` pin.
    * - ``func``
      - 0
      - 0
-     - every gate open
+     - every gate open (closed for the one edge in which the scan enable
+       register still reads 1)
    * - ``shift``
      - 1
      - 1, sampled once a frame
@@ -653,7 +654,12 @@ register changes (design review R5). The register drives every scan enable,
 the test enables of the functional clock gates, the SRAM write protection and
 the choice between shift pulses and the capture burst. It is cleared while the
 synchronised ``test_mode`` is low, because a register that is never loaded in
-functional mode could otherwise power up at 1 (plan review P1). The port has
+functional mode could otherwise power up at 1 (plan review P1). The clear
+takes effect one edge after the synchronised ``test_mode`` falls, so while the
+register still reads 1 outside test mode every root gate is held closed. On
+leaving test mode with ``scan_en`` high, or after a power-up with the register
+at 1, no group therefore shifts, and the groups never pulse together with
+their scan enables set. The port has
 a five-cycle multicycle on ``clk`` and the internal net a two-frame multicycle
 to every group, each with that reason. The assertions ``scan_enable_slot``
 (the register loads only on partition 3's edge) and ``scan_enable_withheld``
@@ -1081,7 +1087,9 @@ Bench runs
        the sweep
    * - ``test=test_mode``
      - rise of ``test_mode``, ``scan_frame`` phase, ``scan_en`` sampling and
-       the withheld frame, return to ``func``
+       the withheld frame, return to ``func``, and a second return with
+       ``scan_en`` still high, after which ``edge_tready`` must rise on exactly
+       the 135th top group edge since the reset release
 
 The runs together stay under 40 seconds. ``UPDATE_QUEUE_DEPTH`` is set only by
 its default, so the workload at depths 4 and 16 is a bench build on a copy of
@@ -1130,6 +1138,13 @@ After a reset the bench checks the reset state and the first accesses:
   number of cycles at the result port as the first time. In
   ``test=reset_short`` that is 1,140 cycles for 7,913 results, and one
   partition credit lost at the reset makes it 1,141.
+
+Both reset runs also assert ``rst_n`` with a request and a response taken
+on the edge before it in a push stream, and twice in a sweep with a result
+beat taken every cycle and a register write on offer, which the controller
+withdraws as ``rst_n`` falls. The first request after the restart must be
+valid on its edge plus 8, the first fetch of the next step on edge 143 and
+its first result on edge 288 after the release.
 
 In every run, no step may be numbered other than by the steps since reset,
 ``fetch_arvalid`` and ``result_tvalid`` may not rise unless a start packet

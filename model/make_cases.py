@@ -43,6 +43,7 @@ OP_FLOOR = 0x11
 OP_RESULT_FLOOR = 0x12
 OP_SWEEP_SPAN = 0x13
 OP_TAKE_SPAN = 0x14
+OP_FIRST_ACCESS = 0x15
 
 # SWEEP SPAN
 SPAN_RECORD = 1
@@ -82,6 +83,36 @@ SWEEP_RESULT_FLOOR = 5300
 # queue fills, and the ingress takes a beat in every cycle. The paced beats
 # and the step-end beat behind them span exactly one cycle each.
 PACED_BEATS = 64
+
+# Lane pairs of the second paced stream, partition p taking pair p of each
+# segment. Over the eight segments each of lanes 1 to 6 is once the lower
+# lane of every partition, so the second grant comes from each of them while
+# the upper lane holds the first.
+LANE_PAIRS = [
+    ((1, 7), (5, 6), (3, 4), (0, 2)),
+    ((2, 3), (4, 7), (5, 6), (0, 1)),
+    ((3, 4), (1, 7), (0, 2), (5, 6)),
+    ((4, 5), (0, 3), (1, 2), (6, 7)),
+    ((5, 7), (3, 6), (0, 1), (2, 4)),
+    ((6, 7), (0, 1), (2, 4), (3, 5)),
+    ((0, 1), (2, 3), (6, 7), (4, 5)),
+    ((0, 3), (6, 7), (4, 5), (1, 2)),
+]
+PAIR_REPEATS = 8
+
+# FIRST ACCESSES AFTER A RESET
+# Edges from the start packet to the first request of a pull step, and to the
+# summary of a pull step of no beats, as doc/interface.rst states them.
+FIRST_FETCH_EDGES = 5
+EMPTY_SUMMARY_EDGES = 151
+
+# Row-pointer beats read as a pull step's edge array from EDGE_BASE 0
+POINTER_PULL_BEATS = 64
+
+# Test mode left inside the withheld frame that follows the rise of scan_en.
+# The length must be 1 modulo 5 so that the frame after the last scan_en
+# sample holds the edge at which the synchronised test_mode falls.
+TEST_MODE_LEAVE_CYCLES = 61
 
 
 class Run:
@@ -232,14 +263,20 @@ class Run:
     def hold(self, ports, cycles):
         self.op(OP_HOLD, (cycles << 8) | ports)
 
-    def reset(self, cycles, abandon=False):
-        self.op(OP_RESET, (int(abandon) << 16) | cycles)
+    def reset(self, cycles, abandon=False, withdraw=False):
+        """With withdraw, the packet beat on offer is taken back as rst_n falls."""
+        self.op(OP_RESET, (int(withdraw) << 17) | (int(abandon) << 16) | cycles)
         self.engine.reset()
 
-    def test_mode(self, cycles, reset_inside=False):
-        self.op(OP_SCAN, (int(reset_inside) << 32) | cycles)
+    def test_mode(self, cycles, reset_inside=False, leave_scanning=False):
+        self.op(OP_SCAN, (int(leave_scanning) << 33) | (int(reset_inside) << 32) | cycles)
         if reset_inside:
             self.engine.reset()
+
+    def first_access(self, fetch=0, result=0):
+        """Edges after the restart's own edge at which the first request and the first result beat
+        must be taken."""
+        self.op(OP_FIRST_ACCESS, (result << 16) | fetch)
 
     def end(self):
         self.wait_results()
@@ -249,6 +286,8 @@ class Run:
 
     def write_files(self):
         folder = CASES / self.name
+        if folder.exists():
+            shutil.rmtree(folder)
         folder.mkdir(parents=True)
         region_words = []
         for number, base, count, offset in self.regions:
@@ -389,12 +428,17 @@ def streamed_beats(rng, edges, frontier):
     return beats_from_records(records)
 
 
+def bank_sources(values):
+    """The vertices of each source bank whose value is not zero, lane L reading bank L."""
+    return [[vertex for vertex in range(VERTICES)
+             if (vertex >> 2) % 8 == lane and values[vertex] != zero(MIN_PLUS)]
+            for lane in range(RECORDS_PER_BEAT)]
+
+
 def paced_beats(rng, values, count):
     """Lane L reads source bank L and writes partition L / 2, and a partition's two lanes
     use banks two apart, which move on by one bank every beat. No source holds zero."""
-    sources = [[vertex for vertex in range(VERTICES)
-                if (vertex >> 2) % 8 == lane and values[vertex] != zero(MIN_PLUS)]
-               for lane in range(RECORDS_PER_BEAT)]
+    sources = bank_sources(values)
     records = []
     for index in range(count):
         for lane in range(RECORDS_PER_BEAT):
@@ -402,6 +446,25 @@ def paced_beats(rng, values, count):
             bank = (index + 2 * (lane % 2)) % 4
             destination = 2048 * (lane // 2) + 16 * rng.randrange(128) + 4 * bank + rng.randrange(4)
             records.append(edge_record(source, destination, rng.randrange(256)))
+    return beats_from_records(records) + [beat([step_end_record()])]
+
+
+def paired_beats(rng, values, pairs, count):
+    """Paced beats with the lanes of each partition taken from pairs, in count pairs of beats per
+    segment. The first beat of a pair holds only the lower lane of every pair, which leaves each
+    partition's rotating pointer between its two lanes, and the second holds both lanes. A second
+    grant lost there stays lost, because the lower lane gets an update in every beat."""
+    sources = bank_sources(values)
+    records = []
+    for segment in pairs:
+        for index in range(2 * count):
+            slots = [0] * RECORDS_PER_BEAT
+            for part, lanes in enumerate(segment):
+                for side, lane in enumerate(lanes if index % 2 else lanes[:1]):
+                    bank = (index + 2 * side) % 4
+                    destination = 2048 * part + 16 * rng.randrange(128) + 4 * bank + rng.randrange(4)
+                    slots[lane] = edge_record(rng.choice(sources[lane]), destination, rng.randrange(256))
+            records.extend(slots)
     return beats_from_records(records) + [beat([step_end_record()])]
 
 
@@ -440,14 +503,16 @@ def pull_run(name, seed, tile, figures, result_floors=None, paced=False):
         run.start_step(tile, figure=figure, result_floor=result_floor)
         run.wait_results()
 
-    # Streamed pull at one beat a cycle
+    # Streamed pull at one beat a cycle, then again with the lanes of each
+    # partition on either side of its rotating pointer
     if paced:
-        streamed = paced_beats(run.rng, values, PACED_BEATS)
         run.write(DIRECTION, STREAMED_PULL)
-        run.load_frontier(range(VERTICES))
-        run.load_vector(values)
-        run.start_step(streamed=streamed, take_cycles=len(streamed))
-        run.wait_results()
+        for streamed in (paced_beats(run.rng, values, PACED_BEATS),
+                         paired_beats(run.rng, values, LANE_PAIRS, PAIR_REPEATS)):
+            run.load_frontier(range(VERTICES))
+            run.load_vector(values)
+            run.start_step(streamed=streamed, take_cycles=len(streamed))
+            run.wait_results()
     run.end()
     return run
 
@@ -797,11 +862,15 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
     run.wait_results()
     assert cleared and repeated == cleared
 
-    # Reset during a visited clear, a frontier load under way. The visited
-    # bits set by the last step must be gone after the reset.
+    # Reset during a visited clear, a frontier load under way. The clear and
+    # the load wait for the last step's swap, and the reset comes once the
+    # clear and 20 payload beats behind it have been taken, inside the clear's
+    # 64 cycles. The visited bits set by the last step must be gone after the
+    # reset.
     run.clear_visited(wait=False)
-    run.load_frontier(run.rng.sample(range(VERTICES), 3000), wait=False, applied=False)
-    run.op(OP_WAIT_CYCLES, 20)
+    loaded = run.rng.sample(range(VERTICES), 3000)
+    run.load_frontier(loaded, wait=False, applied=False)
+    run.op(OP_WAIT_FIFO, 1 + (len(loaded) + 31) // 32 - 20)
     run.reset(low_cycles)
     fresh_start(OR_AND, PULL, frontier)
     run.write(MASK, 1)
@@ -832,6 +901,56 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
     fresh_start(PLUS_TIMES, PUSH, [run.rng.choice(single)])
     _, results = run.start_step()
     assert len(results) == 1
+    run.wait_results()
+
+    # Reset in a push step's stream phase, requests and responses moving in
+    # nearly every cycle and no port held. Once the stale responses have
+    # been taken, the restart, two register writes and the start follow one
+    # another, and the first request must be taken five edges after the
+    # start. The step pulls row-pointer beats from EDGE_BASE 0, which hold no
+    # edge record, so its outcome does not rest on the vector kept through
+    # the reset.
+    run.load_frontier(run.rng.sample(range(VERTICES), 300))
+    run.load_vector(random_values(run.rng, PLUS_TIMES, 1, 900))
+    run.start_step(wait_fetch=False)
+    run.op(OP_WAIT_RESPONSES, 40)
+    run.reset(low_cycles, abandon=True)
+    pointers = Tile([record for beat_value in tile.rowptr_beats[:POINTER_PULL_BEATS]
+                     for record in records_of(beat_value)])
+    run.restart(wait=False)
+    run.write(DIRECTION, PULL, wait=False)
+    run.write(EDGE_BEATS, len(pointers.edge_beats), wait=False)
+    run.first_access(fetch=3 + FIRST_FETCH_EDGES)
+    _, results = run.start_step(pointers)
+    assert not results
+    run.wait_results()
+
+    # Resets in a sweep with result beats taken in every cycle and a register
+    # write on offer at the edge port, which the controller withdraws as
+    # rst_n falls, so that the restart is taken on edge 135. After the first,
+    # two register writes and the start follow at once, and the first
+    # request must be taken on edge 143. After the second, a DIRECTION write
+    # and the start follow, and the summary of the empty pull step must be
+    # taken on edge 288.
+    for semiring, first in ((PLUS_TIMES, "fetch"), (MIN_PLUS, "result")):
+        run.configure(semiring=semiring, **config)
+        run.load_frontier(run.rng.sample(range(VERTICES), 1500))
+        run.load_vector(random_values(run.rng, semiring, 1, 900))
+        run.start_step()
+        run.write(SEMIRING, OR_AND, wait=False, applied=False)
+        run.op(OP_WAIT_RESULT_BEATS, 100)
+        run.reset(low_cycles, abandon=True, withdraw=True)
+        run.restart(wait=False)
+        run.write(DIRECTION, PULL, wait=False)
+        if first == "fetch":
+            run.write(EDGE_BEATS, len(pointers.edge_beats), wait=False)
+            run.first_access(fetch=3 + FIRST_FETCH_EDGES)
+            _, results = run.start_step(pointers)
+        else:
+            run.first_access(result=2 + EMPTY_SUMMARY_EDGES)
+            _, results = run.start_step(Tile([]))
+        assert not results
+        run.wait_results()
     run.end()
     return run
 
@@ -867,6 +986,19 @@ def test_mode_run(tile):
     run.load_frontier(run.rng.sample(range(VERTICES), 150))
     run.load_vector(random_values(run.rng, PLUS_TIMES, 1, 500))
     run.start_step()
+    run.wait_results()
+
+    # Reset released in capture and test mode left with scan_en high. The
+    # edge port must open on the stated edge in functional mode, which an
+    # extra group pulse on the way out brings forward, and a push and a pull
+    # step must then give the model's results.
+    run.test_mode(TEST_MODE_LEAVE_CYCLES, reset_inside=True, leave_scanning=True)
+    run.restart()
+    run.configure(**config)
+    for size in (80, 400):
+        run.load_frontier(run.rng.sample(range(VERTICES), size))
+        run.load_vector(random_values(run.rng, PLUS_TIMES, 1, 500))
+        run.start_step()
     run.end()
     return run
 
@@ -885,9 +1017,10 @@ def main():
     dense = pull_only(Tile.grouped(dense_list))
     barrier, barrier_vertex, follower = barrier_tile(random.Random(9))
 
-    if CASES.exists():
-        shutil.rmtree(CASES)
+    # Other folders under tests/cases hold other checks' inputs and stay
     tiles = CASES / "tiles"
+    if tiles.exists():
+        shutil.rmtree(tiles)
     tiles.mkdir(parents=True)
     for number, tile in enumerate([grouped, shuffled, sparse, medium, mixed, barrier, crowded, swept, dense],
                                   start=1):

@@ -78,9 +78,13 @@ module clock_control (
   // Bit 0 is the top's group, bit k+1 partition k's.
   logic [4:0] group_enable;
 
+  // Outside test mode the scan enable register clears one edge after
+  // test_mode_q, and at power-up it may hold any value. While it reads high
+  // there every gate stays closed, so that no group shifts on leaving test
+  // mode and the groups never shift together.
   always_comb begin
     if (!test_mode_q) begin
-      group_enable = 5'b11111;
+      group_enable = scan_enable_q ? 5'b00000 : 5'b11111;
     end else if (frame_withheld) begin
       group_enable = 5'b00000;
     end else if (scan_enable_q) begin

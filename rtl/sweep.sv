@@ -354,10 +354,17 @@ module sweep (
   end
 
   // CONTROL CHECKS
+  // The checks arm once rst_n has been low on two edges in a row, a full
+  // reset rather than one scan-loaded reset copy reading low, and disarm at
+  // a shift pulse, after which the state is whatever the chains loaded.
+  logic reset_low = 1'b0;
   logic reset_applied = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_low <= !rst_n;
+    if (scan_shift) begin
+      reset_applied <= 1'b0;
+    end else if (!rst_n && reset_low) begin
       reset_applied <= 1'b1;
     end
   end

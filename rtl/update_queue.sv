@@ -5,6 +5,7 @@ module update_queue #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_shift,  // disarms the check only
   input  logic [1:0]         in_valid,
   input  logic [2*WIDTH-1:0] in_data,     // lane 0 in the low half
   output logic               out_valid,
@@ -93,10 +94,17 @@ module update_queue #(
   end
 
   // OVERFLOW CHECK
+  // The checks arm once rst_n has been low on two edges in a row, a full
+  // reset rather than one scan-loaded reset copy reading low, and disarm at
+  // a shift pulse, after which the state is whatever the chains loaded.
+  logic reset_low = 1'b0;
   logic reset_applied = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_low <= !rst_n;
+    if (scan_shift) begin
+      reset_applied <= 1'b0;
+    end else if (!rst_n && reset_low) begin
       reset_applied <= 1'b1;
     end
   end

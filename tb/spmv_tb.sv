@@ -39,6 +39,7 @@ module spmv_tb;
   localparam logic [7:0] OP_RESULT_FLOOR = 8'h12;
   localparam logic [7:0] OP_SWEEP_SPAN = 8'h13;
   localparam logic [7:0] OP_TAKE_SPAN = 8'h14;
+  localparam logic [7:0] OP_FIRST_ACCESS = 8'h15;
 
   // RECORD KINDS
   localparam logic [3:0] KIND_PADDING = 4'd0;
@@ -163,6 +164,9 @@ module spmv_tb;
   int unsigned  release_cycle;
   logic         release_seen;
   int unsigned  top_pulses;          // since the release, counting only edges that sample rst_n high
+  int unsigned  restart_edge;        // edge after the release that took the restart
+  int unsigned  first_fetch_due;     // edges after restart_edge, 0 when not checked
+  int unsigned  first_result_due;
 
   // Fetch and stream phase of the current step
   int unsigned  step_direction;
@@ -324,7 +328,10 @@ module spmv_tb;
     logic [63:0] head = data[63:0];
     controller_taken++;
     if (discarding) begin
-      if (head[63:60] == KIND_CONFIG && head[7:0] == 8'h05) discarding = 1'b0;
+      if (head[63:60] == KIND_CONFIG && head[7:0] == 8'h05) begin
+        discarding = 1'b0;
+        restart_edge = cycle - release_cycle;
+      end
       return;
     end
     if (payload_left != 0) begin
@@ -540,11 +547,13 @@ module spmv_tb;
   always @(posedge clk) begin
     cycle++;
 
-    // Group clocks, from the test mode edge table
+    // Group clocks, from the test mode edge table. The first edge after the
+    // synchronised test_mode falls carries no pulse while the scan enable
+    // register is still set, because a pulse there would shift every group.
     gated = test_mode_sync[1];
     if (test_mode || gated) mode_edge++;
     else mode_edge = 0;
-    if (!gated) top_pulse = 1'b1;
+    if (!gated) top_pulse = !scan_held;
     else if (frame_withheld) top_pulse = 1'b0;
     else if (scan_held) top_pulse = (mode_edge - 2) % 5 == 0;
     else top_pulse = (mode_edge - 2) % 5 <= 1;
@@ -607,6 +616,25 @@ module spmv_tb;
           fail($sformatf("first result beat of a pull step of no beats %0d edges after its start packet, expected %0d",
                          cycle - start_cycle, EMPTY_SUMMARY_EDGES));
       end
+    end
+
+    // First accesses after a reset, on the edges that the case derives from
+    // the restart's edge and the stated first handshakes
+    if (fetch_arvalid && rst_n && first_fetch_due != 0) begin
+      if (cycle - release_cycle != restart_edge + first_fetch_due || !fetch_arready)
+        fail($sformatf("first fetch request on edge %0d after the release (ready %0d), expected taken on edge %0d",
+                       cycle - release_cycle, fetch_arready, restart_edge + first_fetch_due));
+      $display("fetch: first request on edge %0d after reset release, restart on edge %0d", cycle - release_cycle,
+               restart_edge);
+      first_fetch_due = 0;
+    end
+    if (result_tvalid && rst_n && first_result_due != 0) begin
+      if (cycle - release_cycle != restart_edge + first_result_due || !result_tready)
+        fail($sformatf("first result beat on edge %0d after the release (ready %0d), expected taken on edge %0d",
+                       cycle - release_cycle, result_tready, restart_edge + first_result_due));
+      $display("result stream: first beat on edge %0d after reset release, restart on edge %0d",
+               cycle - release_cycle, restart_edge);
+      first_result_due = 0;
     end
 
     // Fetch requests
@@ -757,8 +785,18 @@ module spmv_tb;
     top_pulses = 0;
   endtask
 
-  task automatic apply_reset(int unsigned low_cycles, logic abandon);
+  // With withdraw, the controller takes back the packet beat on offer when
+  // rst_n falls, which the interface allows, so that nothing is owed ahead
+  // of the restart.
+  task automatic apply_reset(int unsigned low_cycles, logic abandon, logic withdraw);
     assert_reset(abandon);
+    if (withdraw) begin
+      if (!edge_tvalid || edge_fifo.size() == 0 || edge_fifo[0].source != FROM_CONTROLLER)
+        stop_run("no packet beat on offer to withdraw at the reset");
+      void'(edge_fifo.pop_front());
+      controller_queued--;
+      edge_tvalid = 1'b0;
+    end
     wait_cycles(low_cycles);
     edge_hold = 0;
     result_hold = 0;
@@ -773,14 +811,23 @@ module spmv_tb;
   // for one frame only. The two withheld frames that follow have no shift
   // pulse, so the state survives on a scan netlist as well, and the edge
   // port must open on the capture pulses alone.
+  //
+  // With leave_scanning as well, scan_en rises one frame before the end and
+  // stays high while test_mode falls, so the engine leaves test mode inside
+  // the withheld frame with its scan enable register set. The edge port then
+  // opens in functional mode, and one group pulse too many on the way out
+  // opens it an edge early.
   localparam int INSIDE_RELEASE_CYCLE = 20;
   localparam int INSIDE_SCAN_EDGE = 36;
+  localparam int LEAVE_SCAN_CYCLES = 10;
 
-  task automatic run_test_mode(int unsigned length, logic reset_inside);
+  task automatic run_test_mode(int unsigned length, logic reset_inside, logic leave_scanning);
     logic [31:0] random = edge_random;
     int unsigned changes_before = frame_changes;
     int unsigned pulses_before = test_top_pulses;
     if (edge_fifo.size() != 0) stop_run("test mode entered with beats still queued");
+    if (leave_scanning && (!reset_inside || length <= INSIDE_RELEASE_CYCLE + 5 || length % 5 != 1))
+      stop_run($sformatf("test mode of %0d cycles cannot end in a withheld frame", length));
     result_hold = length + 20;
     fetch_hold = length + 20;
     test_mode = 1'b1;
@@ -792,7 +839,9 @@ module spmv_tb;
       @(negedge clk);
       if (reset_inside && index == INSIDE_RELEASE_CYCLE) release_reset();
       if (test_cycles >= 6 && (test_cycles - 6) % 5 == 0) begin
-        if (reset_inside) begin
+        if (leave_scanning && test_cycles >= length - 5) begin
+          scan_en = 1'b1;
+        end else if (reset_inside) begin
           scan_en = test_cycles == INSIDE_SCAN_EDGE;
         end else begin
           random = xorshift(random);
@@ -801,13 +850,17 @@ module spmv_tb;
         end
       end
     end
-    if (reset_inside && top_pulses < PORT_OPEN_EDGE)
+    if (reset_inside && !leave_scanning && top_pulses < PORT_OPEN_EDGE)
       fail($sformatf("test mode ended %0d top group edges after the release, before the edge port was due",
+                     top_pulses));
+    if (leave_scanning && top_pulses + 2 >= PORT_OPEN_EDGE)
+      fail($sformatf("test mode ended %0d top group edges after the release, too late to time the edge port",
                      top_pulses));
 
     test_mode = 1'b0;
-    scan_en = 1'b0;
     scan_in = '0;
+    if (leave_scanning) wait_cycles(LEAVE_SCAN_CYCLES);
+    scan_en = 1'b0;
     wait_cycles(10);
     $display("test mode: %0d cycles, %0d scan_frame changes, %0d top group edges", length,
              frame_changes - changes_before, test_top_pulses - pulses_before);
@@ -924,6 +977,9 @@ module spmv_tb;
     frame_changes = 0;
     test_top_pulses = 0;
     top_pulses = 0;
+    restart_edge = 0;
+    first_fetch_due = 0;
+    first_result_due = 0;
     figure_floor = 0;
 
     begin
@@ -964,6 +1020,7 @@ module spmv_tb;
           if (edge_fifo.size() != 0) fail($sformatf("%0d edge beats never taken", edge_fifo.size()));
           if (received.size() != 0) fail("results after the last step");
           if (take_seen != take_beats) fail($sformatf("%0d of %0d timed edge beats taken", take_seen, take_beats));
+          if (first_fetch_due != 0 || first_result_due != 0) fail("a first access after a reset never came");
           if (steps_done == 0 || steps_done != steps_expected)
             fail($sformatf("%0d steps checked, the case has %0d", steps_done, steps_expected));
           $display("FIGURE cycles %0d", cycle);
@@ -1009,8 +1066,8 @@ module spmv_tb;
         OP_WAIT_RESPONSES: while (responses_taken < argument[31:0]) @(negedge clk);
         OP_WAIT_RESULT_BEATS: while (step_result_beats < argument[31:0]) @(negedge clk);
         OP_WAIT_CYCLES: wait_cycles(argument[31:0]);
-        OP_RESET: apply_reset(argument[15:0], argument[16]);
-        OP_SCAN: run_test_mode(argument[31:0], argument[32]);
+        OP_RESET: apply_reset(argument[15:0], argument[16], argument[17]);
+        OP_SCAN: run_test_mode(argument[31:0], argument[32], argument[33]);
         OP_SEED: begin
           edge_random = xorshift(32'h9E3779B9 ^ argument[31:0]);
           result_random = xorshift(edge_random ^ 32'h85EBCA6B);
@@ -1026,11 +1083,16 @@ module spmv_tb;
         OP_RESULT_FLOOR: result_floor = argument[31:0];
         OP_SWEEP_SPAN: sweep_span_mode = argument[1:0];
         OP_TAKE_SPAN: begin
-          if (take_beats != 0) stop_run("a second take span in one run");
+          if (take_seen != take_beats) stop_run("a take span armed before the last one was taken");
+          take_seen = 0;
           take_skip = argument[7:0];
           take_beats = argument[23:8];
           take_expected = argument[55:24];
           take_armed = 1'b1;
+        end
+        OP_FIRST_ACCESS: begin
+          first_fetch_due = argument[15:0];
+          first_result_due = argument[31:16];
         end
         default: stop_run($sformatf("unknown script word %h", word));
       endcase
