@@ -42,9 +42,18 @@ set_output_delay {*}$outside -min 0 $fetch_outputs
 # test_mode, scan_en and the scan ports stay free here and are timed at the
 # core clock, so that placement and repair see the shift paths too. A root
 # clock gate whose enable is held high would pass no clock edge in OpenSTA.
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -max 500 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
+
+# The chains enter partition 3 first. In shift the scan inputs count from
+# the arrival of partition 3's group clock at the partition, whose flops see
+# it about 330 ps later behind the partition's own tree, so hold at its
+# scan_in pins missed by 292.4 ps on the first routed top
+# (runs/top_eco_1.rst). Their earliest arrival counts from the same pin
+# here, so that hold repair sees those paths.
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins u_part3/clk] -min 0 [get_ports {scan_in[*]}]
 set test_outputs [get_ports {scan_out[*] scan_frame}]
 set_output_delay {*}$outside -max 500 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
@@ -65,7 +74,7 @@ if {[llength $lockups]} {
 # clock and the shift mode times these hops against those clocks (3.5 ns
 # between neighbouring partitions); in func and capture the scan enable holds
 # them. The flow leaves them to the shift mode.
-set_false_path -to [get_pins {u_part*/scan_in[*]}]
+set_false_path -to [get_pins {u_part0/scan_in[*] u_part1/scan_in[*] u_part2/scan_in[*]}]
 
 # RESET
 # The controller drives rst_n from a register, like the stream ports, but it

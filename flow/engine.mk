@@ -153,3 +153,18 @@ views-check-engine: views-collect-engine
 	python3 scripts/views_check.py --design spmv_engine --views build/views/spmv_engine \
 		--layout $(ENGINE_DIR) --block-views $(PARTITION_DIR)/views --threads $(FLOW_THREADS) \
 		--out $(ENGINE_DIR)/views_check
+
+# MODE TIMING OF A STAGE
+# Each sign-off mode at one corner a session on a stage's database, with
+# that stage's parasitics, for judging a stage before the next is started:
+# make -j 6 mode-timing-engine STAGE=global_route
+MODE_TIMING := $(foreach mode,func shift capture,$(foreach corner,slow fast,mode-timing-$(mode)-$(corner)))
+.PHONY: mode-timing-engine $(MODE_TIMING)
+mode-timing-engine: $(MODE_TIMING)
+
+$(MODE_TIMING): FLOW_THREADS := 2
+
+$(MODE_TIMING): mode-timing-%:
+	STAGE=$(STAGE) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+		$(call run_engine,flow/mode_timing.tcl,mode_timing_$(STAGE)_$*)
+	grep '^MODE' $(ENGINE_DIR)/logs/mode_timing_$(STAGE)_$*.log

@@ -33,13 +33,18 @@ report_stage global_route_initial
 # as they are stay in place.
 proc repair_and_reroute {} {
     global hold_clock_cells timing_repair setup_margin repair_tns repair_modes design mode_setup_margin hold_margin
+    global slew_margin cap_margin
     set clock_masters [dict create]
     if {[info exists hold_clock_cells] && $hold_clock_cells} {
         foreach inst [clock_cells] {
             dict set clock_masters [$inst getName] [[$inst getMaster] getName]
         }
     }
-    repair_design
+    if {[info exists slew_margin]} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    } else {
+        repair_design
+    }
     if {$timing_repair} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
         if {[info exists repair_modes]} {

@@ -35,6 +35,15 @@ set ::clock_tree_built 1
 read_sdc constraints/spmv_engine.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# With test_mode_sync held low, every root gate's enable is a constant 1,
+# and OpenSTA passes no clock edge through an ICG cell of the stock
+# libraries whose enable is held, which left func without a register path.
+# Func therefore leaves the synchroniser's output free. The test logic's
+# paths are then timed in func too, so the mode covers more than func.
+if {$mode eq "func"} {
+    unset_case_analysis [get_pins -of_objects [get_nets test_mode_sync] -filter "direction == output"]
+}
+
 # SLACK
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(OUT)/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(OUT)/${mode}_${corner}_hold.rpt

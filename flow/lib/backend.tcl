@@ -210,8 +210,10 @@ proc clock_tree_drivers {root} {
 # mean. Wire and buffer delay are not known until the buffer is in, so the
 # best candidates (ten unless tries says otherwise) are tried in turn. Each
 # um from the candidate's driver counts distance_weight ps against it, since
-# a long clock wire's routed delay can be far from its estimate.
-proc attach_macro_clocks {detached root lead buffer_cell {tries 10} {distance_weight 0.2}} {
+# a long clock wire's routed delay can be far from its estimate. With
+# keep_by_distance the distance also counts in the choice among the tried
+# candidates, and not only in their ranking.
+proc attach_macro_clocks {detached root lead buffer_cell {tries 10} {distance_weight 0.2} {keep_by_distance 0}} {
     set block [ord::get_db_block]
     set target [expr {[mean_register_arrival] - $lead}]
     set drivers {}
@@ -247,22 +249,26 @@ proc attach_macro_clocks {detached root lead buffer_cell {tries 10} {distance_we
             lassign $candidate output arrival
             lassign [$output getAvgXY] found x y
             set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-            lappend ranked [list [expr {abs($arrival + $buffer_delay - $target) + $distance_weight * $distance}] $output $arrival]
+            lappend ranked [list [expr {abs($arrival + $buffer_delay - $target) + $distance_weight * $distance}] $output $arrival $distance]
         }
         set best ""
         foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
-            lassign $candidate score output arrival
+            lassign $candidate score output arrival distance
             [$buffer findITerm A] connect [$output getNet]
             estimate_parasitics -placement
             set reached [late_arrival "[$macro getName]/[lindex $pins 0]"]
             set error [expr {abs($reached - $target)}]
-            if {$best eq "" || $error < [lindex $best 0]} {
-                set best [list $error $output $reached]
+            set cost $error
+            if {$keep_by_distance} {
+                set cost [expr {$error + $distance_weight * $distance}]
+            }
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $output $reached]
                 set buffer_delay [expr {$reached - $arrival}]
             }
-            if {$error < 5.0} break
+            if {$error < 5.0 && !$keep_by_distance} break
         }
-        lassign $best error output reached
+        lassign $best cost output reached
         [$buffer findITerm A] connect [$output getNet]
         puts [format "CLOCK %s on %s, %.1f ps ahead of the registers' mean" \
             $inst [[$output getInst] getName] [expr {$target + $lead - $reached}]]

@@ -50,8 +50,21 @@ set macro_clock_tries 3
 # At 0.2 ps a um, run D hung an SRAM on a net 87 um away, whose wire read
 # 15 ps with placement estimates and 125 ps (400 ps of slew) after global
 # routing (runs/top_tree_3.rst).
-set macro_clock_distance_weight 1.0   ;# ps per um
+set macro_clock_distance_weight 2.0   ;# ps per um
+# The tried candidate with the least error plus distance is kept. Keeping
+# the least error alone hung four gather SRAMs on a net up to 145 um away
+# (run I), and the first global route then spread the registers over
+# 135.6 ps, against 87.0 ps with the distance counted (run J of
+# runs/top_repair_1.rst).
+set macro_clock_keep_by_distance 1
 
 # REPAIR
 set hold_margin 10                 ;# ps
 set setup_margin 5                 ;# ps
+
+# Slew at global route is repaired to 80% of the limit and load to 90%,
+# since 148 pins of the first routed top broke the slew limit at the slow
+# corner, most of them on flip-flops and SLVT cells with heavy loads
+# (runs/top_eco_1.rst).
+set slew_margin 20                 ;# percent
+set cap_margin 10                  ;# percent

@@ -211,7 +211,8 @@ balance_gated_branches $clock_gate_window $clock_delay_buffer $root_gates
 # balance will put the registers, not from today's mean.
 set leaf_mean [expr {[register_arrival_quantile $leaf_quantile] - $leaf_window / 2.0}]
 set sram_lead [expr {$macro_clock_lead - ($leaf_mean - [mean_register_arrival])}]
-attach_macro_clocks $detached $macro_clock_root $sram_lead $macro_clock_buffer $macro_clock_tries $macro_clock_distance_weight
+attach_macro_clocks $detached $macro_clock_root $sram_lead $macro_clock_buffer $macro_clock_tries $macro_clock_distance_weight \
+    $macro_clock_keep_by_distance
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,0 +1,82 @@
+Partition rebuilt with the re-armed control checks
+==================================================
+
+The partition's simulation-only control checks (``sweep``,
+``accumulator_bank``, ``update_queue``) now arm once ``rst_n`` has been low
+on two edges in a row and disarm at a shift pulse, so that one scan-loaded
+reset copy reading low no longer arms them in the top's gate-level test mode
+run (``runs/top_eco_1.rst``). ``update_queue`` takes ``scan_shift`` for
+this. The change is in the RTL of commit 5224e75, and the partition was
+rebuilt from synthesis with it.
+
+Runs, in the main build on a new machine with an empty build folder:
+
+- ``make backend-partition`` with eight threads (1 h, including a global
+  route that was started again after it read a flow script while that file
+  was being written, and stopped on ``invalid command name "k_scene"``).
+- ``signoff run signoff/spmv_partition.toml -j 4`` (15 min).
+- ``make scan-shift-partition targets-partition scan-inputs-partition``.
+
+Synthesis and flow
+------------------
+
+The netlist has 22,582 logic cells (25,276 cells, 4,165 flops) against
+22,606 on the previous build. The checks' flops have no load in synthesis,
+so the difference is in the mapping.
+
+.. code-block:: text
+
+   FLOORPLAN core width 80.89 um held to 80.19 um by the outline
+   MODE spmv_partition.shift.sdc setup wns slow 21.6 ps after repair
+   [INFO RSZ-0032] Inserted 2840 hold buffers.
+   STAGE global_route setup wns slow -10.9 ps
+   ROUTE detailed route violations 0
+   STAGE final setup wns slow 5.3 ps
+   STAGE final hold wns fast 9.3 ps
+   STAGE final register clock slow 343.6 to 411.5 ps, spread 67.9 ps
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 315 s
+   PASS  gatesim      22 of 22 items passed, 790 s
+   PASS  drc          3 of 3 items passed, 846 s
+   PASS  mutants      2 of 2 items passed, 880 s
+   SIGNOFF PASS spmv_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition_route_5, second build
+     - this build
+   * - logic cells
+     - 22,606
+     - 22,582
+   * - setup, shift, SS (ps)
+     - +2.2
+     - +2.9
+   * - setup, func and capture, SS (ps)
+     -
+     - +17.9
+   * - hold, FF (ps)
+     - +10.4
+     - +10.8
+   * - utilisation
+     - 56.6%
+     - 56.4%
+   * - clock pin slew (ps)
+     -
+     - 48.1
+   * - static IR drop (sign-off's own check)
+     -
+     - 0.18%
+   * - router violations
+     - 0
+     - 0
+
+The utilisation stays outside 53% plus or minus 2 points, as listed in
+``signoff/pending``. The top has not yet been signed off against this
+partition.
