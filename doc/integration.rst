@@ -11,22 +11,19 @@ clock, reset and test it.
 
 The design is not signed off as a whole, and no release has been made.
 
-- The partition on record is the second build of
-  runs/partition_route_5.rst. It gives SIGNOFF PASS in func, shift and
-  capture, and passed again on its unchanged build with the RTL of the top
-  below (runs/top_eco_1.rst). Its utilisation misses its target and stays
-  listed.
+- The partition on record is runs/partition_route_6.rst, rebuilt from the
+  current RTL. It gives SIGNOFF PASS in func, shift and capture. Its
+  utilisation misses its target and stays listed.
 - The top on record is the first top routed by make (runs/top_eco_1.rst),
-  routed at commit 0598c27 against that partition, with the RTL of the
-  frontier's bitmap write stage (commit e48df41) and the threshold-swap ECO
-  of flow/eco.tcl after routing. Its sign-off gives
-  SIGNOFF OPEN, and every miss stands in signoff/pending (see Open items).
-- Two RTL changes came after both builds: ``clock_control`` keeps every root
+  routed at commit 0598c27 against the partition of
+  runs/partition_route_5.rst, with the threshold-swap ECO of flow/eco.tcl
+  after routing. Its sign-off gives SIGNOFF OPEN, and every miss stands in
+  signoff/pending (see Open items).
+- Two RTL changes came after that top: ``clock_control`` keeps every root
   gate closed while its scan enable register is set outside test mode, and
   the partitions' check-only assertions arm after two reset edges. The
-  second adds 10 cells to the partition's synthesis. No layout on record
-  carries either, so both levels need a rebuild before their views match
-  the RTL.
+  partition of runs/partition_route_6.rst carries both. The top on record
+  carries neither, so its layout does not match the current RTL.
 
 Every measured figure below names the run record it comes from, and every
 setting names the script that holds it.
@@ -209,10 +206,10 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
      - share
      - measured
      - run
-   * - partition on record, pull at the workload (43.31 mW), sign-off
+   * - partition on record, pull at the workload (43.35 mW), sign-off
      - 0.4%
-     - passes; the figure is not in the record
-     - runs/partition_route_5.rst, runs/signoff.csv
+     - 0.18%
+     - runs/partition_route_6.rst
    * - partition of runs/partition_route_3.rst, pull at the workload
        (43.07 mW), sign-off
      - 0.4%
@@ -292,9 +289,10 @@ Figures are at the slow corner unless the row says otherwise.
      - figure
      - run
    * - partition on record, registers from its clock pin, final
-     - 331.8 to 399.4 ps, spread 67.5 ps; mean 331.9 ps in the slow timing
-       view's clock file, which the top balances to
-     - runs/partition_route_5.rst, second build
+     - 343.6 to 411.5 ps, spread 67.9 ps (flow extraction); mean 335.3 ps
+       slow, 240.4 ps typical and 185.1 ps fast in the timing views' clock
+       files, of which the top balances to the slow one
+     - runs/partition_route_6.rst
    * - first partition, clock pin to registers, mean at three corners
      - 307.5 ps slow, 222.5 ps typical, 172.6 ps fast
      - runs/partition_route_1.rst
@@ -438,7 +436,7 @@ is gated low by the internal scan enable outside shift.
      - run
    * - partition on record, each of 8
      - 520 or 521
-     - runs/partition_route_5.rst
+     - runs/partition_route_6.rst
    * - top's own segment, top on record, each of 8
      - 1,239
      - runs/top_eco_1.rst (``make targets-engine``)
@@ -509,9 +507,7 @@ late for a parity tree, so the logic that drives the top's SRAM inputs is
 not observed by scan. The top's select is a register of ``test_mode`` in
 each wrapper, one cycle after the synchroniser. Scan therefore does not
 test the macros. The partition on record passes the scan shift simulation
-with no unknown capture bit (first build of runs/partition_route_5.rst,
-whose scan netlist the second build keeps, as it was rebuilt from the tree
-stage). The top's scan shift simulation on record is the tree-stage trial
+with no unknown capture bit (runs/partition_route_6.rst). The top's scan shift simulation on record is the tree-stage trial
 above, and the top on record has not been through it.
 
 Hand-off views
@@ -657,9 +653,9 @@ otherwise.
      - not run on one consistent pair of final databases (see IR drop,
        runs/ir_125_1.rst)
    * - ``targets_partition``
-     - utilisation 56.6% against 53% plus or minus 2 points on the partition
+     - utilisation 56.4% against 53% plus or minus 2 points on the partition
        on record, because the outline goal holds the die at 10,050 um2 on the
-       grown netlist (runs/partition_route_5.rst)
+       grown netlist (runs/partition_route_6.rst)
 
 Not run on the top on record: IR at 1.25 times, the scan shift simulation
 and the four-state reset of its final netlist (runs/top_eco_1.rst), nor the

@@ -14,7 +14,8 @@ Runs, in the main build on a new machine with an empty build folder:
 - ``make backend-partition`` with eight threads (1 h, including a global
   route that was started again after it read a flow script while that file
   was being written, and stopped on ``invalid command name "k_scene"``).
-- ``signoff run signoff/spmv_partition.toml -j 4`` (15 min).
+- ``signoff run signoff/spmv_partition.toml -j 4`` (15 min), and again with
+  ``--record`` (SIGNOFF PASS, figures in runs/signoff.csv).
 - ``make scan-shift-partition targets-partition scan-inputs-partition``.
 
 Synthesis and flow

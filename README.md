@@ -33,15 +33,15 @@ Each row names the run record or table under `runs/` that it comes from.
 |---|---|---|
 | pull throughput at least 5,000 edges per kilocycle at depth 8 | 5,148 (depths 4 to 16) | `runs/depth_sweep.csv`, bench `test=workload` |
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
-| partition about 22,000 cells | 22,606 logic cells (25,315 cells) | `runs/partition_route_5.rst` |
+| partition about 22,000 cells | 22,582 logic cells (25,276 cells) | `runs/partition_route_6.rst` |
 | top about 15,000 cells (sign-off allows 45,000) | 48,358 logic cells, listed | `runs/top_timing_6.rst` |
-| bench, mutants, coverage | 15 runs pass; top mutants 26 of 30 (bar 26) and 18 of 20 with the bitmap write stage; lines 99.9%, branches 99.7% | CI, `runs/top_timing_6.rst`, `runs/mutants_3.rst` |
-| partition at 1 GHz in func, shift and capture | SIGNOFF PASS: setup +2.2 ps (shift, slow), hold +10.4 ps (fast) | `runs/partition_route_5.rst`, second build |
-| partition utilisation 53% plus or minus 2 | 56.6% at the outline's 10,050 um2 die, listed | `runs/partition_route_5.rst`, second build |
-| register spread within a group 80 ps | partition 67.6 ps; top 89.4 ps routed, listed | `make targets-partition`, `make targets-engine`, `runs/top_eco_1.rst` |
-| hold buffers under 8% of cell area | partition 5.43%; top 5.05% at global route (6,171 buffers) | `make targets-partition`, `targets.py` on run I's global-route database |
-| SLVT at most 32% of cells | partition 6.7%; top 3.7% at global route | `make targets-partition`, `targets.py` on run I's global-route database |
-| scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, no unknown bit; top chains of 3,326 to 3,331 flops from four start states on a tree-stage trial | `make scan-shift-partition`, `runs/scan_shift_1.rst` |
+| bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
+| partition at 1 GHz in func, shift and capture | SIGNOFF PASS: setup +2.9 ps (shift, slow), hold +10.8 ps (fast) | `runs/partition_route_6.rst` |
+| partition utilisation 53% plus or minus 2 | 56.4% at the outline's 10,050 um2 die, listed | `runs/partition_route_6.rst` |
+| register spread within a group 80 ps | partition 67.9 ps; top 89.4 ps routed, listed | `make targets-partition` (`runs/partition_route_6.rst`), `make targets-engine` (`runs/top_eco_1.rst`) |
+| hold buffers under 8% of cell area | partition 5.27%; top 5.05% at global route (6,171 buffers) | `make targets-partition`, `targets.py` on run I's global-route database |
+| SLVT at most 32% of cells | partition 7.0%; top 3.7% at global route | `make targets-partition`, `targets.py` on run I's global-route database |
+| scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, no unknown bit (`runs/partition_route_6.rst`); top chains of 3,326 to 3,331 flops from four start states on a tree-stage trial | `make scan-shift-partition`, `runs/scan_shift_1.rst` |
 | four-state reset: no unknown control output | both levels pass on the synthesis of e48df41 (`edge_tready` first high 134 cycles after release) | `make reset-x`, `runs/top_repair_1.rst` |
 | static IR 0.5% in the partition, 2.5% top share, at 1.25 times | 0.24% and 0.20% (partition_route_3's partition); top 1.24% and 1.54% on the top on record | `runs/ir_125_1.rst` |
 | top timing at 1 GHz | routed by make, after the ECO: func and capture setup pass (after the scan_out case analysis), shift setup passes, shift hold -292.4 ps (SS) at 8 scan inputs | `runs/top_eco_1.rst`, `runs/signoff.csv` |
