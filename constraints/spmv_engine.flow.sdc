@@ -47,13 +47,16 @@ set_input_delay {*}$outside -max 500 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 
 # The chains enter partition 3 first. In shift the scan inputs count from
-# the arrival of partition 3's group clock at the partition, whose flops see
-# it about 330 ps later behind the partition's own tree, so hold at its
-# scan_in pins missed by 292.4 ps on the first routed top
-# (runs/top_eco_1.rst). Their earliest arrival counts from the same pin
-# here, so that hold repair sees those paths.
+# partition 3's group clock at its root gate, and the partition's flops see
+# that clock some 400 ps later, behind the top's repeaters and the
+# partition's own tree, so hold at its scan_in pins missed by 292.4 ps on
+# the first routed top (runs/top_eco_1.rst). Their earliest arrival counts
+# from the same gate output here, so that hold repair sees those paths.
+# Counted from partition 3's clock pin, 60 ps were still missing at global
+# route (runs/top_fixes_1.rst).
 set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins u_part3/clk] -min 0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_clock_control/g_partition_gate\[3\].u_gate/u_icg/GCLK}] \
+    -min 0 [get_ports {scan_in[*]}]
 set test_outputs [get_ports {scan_out[*] scan_frame}]
 set_output_delay {*}$outside -max 500 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs

@@ -287,9 +287,36 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 
      - spread 52.5 ps (tree), 200.3 ps (F), 124.9 ps (F2); hold buffers 2.65%
+   * - partition_route_6
+     - partition, 5224e75
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +2.9 (sign-off, shift); +5.3 (flow's final report)
+     - 0
+     - +10.8
+     - 0
+     - 0 router violations, DRC pass
+     - 4,024 um2, 56.4%
+   * - top_fixes_1
+     - top, 008896a, against partition_route_6
+     - GDS, whole sign-off run, SIGNOFF OPEN
+     - -15.7 (tree), -30.6 (global route), -8.8 (sign-off, func and capture), -7.4 (sign-off, shift)
+     - -57.2 (global route)
+     - +6.4 (global route); -86.9 (sign-off, shift, at partition 3's scan inputs)
+     - 0
+     - 0 router violations; 1,180 M4.W.3 markers on register-file bars
+     - 8,950 um2; spread 39.5 ps (tree), 100.4 ps (global route), 112.4 ps (final); hold buffers 3.73%
+   * - top_fixes_1, run A
+     - top, the same placement, SRAM attach by error and shift hold counted from the root gate output (scratch)
+     - global route
+     - -18.5
+     - 
+     - +10.0; shift hold at the scan inputs +10.0 (fast), +25.1 (slow)
+     - 0
+     - 
+     - spread 139.8 ps (first route), 131.6 ps (global route)
 
-Other records: mutants_1.rst, mutants_2.rst and mutants_3.rst (mutants of
-the top and of the partition), queue_model.csv (queue model), depth_sweep.csv and
+Other records: mutants_1.rst to mutants_4.rst (mutants of
+the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and
 partition_depth_synthesis.csv (the depth choice), engine_rtl_1.rst
 (sign-off's RTL comparison on the synthesised top), reset_x_1.rst (four-state
 reset simulation), top_timing_3.rst (where the top's timing miss comes from),

@@ -445,7 +445,9 @@ def verilator_build(bench, sources, work, threads, trace=False, random_start=Fal
     os.makedirs(work)
     options = ["--x-initial", "unique"] if random_start else []
     # Cell instances are mostly named _123_, so underscores must be traced.
-    options += ["--trace", "--trace-underscore"] if trace else []
+    # Parameters stay out of the trace, because the power tool's VCD reader
+    # stops on the bench's real-valued period ("stoll").
+    options += ["--trace", "--trace-underscore", "--no-trace-params"] if trace else []
     # Traced or at the top, the generated C++ took up to a minute a file at
     # -Os, an hour or more in all.
     options += ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] if quick else []

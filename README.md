@@ -10,18 +10,20 @@ direction, step control and clock control units with twelve SRAM macros, and
 four copies of the hardened `spmv_partition` (two lanes, four update queues,
 four accumulator banks and the sweep, five register-file macros each).
 
-**Status: the partition is signed off, the top is not.** The partition's
-second build of `runs/partition_route_5.rst` gives SIGNOFF PASS in func, shift
-and capture, again on the current RTL; its utilisation (56.6% against 53% plus
-or minus 2) misses and is listed. The top was routed by make with no router
-violation and an ECO of threshold swaps after routing (`runs/top_eco_1.rst`).
-Its sign-off gives SIGNOFF OPEN, every miss on the pending list: shift hold
--292.4 ps at partition 3's scan inputs, clock pin slew 60.6 ps against 60,
-63 pins over the signal slew limit, 1,330 M4.W.3 markers that lie on the
-partitions' register-file supply bars (a 'tool:' row, with
-`make nested-drc-engine` standing in), gate-level simulation in test mode, and
-the top's size. Func and capture setup pass once their SDCs hold partition 0's
-scan outputs (`signoff run --only slack`). Release 1.0 has not been made.
+**Status: the partition is signed off, the top is not.** The partition of
+`runs/partition_route_6.rst`, rebuilt on the current RTL, gives SIGNOFF PASS
+in func, shift and capture; its utilisation (56.4% against 53% plus or minus
+2) misses and is listed. The top of `runs/top_fixes_1.rst`, routed by make
+with no router violation and the threshold-swap ECO, gives SIGNOFF OPEN,
+every miss on the pending list: shift hold -90.1 ps at partition 3's scan
+inputs (-292.4 ps before), setup -8.8 ps in func and capture on the edge
+stream's input path into `u_ingress`, -7.4 ps in shift and port skew
+84.9 ps at `scan_frame` from `clock_control`'s late ungated registers, clock pin slew 60.1 ps against 60, 37 pins over the signal
+slew limit, 1,180 M4.W.3 markers on the partitions' register-file supply
+bars (a 'tool:' row, with `make nested-drc-engine` standing in), gate-level
+simulation in test mode, and the top's size. Register spread (112.4 ps) and
+skew through the hierarchy (150.1 ps) miss their targets. Release 1.0 has
+not been made.
 
 ![Routed top: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
@@ -34,17 +36,17 @@ Each row names the run record or table under `runs/` that it comes from.
 | pull throughput at least 5,000 edges per kilocycle at depth 8 | 5,148 (depths 4 to 16) | `runs/depth_sweep.csv`, bench `test=workload` |
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
 | partition about 22,000 cells | 22,582 logic cells (25,276 cells) | `runs/partition_route_6.rst` |
-| top about 15,000 cells (sign-off allows 45,000) | 48,358 logic cells, listed | `runs/top_timing_6.rst` |
+| top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells, listed | `runs/top_fixes_1.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS: setup +2.9 ps (shift, slow), hold +10.8 ps (fast) | `runs/partition_route_6.rst` |
 | partition utilisation 53% plus or minus 2 | 56.4% at the outline's 10,050 um2 die, listed | `runs/partition_route_6.rst` |
-| register spread within a group 80 ps | partition 67.9 ps; top 89.4 ps routed, listed | `make targets-partition` (`runs/partition_route_6.rst`), `make targets-engine` (`runs/top_eco_1.rst`) |
-| hold buffers under 8% of cell area | partition 5.27%; top 5.05% at global route (6,171 buffers) | `make targets-partition`, `targets.py` on run I's global-route database |
-| SLVT at most 32% of cells | partition 7.0%; top 3.7% at global route | `make targets-partition`, `targets.py` on run I's global-route database |
-| scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, no unknown bit (`runs/partition_route_6.rst`); top chains of 3,326 to 3,331 flops from four start states on a tree-stage trial | `make scan-shift-partition`, `runs/scan_shift_1.rst` |
-| four-state reset: no unknown control output | both levels pass on the synthesis of e48df41 (`edge_tready` first high 134 cycles after release) | `make reset-x`, `runs/top_repair_1.rst` |
+| register spread within a group 80 ps | partition 67.9 ps; top 112.4 ps routed, listed | `make targets-partition` (`runs/partition_route_6.rst`), `make targets-engine` (`runs/top_fixes_1.rst`) |
+| hold buffers under 8% of cell area | partition 5.27%; top 3.73% routed (4,582 buffers) | `make targets-partition`, `make targets-engine` (`runs/top_fixes_1.rst`) |
+| SLVT at most 32% of cells | partition 7.0%; top 3.1% routed | `make targets-partition`, `make targets-engine` (`runs/top_fixes_1.rst`) |
+| scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, no unknown bit (`runs/partition_route_6.rst`); top chains of 3,319 to 3,323 flops, no unknown bit, from twelve start states on the final netlists | `make scan-shift-partition`, `make scan-shift-engine` (`runs/top_fixes_1.rst`) |
+| four-state reset: no unknown control output | both levels pass on the current synthesis (`edge_tready` first high 134 cycles after release) | `make reset-x` (`runs/top_fixes_1.rst`) |
 | static IR 0.5% in the partition, 2.5% top share, at 1.25 times | 0.24% and 0.20% (partition_route_3's partition); top 1.24% and 1.54% on the top on record | `runs/ir_125_1.rst` |
-| top timing at 1 GHz | routed by make, after the ECO: func and capture setup pass (after the scan_out case analysis), shift setup passes, shift hold -292.4 ps (SS) at 8 scan inputs | `runs/top_eco_1.rst`, `runs/signoff.csv` |
+| top timing at 1 GHz | routed by make, after the ECO: setup -8.8 ps (func and capture, SS), -7.4 ps (shift, SS); shift hold -90.1 ps (SS) at 8 scan inputs | `runs/top_fixes_1.rst`, `runs/signoff.csv` |
 
 ## What is closed and what is open
 
@@ -56,26 +58,27 @@ a read-back check of the views (`make views-check-partition`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing. Placement reads -41.5 ps with ideal clocks, and the setup
-  repair after the tree and at global route closes the rest on the flow SDC
-  (`runs/top_repair_1.rst`). Timed one corner a session in each mode on
-  run I2's twin of that database, shift mode still misses by -22.9 ps (the scan enable
-  register into a root gate's enable) and -136.9 ps of hold at partition
-  3's scan inputs. The SRAM clock attach of run J, which keeps the register
-  spread at global route near 87 ps from the first route, is not in the
-  flow yet.
-- Top size: 48,358 logic cells against the 45,000 that sign-off allows. No
+- Top timing (`runs/top_fixes_1.rst`). The shift hold at partition 3's scan
+  inputs is counted from the root gate's output in the flow SDC since that
+  run, which closed it at global route in its run A; the top has not been
+  rebuilt with it. `clock_control`'s ungated registers sit on the tree with
+  the top's registers, about 760 ps after the root gates whose enables they
+  drive, which costs the shift setup miss and the port skew at
+  `scan_frame`. Func and capture miss by 8.8 ps on `edge_tdata` into
+  `u_ingress/record_edge`, inside the port's 600 ps.
+- Clock tree: register spread 112.4 ps and skew through the hierarchy
+  150.1 ps against 80 and 100, clock pin slew 60.1 ps against 60.
+- Slew: 37 pins on two `u_gather` nets lengthened by the last incremental
+  route after the slew repair.
+- Gate-level simulation in test mode: the partition's simulation-only
+  checks arm on a scan-loaded reset copy in capture.
+- Top size: 48,379 logic cells against the 45,000 that sign-off allows. No
   function is cut to meet it.
-- The top's routed database, sign-off items and own checks on record
-  (gatesim, RTL match, crossings, routing, LVS, clocks, electrical, levels,
-  flat timing, IR at 1.25 times) are from the first pass and wait for a
-  routed top of the current RTL. Skew through the hierarchy is now measured
-  by `make targets-engine` from flat timing, but no routed top has given it
-  a figure.
-- Partition utilisation (56.6%) and the outline goal cannot both hold.
-- The installed detailed router reroutes every net after an incremental
-  global route, so ECOs on a routed database are made at the stage that
-  causes them instead (`runs/partition_route_5.rst`).
+- IR at 1.25 times on the final pair: see `signoff/pending`.
+- Partition utilisation (56.4%) and the outline goal cannot both hold.
+- ECOs on the routed top are threshold swaps only (flow/eco.tcl), because
+  the installed router has not yet taken a routed database back
+  incrementally here (`runs/partition_route_5.rst`).
 
 ## RTL freeze
 
@@ -84,7 +87,10 @@ report, a review or a failing test. Commit d99a08b adds a reset-seen flag to
 the check-only assertions of step_control, sweep, update_queue and
 accumulator_bank, because gatesim failed on their power-up state before the
 reset arrived; it changes no logic, but the netlists moved (partition
-24,826 to 24,644 cells at synthesis, top 45,673 to 45,762). At freeze:
+24,826 to 24,644 cells at synthesis, top 45,673 to 45,762). Commit 5224e75
+re-arms those checks after two reset edges and holds every root gate closed
+while the scan enable register reads 1 outside test mode
+(`runs/mutants_4.rst`). At freeze:
 
 | level | cells at synthesis | logic cells | cell area at synthesis | final cells | final cell area | macros | die |
 |---|---|---|---|---|---|---|---|
