@@ -47,8 +47,10 @@ Findings on the plan
      - queue model (source reads a beat), ``test=workload`` (5,148),
        ``test=random_order`` (3,081, below the queue model's 5,594 because the
        gather serves one beat at a time), ``test=degrees`` (4 and 8 edges a
-       vertex, and 64 streamed beats that issue whole, taken in exactly 65
-       cycles), ``test=push`` (degree-16 vertices)
+       vertex, 64 streamed beats that issue whole, taken in exactly 65
+       cycles, and a second paced stream of 128 beats and the step end, taken
+       in exactly 129 cycles, runs/mutants_4.rst), ``test=push`` (degree-16
+       vertices)
    * - R3
      - A push step with one degree-1 vertex and the step end in the next beat
        passed the barrier while the update was still in the source read, so
@@ -76,16 +78,22 @@ Findings on the plan
        multicycles that state this reason.
      - the assertions ``scan_enable_slot`` and ``scan_enable_withheld`` in
        every bench run and the port opening in ``test=test_mode``; the
-       top-level netlist shift simulation (scripts/scan_shift.py on the final
-       top and partitions), whose four capture runs change ``scan_en`` at its
-       port timing and see the withheld frames and two capture pulses. Shift
-       timing at the top (sign-off) and flat (scripts/flat_timing.sh) has run.
-       The first sign-off run had the paths from the scan enable register into
-       the scan enables miss hold by up to 3.93 ns against the staggered group
-       clocks (runs/engine_signoff_2.rst), because the multicycle's hold edge
-       moved by one core period instead of one group period. With the hold
-       multicycle counted at the group clock (``-end``) the same paths pass
-       on the routed top (runs/top_constraints_1.rst)
+       top-level netlist shift simulation on the final netlists of both
+       levels (``make scan-shift-engine``, runs/top_fixes_1.rst), whose four
+       capture runs change ``scan_en`` at its port timing and see the
+       withheld frames and two capture pulses. The first sign-off run had the
+       paths from the scan enable register into the scan enables miss hold by
+       up to 3.93 ns against the staggered group clocks
+       (runs/engine_signoff_2.rst), because the multicycle's hold edge moved
+       by one core period instead of one group period. With the hold
+       multicycle counted at the group clock (``-end``) they pass
+       (runs/top_constraints_1.rst), and in the sign-off run of the top on
+       record the only shift hold misses are the eight scan inputs of P4.
+       That run misses shift setup by 7.4 ps at one endpoint, from the scan
+       enable register into the top group's root gate enable, because the
+       tree clocks ``clock_control``'s ungated registers at about 860 ps and
+       the root gates at about 100 ps. Flat shift setup reads -7.4 ps as
+       well (runs/top_fixes_1.rst)
    * - R6
      - A top-side register between two partitions' scan ports let a bit pass
        two groups in one frame, so every chain shifted four places short.
@@ -93,10 +101,11 @@ Findings on the plan
      - Test ports are exempt from the registered-port rule, and each chain hop
        runs from a lockup latch straight to the next partition's first scan
        flop.
-     - partition and top scan shift simulation with chain lengths counted
-       from the netlists (scripts/scan_shift.py: whole chains of 3,235 to
-       3,239 flops), and ``make scan-structure-engine`` in CI, which fails if
-       any register sits between two partitions' scan ports
+     - partition and top scan shift simulation on the final netlists, with
+       chain lengths counted from the netlists (whole chains of 3,319 to
+       3,323 flops, each shifting exactly its length, runs/top_fixes_1.rst),
+       and ``make scan-structure-engine`` in CI, which fails if any register
+       sits between two partitions' scan ports
    * - R7
      - At power-up the phase counter could start in any of eight states, and a
        reset from scanned registers held it at 0 every other frame, giving the
@@ -105,12 +114,12 @@ Findings on the plan
      - The counter is held at 0 while ``test_mode`` is low, counts from its
        rise, sends states 5 to 7 to 0 and takes no functional reset.
      - ``test=test_mode`` checks ``scan_frame`` and the port opening against
-       a model of the group clocks, and the top-level netlist shift
-       simulation starts from ten random states of the phase counter, scan
-       enable and synchroniser (phases 1, 3 to 7) and sees exactly one pulse
-       per group per frame in every run. Its four capture runs, which check
-       every chain, start from states of their own (runs/scan_shift_1.rst,
-       on the tree-stage top)
+       a model of the group clocks. The top-level netlist shift simulation
+       on the final netlists of both levels starts from twelve states of the
+       phase counter, scan enable and synchroniser and sees exactly one pulse
+       per group per frame in every run (runs/top_fixes_1.rst). It fails
+       unless the starts include phases 5 to 7. Its four capture runs, which
+       check every chain, start from states of their own
    * - R8
      - When ``rst_n`` fell with the ports open, valid and ready stayed high for
        two to four cycles, so one edge beat was accepted and lost, and the
@@ -118,9 +127,16 @@ Findings on the plan
      - medium
      - The raw ``rst_n`` gates ``edge_tready``, ``result_tvalid`` and
        ``fetch_arvalid``, and the reset copies have equal depth.
-     - ``test=reset_short`` and ``test=reset_long`` with the reset assertions,
-       and the four-state reset simulation (scripts/reset_x.py), which passes
-       on both levels since ``result_tlast`` is masked with the beat's valid
+     - ``test=reset_short`` and ``test=reset_long`` with the reset
+       assertions. Both include a reset in a push step's stream phase (in
+       ``test=reset_short`` just after a fetch request and response are
+       taken) and two resets in a sweep with a result beat taken in every
+       cycle, and the first fetch request or result beat after these resets
+       is held to its edge (runs/mutants_4.rst). No single reset meets traffic on all three
+       ports, because each port carries beats in its own phase of the step.
+       The four-state reset simulation passes on both levels' synthesis of
+       the current RTL (``make reset-x``, runs/top_fixes_1.rst), since
+       ``result_tlast`` is masked with the beat's valid
    * - R9
      - The scan flop keeps its scan input checks with the enable low, so scan
        ports were timed at 1 GHz in ``func`` or left unconstrained, and a root
@@ -130,12 +146,14 @@ Findings on the plan
        ``scan_out`` is gated by the scan enable, and the flow's SDC leaves
        ``test_mode`` and ``scan_en`` free.
      - ``signoff run --early`` of both levels in CI, and the whole sign-off
-       run of the routed top, whose constrained check finds no unconstrained
-       endpoint in any mode (runs/engine_signoff_2.rst). The tree stage
-       reports each group's root gate and insertion (CLOCK lines,
-       runs/engine_backend_1.rst). The scan enable register itself is still
-       timed at the core clock in ``func`` and ``capture`` (-907 ps), which
-       needs a constraint of its own
+       run of the top on record, whose constrained check passes
+       (runs/top_fixes_1.rst). The tree stage reports each group's root gate
+       and insertion (CLOCK lines, runs/engine_backend_1.rst). ``func`` and
+       ``capture`` also hold the scan enable register's outputs by case
+       analysis, which removed its -907 ps path at the core clock
+       (runs/top_constraints_1.rst). Flat timing measures ``func`` with the
+       test mode copy left free, so that the root gates pass a clock
+       (runs/top_fixes_1.rst)
    * - R10
      - With VDD and VSS bumps alternating, each rail's bumps are 70.7 um apart
        and serve twice the area assumed, which gave 2.6% to 2.9% drop against
@@ -146,12 +164,14 @@ Findings on the plan
      - grid-only analysis at the floorplan stage (runs/engine_floorplan_1.rst:
        1.07% VDD and 1.50% VSS at 1.25 times against 2.5%). Sign-off ``ir`` at
        the workload's power: the partition 0.18% against 0.4%
-       (runs/partition_route_4.rst), the routed top 1.61% against 2.0%
-       (runs/engine_signoff_2.rst). ``make ir-125`` (runs/ir_125_1.rst): the
-       rebuilt partition 0.24% VDD and 0.20% VSS in pull and 0.05% and 0.06%
-       in shift against 0.5%, the routed top 1.24% and 1.54% in pull and
-       0.57% and 0.35% in shift against 2.5%, but with the earlier partition.
-       Not yet run on one consistent pair of final databases
+       (runs/partition_route_6.rst), the top on record passes against 2.0%
+       with no figure in its record (runs/top_fixes_1.rst), and the first
+       routed top read 1.61% (runs/engine_signoff_2.rst). ``make ir-125`` on
+       the final pair of the builds on record (runs/top_fixes_1.rst,
+       signoff/pending): the partition 0.275% VDD and 0.229% VSS in pull and
+       0.045% and 0.042% in shift against 0.5%, the top 1.456% and 1.186% in
+       pull against 2.5%. The top's shift case is not run yet, because its
+       scan shift activity had not been written
 
 Cases on the revised plan
 -------------------------
@@ -173,12 +193,15 @@ the test named with it passes on the current RTL unless it says otherwise.
        flops in shift.
      - Fixed. The register is cleared while the synchronised ``test_mode`` is
        low.
-     - ``test=test_mode``, which leaves and re-enters test mode. Sign-off
-       ``gatesim`` runs it from all ones as well, but the top's run failed
-       every test on an assertion in the partitions' RTL copies that judged
-       power-up state before the reset (runs/engine_signoff_2.rst). The
-       assertion is fixed and the top's ``gatesim`` has not run since
-       (signoff/pending)
+     - ``test=test_mode``, which leaves and re-enters test mode, and leaves
+       it once with ``scan_en`` high. That exit fails on the
+       ``clock_control`` before commit 5224e75, whose root gates opened
+       while the register was still set (runs/mutants_4.rst). Sign-off
+       ``gatesim`` runs it from all ones as well. On the top on record 23
+       of its 24 items pass, but ``test=test_mode`` fails from
+       every start on partition 0's sweep check, which the top's scan-loaded
+       reset copy arms in capture (runs/top_fixes_1.rst, signoff/pending),
+       so the exit is not yet shown at gate level
    * - P2
      - In push mode two queued vertices whose edge lists share a beat had that
        beat's edges applied twice.
@@ -190,18 +213,26 @@ the test named with it passes on the current RTL unless it says otherwise.
        the next step.
      - Fixed. After reset the ingress discards every beat until a restart
        packet, which the controller sends after draining.
-     - ``test=reset_short`` and ``test=reset_long`` with stale beats
+     - ``test=reset_short`` and ``test=reset_long`` with stale beats. In
+       ``test=reset_short`` a reset in a push step's stream phase follows a
+       fetch request and response taken on the edge before it, and once the
+       stale responses have been taken the first request must come eight
+       edges after the restart (runs/mutants_4.rst)
    * - P4
      - The shift clock phase had no fixed relation to the ``test_mode`` pin, so
        the tester could not place scan port changes.
      - Fixed. A registered ``scan_frame`` output inverts once a frame on the
        top group's edge and is timed with the scan ports, and ``scan_in``,
        ``scan_en`` and ``scan_out`` are specified relative to its changes.
-     - ``test=test_mode`` and the assertion ``scan_frame_edge``. Shift timing
-       of the scan ports on the routed top, in our own session with the
-       corrected SDCs: ``scan_in`` into ``u_part3`` misses hold by 239.7 ps
-       at the slow corner and 158.1 ps at the fast one, which waits for the
-       top's hold repair (runs/top_constraints_1.rst)
+     - ``test=test_mode`` and the assertion ``scan_frame_edge``. In the
+       sign-off run of the top on record ``scan_in`` into ``u_part3`` misses
+       shift hold by 90.1 ps at the slow corner and 86.9 ps at the fast one,
+       because the flow SDC of that build counted the paths' hold from
+       partition 3's clock pin, not from its root gate output as shift does.
+       Counted from the gate output they close at global route in run A of
+       the same record, and no layout carries that SDC yet. ``scan_frame``
+       is clocked 84.9 ps after the mean of the port registers, against
+       50 ps (runs/top_fixes_1.rst)
    * - P5
      - Nothing ended a push step, and the barrier ignored fetches still in
        flight.

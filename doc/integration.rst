@@ -14,16 +14,18 @@ The design is not signed off as a whole, and no release has been made.
 - The partition on record is runs/partition_route_6.rst, rebuilt from the
   current RTL. It gives SIGNOFF PASS in func, shift and capture. Its
   utilisation misses its target and stays listed.
-- The top on record is the first top routed by make (runs/top_eco_1.rst),
-  routed at commit 0598c27 against the partition of
-  runs/partition_route_5.rst, with the threshold-swap ECO of flow/eco.tcl
-  after routing. Its sign-off gives SIGNOFF OPEN, and every miss stands in
-  signoff/pending (see Open items).
-- Two RTL changes came after that top: ``clock_control`` keeps every root
-  gate closed while its scan enable register is set outside test mode, and
-  the partitions' check-only assertions arm after two reset edges. The
-  partition of runs/partition_route_6.rst carries both. The top on record
-  carries neither, so its layout does not match the current RTL.
+- The top on record is runs/top_fixes_1.rst, routed by make at commit
+  008896a against the partition of runs/partition_route_6.rst, with the
+  threshold-swap ECO of flow/eco.tcl after routing. Its sign-off gives
+  SIGNOFF OPEN, and every miss stands in signoff/pending (see Open items).
+- Both builds carry the RTL of commit 5224e75, which is the current RTL.
+  ``clock_control`` keeps every root gate closed while its scan enable
+  register reads 1 outside test mode, and the partitions' check-only
+  assertions arm after two reset edges.
+- The flow SDC has changed since the top on record was built. It now counts
+  the hold of the scan inputs from partition 3's root gate output, which
+  closed them at global route in a trial of the same placement
+  (runs/top_fixes_1.rst, run A). No layout carries this change yet.
 
 Every measured figure below names the run record it comes from, and every
 setting names the script that holds it.
@@ -126,7 +128,7 @@ facing the spine.
 The vertical edge is on M4 alone. The first routed pass alternated M4 and M6
 there, and two of its M6 pins shorted to VSS where the core's M6 straps end
 (runs/engine_route_1.rst). The top on record routes with no router violation
-and passes LVS (runs/top_eco_1.rst).
+and passes LVS (runs/top_fixes_1.rst).
 
 Every port but ``clk`` has a ``BUFx2`` of its own
 (flow/spmv_engine/setup.tcl). Sign-off assumes a ``BUFx4`` driving each input
@@ -186,7 +188,7 @@ built one.
 The L holds 15 VDD and 15 VSS bumps, which feed the M9 straps at 250 and 260
 points (runs/engine_floorplan_2.rst). The array moves only with the die, so
 the committed copy also serves the top on record, whose sign-off IR check
-passed with it (runs/top_eco_1.rst). The package's own drop is in none of
+passed with it (runs/top_fixes_1.rst). The package's own drop is in none of
 the figures below.
 
 IR drop
@@ -209,52 +211,54 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
    * - partition on record, pull at the workload (43.35 mW), sign-off
      - 0.4%
      - 0.18%
-     - runs/partition_route_6.rst
-   * - partition of runs/partition_route_3.rst, pull at the workload
-       (43.07 mW), sign-off
-     - 0.4%
-     - 0.18%
-     - runs/partition_route_3.rst
-   * - partition of runs/partition_route_3.rst, pull at 1.25 times
-       (19.35 mW a copy)
+     - runs/partition_route_6.rst, runs/signoff.csv
+   * - partition on record, pull at 1.25 times (19.71 mW)
      - 0.5%
-     - 0.241% VDD, 0.202% VSS
-     - runs/ir_125_1.rst
-   * - partition of runs/partition_route_3.rst, shift at 1.25 times
-       (5.81 mW a copy)
+     - 0.275% VDD, 0.229% VSS
+     - runs/top_fixes_1.rst, signoff/pending
+   * - partition on record, shift at 1.25 times (6.07 mW)
      - 0.5%
-     - 0.046% VDD, 0.056% VSS
-     - runs/ir_125_1.rst
+     - 0.045% VDD, 0.042% VSS
+     - runs/top_fixes_1.rst, signoff/pending
    * - top, grid only at the floorplan, 1.25 times the estimate
      - 2.5%
      - 1.14% VDD, 1.25% VSS
      - runs/engine_floorplan_2.rst
-   * - top on record, pull at the workload (250.3 mW), sign-off
+   * - top on record, pull at the workload (251.2 mW), sign-off
      - 2.0%
      - passes; the figure is not in the record
-     - runs/top_eco_1.rst, runs/signoff.csv
+     - runs/top_fixes_1.rst, runs/signoff.csv
+   * - top on record, pull at 1.25 times (133.77 mW)
+     - 2.5%
+     - 1.456% VDD, 1.186% VSS
+     - runs/top_fixes_1.rst
+   * - top on record, shift at 1.25 times
+     - 2.5%
+     - not measured
+     - runs/top_fixes_1.rst
    * - first routed pass of the top, pull at the workload (244.8 mW),
        sign-off
      - 2.0%
      - 1.61% (11.3 mV)
      - runs/engine_signoff_2.rst
-   * - first routed pass of the top, pull at 1.25 times (125.82 mW)
-     - 2.5%
-     - 1.240% VDD, 1.541% VSS
-     - runs/ir_125_1.rst
-   * - first routed pass of the top, shift at 1.25 times (36.88 mW)
+   * - first routed pass of the top, shift at 1.25 times (36.88 mW), with
+       the partition of runs/partition_route_3.rst
      - 2.5%
      - 0.573% VDD, 0.349% VSS
      - runs/ir_125_1.rst
 
-Neither build on record has been through the 1.25-times check. The top's
-figures leave the partition's own drop out. The sum of the worst figures at
-1.25 times (1.54% and 0.24%) is within the 3%, but no run has measured the
-two levels as one consistent pair, so ``ir_125`` stays listed in
-signoff/pending. Sign-off's figures use its own power, in which the macros
-draw more than their set power (flow/spmv_partition/pdn.tcl gives about
-7.5 mW a register file). The 1.25-times runs count them at 2.0 mW, so the
-two sets of figures are not in proportion.
+The two builds on record went through the 1.25-times check as one pair of
+final databases. In pull the worst figures of the two levels (1.456% and
+0.275%) add to 1.73%, within the 3%. The top's shift case was not measured,
+because its scan shift activity (``make scan-activity-engine``, a traced
+build of about an hour) had not been written when the check ran, so
+``ir_125`` stays listed in signoff/pending. The only figure for the top in
+shift at 1.25 times is that of the first routed pass, with an earlier
+partition. The top's figures leave the partition's own drop out. Sign-off's
+figures use its own power, in which the macros draw more than their set
+power (flow/spmv_partition/pdn.tcl gives about 7.5 mW a register file). The
+1.25-times runs count them at 2.0 mW, so the two sets of figures are not in
+proportion.
 
 Clock
 -----
@@ -297,22 +301,41 @@ Figures are at the slow corner unless the row says otherwise.
      - 307.5 ps slow, 222.5 ps typical, 172.6 ps fast
      - runs/partition_route_1.rst
    * - top on record, registers from ``clk``, final, extracted
-     - 765.4 to 854.8 ps, spread 89.4 ps (target 80)
-     - runs/top_eco_1.rst
+     - 731.8 to 844.3 ps, spread 112.4 ps (target 80)
+     - runs/top_fixes_1.rst
    * - top on record, skew between the top's and the partitions' registers
-     - 113.3 ps in capture (target 100); func not measured
-     - runs/top_eco_1.rst
-   * - tree of the top on record (run I), placement estimates
-     - registers 776.6 to 815.4 ps; root gates clocked at 137 to 370 ps at
-       global route of the same tree (run I2)
-     - runs/top_repair_1.rst
+     - 150.1 ps in func and in capture (target 100)
+     - runs/top_fixes_1.rst
+   * - top on record, port registers from ``clk``, final
+     - mean 712.8 ps, ``scan_frame`` 84.9 ps later at 797.8 ps (limit 50 ps
+       from the mean)
+     - runs/top_fixes_1.rst
+   * - top on record, clock pin slew, typical, final
+     - 60.1 ps on 3 of 9,942 pins (limit 60)
+     - runs/top_fixes_1.rst
+   * - tree of the top on record, placement estimates
+     - registers 822.8 to 862.3 ps, spread 39.5 ps; partition clock pins
+       420.0 ps (``u_part2``) to 442.8 ps (``u_part0``)
+     - runs/top_fixes_1.rst
+   * - top on record at global route, fast corner
+     - partition 3's root gate output 147.5 ps, its clock pin 273.5 ps
+     - runs/top_fixes_1.rst
+
+The spread grows from 39.5 ps at the tree to 100.4 ps at global route and
+112.4 ps routed, and the skew through the hierarchy follows it. The tree
+balances ``clock_control``'s registers on the ungated ``clk`` with the top's
+registers at about 860 ps, while the five root gates whose enables they
+drive see the clock at about 100 ps (runs/top_fixes_1.rst). This costs the
+shift setup miss into the top group's gate and the port skew at
+``scan_frame`` (see Open items).
 
 The partition's mean insertion is written to each timing view's clock file
 (``spmv_partition_slow_clock.txt``) from a session with that corner alone.
-No record gives the arrival at the partitions' clock pins on the top on
-record, nor its insertion at the typical and fast corners. The top's timing
-views are written from the final database with propagated clocks, so they
-carry the insertion of whatever database they are built from.
+No record gives the arrival at the partitions' clock pins on the routed top
+on record, nor the top's insertion at the typical and fast corners. The
+top's timing views are written from the final database with propagated
+clocks, so they carry the insertion of whatever database they are built
+from.
 
 Shift clocks and ``scan_frame``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,8 +403,9 @@ reset.
   a 1,400 ps maximum delay with the 400 ps input delay counted in, which
   leaves 600 ps inside for ``edge_tready`` and ``result_tvalid`` and 500 ps
   for ``fetch_arvalid``, and no hold check (constraints/spmv_engine.*.sdc).
-  Flat timing of the top on record reads +226.6 ps on it in func
-  (runs/top_eco_1.rst).
+  Flat timing of the first top routed by make read +226.6 ps on it in func
+  (runs/top_eco_1.rst). runs/top_fixes_1.rst gives no figure for this
+  path on the top on record.
 - Internal reset. ``clock_control`` takes ``rst_n`` through a two-register
   synchroniser on ``top_clk`` and one copy register in each unit and each
   partition link, so every unit takes its reset on the third edge after the
@@ -392,16 +416,17 @@ reset.
 - Power-up. The registers are unknown until the reset has reached them, so
   ``rst_n`` must stay low for at least eight ``clk`` cycles at power-up. The
   four-state reset simulation holds it low for eight and finds no unknown
-  control output on either level's synthesis of commit e48df41
-  (runs/top_repair_1.rst, and runs/reset_x_1.rst for the earlier ones). The
+  control output on either level's synthesis of the current RTL
+  (runs/top_fixes_1.rst, and runs/reset_x_1.rst for earlier netlists). The
   synchroniser moves only on ``top_clk``, and at power-up the root gates
   can hold the clock back until the ``test_mode`` synchroniser and the scan
   enable register have cleared, which takes one edge longer since the
-  change to ``clock_control``. The simulation has not been run since that
+  change to ``clock_control``. The simulation on record includes that
   change. A later reset may be one cycle long.
 - After release. The partitions clear their accumulators and visited stores,
   and in the four-state simulation ``ctl_ready`` is first high in cycle 128
-  and ``edge_tready`` in cycle 134 after release (runs/top_repair_1.rst).
+  (runs/top_repair_1.rst) and ``edge_tready`` in cycle 134 after release
+  (runs/top_fixes_1.rst).
   The bench holds ``edge_tready`` to edge 135 of doc/interface.rst,
   "Reset", in every reset run. The ingress then takes and discards every
   beat until a restart packet (opcode 0x05), so the controller must drain
@@ -439,15 +464,10 @@ is gated low by the internal scan enable outside shift.
      - runs/partition_route_6.rst
    * - top's own segment, top on record, each of 8
      - 1,239
-     - runs/top_eco_1.rst (``make targets-engine``)
-   * - whole chain, top on record
-     - 3,319 or 3,323, the sum of the two rows above; no scan shift
-       simulation has been run on this top
-     -
-   * - whole chain, tree-stage trial of an earlier top RTL, simulated
-     - 3,326 to 3,331 (4 x 527 in the partitions, 1,223 at the top), every
-       chain shifting exactly its length from four start states
-     - runs/scan_shift_1.rst
+     - runs/top_fixes_1.rst (``make targets-engine``)
+   * - whole chain, top on record, simulated on the final netlists
+     - 3,319 to 3,323, every chain shifting exactly its length
+     - runs/top_fixes_1.rst (``make scan-shift-engine``)
 
 A load or unload of the top on record therefore takes 3,323 frames,
 16,615 ``clk`` cycles or 16.6 us at 1.000 ns. The chains, with their order,
@@ -461,7 +481,7 @@ synchroniser (2), whose first stage may feed nothing but the second, and
 the registered ``test_mode`` in each of the top's 12 SRAM wrappers, which
 must hold in shift and capture (``scan_exclude`` in
 flow/spmv_engine/setup.tcl). The top on record passes sign-off's crossing
-check with the reset synchroniser out of the chains (runs/top_eco_1.rst).
+check with the reset synchroniser out of the chains (runs/top_fixes_1.rst).
 
 Protocol
 ~~~~~~~~
@@ -490,12 +510,16 @@ Protocol
    capture). A scan test leaves shifted data in every register, so
    ``rst_n`` must be asserted before functional use.
 
-In the RTL of the top on record the root gates open one edge before the
-scan enable register clears, so every group shifts at once when test mode
-is left with the register set, and likewise at power-up when it starts at 1.
+Before commit 5224e75 the root gates opened one edge before the scan enable
+register cleared, so every group shifted at once when test mode was left
+with the register set, and likewise at power-up when it started at 1.
 Gate-level simulation of the routed trial run I2 failed from one random
-start on that (runs/top_eco_1.rst). The RTL now holds the gates closed, and
-no layout carries it yet.
+start on that (runs/top_eco_1.rst). The top on record carries the RTL that
+holds the gates closed. The bench's ``test=test_mode`` leaves test mode with
+``scan_en`` high and fails on the earlier ``clock_control``
+(runs/mutants_4.rst). In the gate-level run of the top on record the same
+test fails on the partition's sweep check, armed in capture (see Open
+items), so the exit has not yet been shown on a final netlist.
 
 In test mode every SRAM and register-file wrapper returns the value of four
 scan flops, repeated 16 times, as read data instead of the macro's contents,
@@ -507,8 +531,10 @@ late for a parity tree, so the logic that drives the top's SRAM inputs is
 not observed by scan. The top's select is a register of ``test_mode`` in
 each wrapper, one cycle after the synchroniser. Scan therefore does not
 test the macros. The partition on record passes the scan shift simulation
-with no unknown capture bit (runs/partition_route_6.rst). The top's scan shift simulation on record is the tree-stage trial
-above, and the top on record has not been through it.
+with no unknown capture bit (runs/partition_route_6.rst). The top on record
+passes it on the final netlists of both levels, from twelve start states of
+the phase counter, scan enable and synchroniser, with no unknown capture bit
+(runs/top_fixes_1.rst).
 
 Hand-off views
 --------------
@@ -601,7 +627,7 @@ Open items
 ----------
 
 Each miss stands in signoff/pending with its figure and cause. The figures
-are from the top on record (runs/top_eco_1.rst) unless the row says
+are from the top on record (runs/top_fixes_1.rst) unless the row says
 otherwise.
 
 .. list-table::
@@ -610,55 +636,74 @@ otherwise.
    * - item
      - state
    * - ``spmv_engine:slack``
-     - shift hold -292.4 ps (SS), -222.3 ps (TT) and -180.3 ps (FF) at the
-       eight ``scan_in`` paths into partition 3, whose scan flops see the
-       clock about 330 ps after the arrival that the input delay counts from;
-       the routed database cannot take the delay cells, and the next build
-       repairs hold in the shift constraints at global route. Func and
-       capture setup pass once their SDCs hold partition 0's scan outputs
-       (-18.0 ps on those two scan hops before)
+     - shift hold -90.1 ps (SS), -86.7 ps (TT) and -86.9 ps (FF) at the
+       eight ``scan_in`` paths into partition 3 (-292.4 ps on
+       runs/top_eco_1.rst). The flow SDC of this top counted their hold
+       from partition 3's clock pin, while the shift mode counts from the
+       root gate's output, 126 ps earlier at the fast corner. The flow SDC
+       now counts from the gate output, which closed them at global route in
+       run A (+10.0 ps fast, +25.1 ps slow), and no layout carries it yet.
+       Setup -8.8 ps (SS) in func (6 endpoints) and capture (7) on
+       ``edge_tdata[135]`` into ``u_ingress/record_edge``, inside the 600 ps
+       that the port's input delay leaves. Setup -7.4 ps (SS) in shift from
+       the scan enable register into the top group's root gate enable, for
+       the reason given under Insertion delay
    * - ``spmv_engine:clocks``
-     - clock pin slew up to 60.6 ps at TT against 60 (6 of 9,942 pins, on one
-       leaf whose slew is set by its wire); port registers within 50 ps of
-       their mean
+     - port register skew 84.9 ps against 50 at ``scan_frame``; clock pin
+       slew 60.1 ps at TT against 60 on 3 of 9,942 pins, on one leaf in
+       ``u_gather``
    * - ``spmv_engine:electrical``
-     - 63 pins over the 320 ps slew limit at SS (worst 371.8 ps), 17 at TT
-       and FF (worst 325.4 ps), after the ECO took the count from 148; the
-       rest need larger cells or buffers at global route
+     - 37 pins over the 320 ps slew limit at every corner (worst 361.3 ps
+       SS, 387.0 ps FF), all on two ``u_gather`` nets that the last
+       incremental route lengthened after the slew repair at global route.
+       Threshold swaps cannot shorten a wire, so a repair after that route
+       or an ECO that can add buffers is needed (63 pins on
+       runs/top_eco_1.rst)
    * - ``spmv_engine:gatesim``
      - 23 of 24 items pass. ``test=test_mode`` fails from every start on
-       partition 0's sweep check, armed by a scan-loaded reset copy. The
-       check flags that arm after two reset edges answer it, and the root
-       gates held closed while the scan enable register is set answer the
-       all-groups shift seen on run I2. Both are in the RTL, and neither is
-       in a layout yet.
+       partition 0's sweep check. The partition's checks now arm only after
+       two reset edges and disarm at a shift pulse, but in capture the top's
+       scan-loaded reset copy holds the partition's ``rst_n`` low for a
+       whole frame of five edges, which arms them, and the scan-loaded top
+       registers then drive the partition against its protocol. Disarming
+       the checks while ``test_mode`` is high, tried on the same netlist and
+       not kept, moves the failure to partition 1's accumulator bank check
+       after test mode ends, so the checks' arming after a test is not
+       settled yet
    * - ``spmv_engine:drc``
      - tool: sign-off draws the register files inside the partitions as empty
        cells, so each supply via landing on their M4 bars breaks M4.W.3
-       (1,330 markers); ``make nested-drc-engine`` stands in and places all
-       1,330 on the bars of seven register files
+       (1,180 markers); ``make nested-drc-engine`` stands in and places all
+       1,180 on the bars of six register files
    * - ``spmv_engine:size``
      - 48,358 logic cells at the top's synthesis of the current RTL against
        the 45,000 that sign-off allows (runs/top_timing_6.rst)
    * - ``flat_timing``
-     - shift and capture pass at both corners (capture setup +5.1 ps slow,
-       hold +1.4 ps fast); func is not measured, because OpenSTA with the
-       stock libraries passes no clock through a root gate whose enable is
-       held by case analysis
+     - func is measured with the test mode copy left free, so that the
+       root gates pass a clock: setup -41.5 ps slow at ``edge_tdata[135]``
+       into ``u_ingress``, hold -1.8 ps fast at a partition link into
+       ``u_part0``. Capture setup -52.2 ps slow and hold -1.8 ps fast. Shift
+       setup -7.4 ps slow, hold +22.6 ps slow and +3.8 ps fast. Flat timing
+       counts the input ports from the mean clock arrival of both levels'
+       registers, so its input paths read later than sign-off's
    * - ``targets_engine``
-     - register spread within the top's group 89.4 ps against 80; skew
-       through the hierarchy 113.3 ps in capture against 100, and not
-       measured in func for the reason above
+     - register spread within the top's group 112.4 ps against 80; skew
+       through the hierarchy 150.1 ps in func and capture against 100. SLVT
+       share (3.1%), hold-buffer area (3.73%, 4,582 buffers) and chain
+       balance pass
    * - ``ir_125``
-     - not run on one consistent pair of final databases (see IR drop,
-       runs/ir_125_1.rst)
+     - the top's shift case not measured (see IR drop)
    * - ``targets_partition``
      - utilisation 56.4% against 53% plus or minus 2 points on the partition
        on record, because the outline goal holds the die at 10,050 um2 on the
        grown netlist (runs/partition_route_6.rst)
 
-Not run on the top on record: IR at 1.25 times, the scan shift simulation
-and the four-state reset of its final netlist (runs/top_eco_1.rst), nor the
-hand-off views. The installed detailed router reroutes every net
-after an incremental global route, so ECOs on a routed database are limited
-to threshold swaps, which leave every wire valid (runs/top_eco_1.rst).
+Not run on the top on record: the top's shift case of IR at 1.25 times and
+the hand-off views. Its sign-off run with ``--record`` gave FAIL on
+``levels``, because the partition's check RTL was changed for a trial while
+the run was going. With the RTL back at commit 008896a,
+``signoff run --only levels`` passes, so the verdict of the database is
+SIGNOFF OPEN. The installed
+detailed router reroutes every net after an incremental global route, so
+ECOs on a routed database are limited to threshold swaps, which leave every
+wire valid (runs/top_eco_1.rst).

@@ -78,6 +78,22 @@ Sign-off
      - 0
      - 0
 
+Own checks:
+
+.. code-block:: text
+
+   scan_shift balance: PASS chains 520 to 521 flops, longest 0.2% over shortest (limit 10%)
+   scan_shift capture: PASS 0 unknown capture bits in the unload (chains 0 to 7: 0, 0, 0, 0, 0, 0, 0, 0)
+   PASS skew within the stagger group: 67.9 ps over 4173 register clock pins, limit 80 ps
+   FAIL utilisation 56.4%, target 53% +- 2 points (5422 um2 of cells, taps and macros over a 9613 um2 core, fill and decap left out)
+   PASS SLVT share 7.0% of 29367 cells, limit 32%
+   PASS hold-buffer area 5.27% of cell area, limit under 8% (2908 buffers named hold<n> by hold repair)
+   PASS chain balance 0.2%, limit 10% (8 chains of 520 to 521 flops, (longest - shortest) / longest)
+   PASS scan_inputs: 8 scan inputs reach only the SI pins of 8 flops, each enabled by scan_en
+
+The timing views' clock files give the registers' mean arrival from the
+clock pin as 335.3 ps slow, 240.4 ps typical and 185.1 ps fast.
+
 The utilisation stays outside 53% plus or minus 2 points, as listed in
 ``signoff/pending``. The top has not yet been signed off against this
 partition.

@@ -34,6 +34,10 @@ Runs, in the main build on a new machine:
 Placement and tree
 ------------------
 
+Synthesis of the top gives 53,876 cells, 48,379 of them logic cells, and
+9,934 flops (48,358 logic cells before the ``clock_control`` change).
+
+
 .. code-block:: text
 
    worst slack max -43.0                                   (placement, ideal clocks)
@@ -250,6 +254,8 @@ Own checks on this pair of final databases
 .. code-block:: text
 
    scan_shift chain 0: PASS 3319 flops (4 x 520 in the partitions, 1239 at the top), inverted 1: every bit at scan_out after exactly the chain length, capture unloaded with every bit equal in the 4 random starts
+   scan_shift structure top: every one of 9912 scan flops is on exactly one chain
+   scan_shift balance: PASS chains 3319 to 3323 flops, longest 0.1% over shortest (limit 10%)
    scan_shift capture: PASS 0 unknown capture bits in the unload (chains 0 to 7: 0, 0, 0, 0, 0, 0, 0, 0)
    scan_shift engine: PASS
    reset_x engine: edge_tready first high in cycle 134 after release
@@ -294,3 +300,28 @@ shift case stopped in the power tool's VCD reader (``ir_power.tcl, 94
 stoll``): this machine's Verilator (5.046) writes the bench's real-valued
 period into the trace, so scripts/scan_shift.py now builds traced runs with
 ``--no-trace-params``, and the partition's shift case then passes.
+
+Hand-off views
+--------------
+
+The top's views were built from the final database by
+``make views-check-engine``, with ``-o`` on the final database, DEF, SPEF
+and GDS of both levels, so that make took them as they stand (the flow SDC
+had changed after the build, which would otherwise restart the top's back
+end). ``build/views/spmv_engine`` then holds the merged GDS, the abstract,
+the netlists with and without supplies, the timing views and SPEF of each
+corner and the SDC of each mode. The read-back check fails:
+
+.. code-block:: text
+
+   FAIL liberty slow output scan_frame clock to rise: view 1000.49 ps, layout 1014.42 ps
+   FAIL liberty slow output scan_out[0] clock to rise: view 1542.50 ps, layout 1555.44 ps
+   FAIL liberty fast output scan_frame clock to rise: view 521.12 ps, layout 541.79 ps
+   views_check spmv_engine: 100 passed, 54 failed
+
+Every failure is a clock-to-output arc of ``scan_frame`` or ``scan_out``,
+at each corner, with the view 7 to 21 ps earlier than the block's own
+timing. Both ports are driven from ``clock_control``'s registers on the
+ungated clock (``scan_frame`` itself, and the scan enable register that
+gates ``scan_out``); every other port's arcs, the abstract's pins and its
+obstructions pass. The cause is not traced yet.
