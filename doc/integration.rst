@@ -232,9 +232,9 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
      - 2.5%
      - 1.456% VDD, 1.186% VSS
      - runs/top_fixes_1.rst
-   * - top on record, shift at 1.25 times
+   * - top on record, shift at 1.25 times (41.47 mW)
      - 2.5%
-     - not measured
+     - 0.744% VDD, 0.368% VSS
      - runs/top_fixes_1.rst
    * - first routed pass of the top, pull at the workload (244.8 mW),
        sign-off
@@ -249,12 +249,8 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
 
 The two builds on record went through the 1.25-times check as one pair of
 final databases. In pull the worst figures of the two levels (1.456% and
-0.275%) add to 1.73%, within the 3%. The top's shift case was not measured,
-because its scan shift activity (``make scan-activity-engine``, a traced
-build of about an hour) had not been written when the check ran, so
-``ir_125`` stays listed in signoff/pending. The only figure for the top in
-shift at 1.25 times is that of the first routed pass, with an earlier
-partition. The top's figures leave the partition's own drop out. Sign-off's
+0.275%) add to 1.73%, and in shift (0.744% and 0.045%) to 0.79%, within
+the 3%, so ``make ir-125`` passes. The top's figures leave the partition's own drop out. Sign-off's
 figures use its own power, in which the macros draw more than their set
 power (flow/spmv_partition/pdn.tcl gives about 7.5 mW a register file). The
 1.25-times runs count them at 2.0 mW, so the two sets of figures are not in
@@ -595,9 +591,12 @@ Liberty view as text and fails on any line it cannot read. It compares:
   the session sees. The tolerance is 0.5 ps for constraints and 2.0 ps for
   table delays.
 
-No run record holds the views or a views check of either build on record,
-so the views that chip integration receives must be built and checked from
-the final databases first.
+Both builds on record have been through it. The partition's views pass
+all 101 items (runs/partition_route_6.rst). The top's pass 100 and fail 54,
+every failure a clock-to-output arc of ``scan_frame`` or ``scan_out`` at
+each corner, with the view 7 to 21 ps earlier than the block's own timing
+(runs/top_fixes_1.rst). Until that is traced, chip integration should take
+those two ports' output timing from the netlist and SPEF.
 
 Estimates
 ---------
@@ -691,15 +690,14 @@ otherwise.
        through the hierarchy 150.1 ps in func and capture against 100. SLVT
        share (3.1%), hold-buffer area (3.73%, 4,582 buffers) and chain
        balance pass
-   * - ``ir_125``
-     - the top's shift case not measured (see IR drop)
    * - ``targets_partition``
      - utilisation 56.4% against 53% plus or minus 2 points on the partition
        on record, because the outline goal holds the die at 10,050 um2 on the
        grown netlist (runs/partition_route_6.rst)
 
-Not run on the top on record: the top's shift case of IR at 1.25 times and
-the hand-off views. Its sign-off run with ``--record`` gave FAIL on
+The hand-off views of the top on record were built and read back, and its
+check fails on the clock-to-output arcs of ``scan_frame`` and ``scan_out``
+(``views_engine`` in signoff/pending, runs/top_fixes_1.rst). Its sign-off run with ``--record`` gave FAIL on
 ``levels``, because the partition's check RTL was changed for a trial while
 the run was going. With the RTL back at commit 008896a,
 ``signoff run --only levels`` passes, so the verdict of the database is

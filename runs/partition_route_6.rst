@@ -97,3 +97,16 @@ clock pin as 335.3 ps slow, 240.4 ps typical and 185.1 ps fast.
 The utilisation stays outside 53% plus or minus 2 points, as listed in
 ``signoff/pending``. The top has not yet been signed off against this
 partition.
+
+Hand-off views
+--------------
+
+``make views-check-partition``, with ``-o`` on the final database, DEF,
+SPEF and GDS, so that make took them as they stand after a later edit of
+the partition's check RTL had been reverted, collects the views into
+``build/views/spmv_partition`` and reads them back:
+
+.. code-block:: text
+
+   PASS liberty fast arc types: compared setup, hold, clock to output and through arcs; left out max_clock_tree_path min_clock_tree_path
+   views_check spmv_partition: 101 passed, 0 failed

@@ -295,7 +295,16 @@ registers, so its input paths read later than sign-off's.
    FAIL spmv_engine shift VDD: not measured, no scan shift VCD of spmv_engine: run the scan shift simulation first (build/ownchecks/scan_shift/engine/shift.vcd)
 
 The top's shift activity comes from ``make scan-activity-engine``, a traced
-build of about an hour, which had not finished. The partition's first
+build, which had not finished then. Once it had (25 min), the check ran
+again on the same pair and passed every case:
+
+.. code-block:: text
+
+   PASS spmv_engine shift VDD: worst static drop 4.69 mV, 0.744% of 0.63 V against the share of 2.5% at 1.25 times, 41.47 mW, fed from bumps
+   PASS spmv_engine shift VSS: worst static drop 2.32 mV, 0.368% of 0.63 V against the share of 2.5% at 1.25 times, 41.47 mW, fed from bumps
+   IR 1.25 PASS, see build/ownchecks/ir_125/report.txt
+
+The partition's first
 shift case stopped in the power tool's VCD reader (``ir_power.tcl, 94
 stoll``): this machine's Verilator (5.046) writes the bench's real-valued
 period into the trace, so scripts/scan_shift.py now builds traced runs with

@@ -45,7 +45,7 @@ Each row names the run record or table under `runs/` that it comes from.
 | SLVT at most 32% of cells | partition 7.0%; top 3.1% routed | `make targets-partition`, `make targets-engine` (`runs/top_fixes_1.rst`) |
 | scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, no unknown bit (`runs/partition_route_6.rst`); top chains of 3,319 to 3,323 flops, no unknown bit, from twelve start states on the final netlists | `make scan-shift-partition`, `make scan-shift-engine` (`runs/top_fixes_1.rst`) |
 | four-state reset: no unknown control output | both levels pass on the current synthesis (`edge_tready` first high 134 cycles after release) | `make reset-x` (`runs/top_fixes_1.rst`) |
-| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | 0.24% and 0.20% (partition_route_3's partition); top 1.24% and 1.54% on the top on record | `runs/ir_125_1.rst` |
+| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | partition 0.275% (pull), 0.045% (shift); top 1.456% (pull), 0.744% (shift), on the final pair | `make ir-125` (`runs/top_fixes_1.rst`) |
 | top timing at 1 GHz | routed by make, after the ECO: setup -8.8 ps (func and capture, SS), -7.4 ps (shift, SS); shift hold -90.1 ps (SS) at 8 scan inputs | `runs/top_fixes_1.rst`, `runs/signoff.csv` |
 
 ## What is closed and what is open
@@ -74,7 +74,6 @@ Open, each with its figure in `signoff/pending`:
   checks arm on a scan-loaded reset copy in capture.
 - Top size: 48,379 logic cells against the 45,000 that sign-off allows. No
   function is cut to meet it.
-- IR at 1.25 times on the final pair: see `signoff/pending`.
 - Partition utilisation (56.4%) and the outline goal cannot both hold.
 - ECOs on the routed top are threshold swaps only (flow/eco.tcl), because
   the installed router has not yet taken a routed database back
