@@ -314,6 +314,15 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 
      - spread 139.8 ps (first route), 131.6 ps (global route)
+   * - top_fixes_1, run B
+     - top, the same placement, clock_control's enable registers on the root gates' clock net (scratch)
+     - tree, stopped
+     - -12.6
+     - -12.6
+     - -280.9, hold repair stopped at 10,691 endpoints
+     - 
+     - 
+     - 
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and

@@ -30,6 +30,9 @@ Runs, in the main build on a new machine:
   route in a scratch copy of the flow, with the SRAM attach of the top on
   record (least error, 1 ps a um) and the flow SDC's scan input hold
   counted from partition 3's root gate output.
+- Run B, later: the same placement through the tree in a scratch copy of
+  the flow at commit 4576753, with three of ``clock_control``'s ungated
+  registers moved onto the root gates' clock net (see Causes left).
 
 Placement and tree
 ------------------
@@ -212,9 +215,25 @@ Causes left
   ungated clock (phase counter, scan enable register, withheld-frame flag,
   ``scan_frame``) are balanced by the tree with the top's registers, about
   860 ps from the port, while the five root gates whose enables they drive
-  see the clock at about 100 ps. A fix has to hang those registers on the
-  tree ahead of the root gates without breaking the hold of their other
-  loads, and is not made yet.
+  see the clock at about 100 ps. Run B, a scratch tree stage on the same
+  placement, moved the phase counter, the withheld-frame flag and the scan
+  enable register onto the root gates' own clock net after the tree
+  (``clknet_1_1__leaf_clk``, 177 ps). Setup at the tree went from -15.7 to
+  -12.6 ps, but hold repair found 10,691 endpoints and stopped:
+
+  .. code-block:: text
+
+     [INFO RSZ-0046] Found 10691 endpoints with hold violations.
+     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+     STAGE cts hold wns fast -280.9 ps
+
+  The scan enable register drives every SE pin under a multicycle whose
+  hold stays on the launch edge, so launched 680 ps early it misses hold at
+  all of them, and ``scan_frame`` (phase counter into the frame marker)
+  misses by 280.9 ps. Run B was stopped at the tree. The gate enables need
+  registers of their own on the early clock, apart from the scan enable that
+  the chains see, which is an RTL change of ``clock_control`` for the next
+  build.
 - Func and capture setup: the edge stream's input path from
   ``edge_tdata[135]`` into ``u_ingress/record_edge`` misses by 8.8 ps
   inside the 600 ps that the port's 400 ps input delay leaves.
