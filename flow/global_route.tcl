@@ -85,6 +85,19 @@ if {[info exists repair_rounds] && $repair_rounds > 1} {
     repair_and_reroute
     global_route -end_incremental -congestion_report_file $reports/congestion_second.rpt
 }
+
+# LAST SLEW REPAIR
+# The incremental route after the repair lengthens some of the nets that it
+# reroutes. On the top two u_gather nets then broke the slew limit at 37
+# pins (runs/top_fixes_1.rst), so slew and load are repaired once more on
+# the routed estimate, and the nets that changed are rerouted.
+if {[info exists slew_margin]} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+}
 check_legal_placement
 global_connect
 check_supply_pins

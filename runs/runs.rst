@@ -314,6 +314,15 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 
      - spread 139.8 ps (first route), 131.6 ps (global route)
+   * - top_fixes_1, run C
+     - top, this build's tree, flow of 2009796 with a last slew repair at global route (scratch)
+     - global route
+     - -21.3
+     - -128.4
+     - -0.6; shift hold at the scan inputs passes
+     - 0
+     - 
+     - spread 99.0 ps; no pin over the slew limit at the slow corner
    * - top_fixes_1, run B
      - top, the same placement, clock_control's enable registers on the root gates' clock net (scratch)
      - tree, stopped

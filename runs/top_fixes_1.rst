@@ -30,6 +30,10 @@ Runs, in the main build on a new machine:
   route in a scratch copy of the flow, with the SRAM attach of the top on
   record (least error, 1 ps a um) and the flow SDC's scan input hold
   counted from partition 3's root gate output.
+- Run C, last: this build's tree database through global route in a
+  scratch copy of the flow at commit 2009796 (flow SDC counting the scan
+  inputs from the root gate output) with one more slew repair after the
+  last incremental route, then the mode timing one corner a session.
 - Run B, later: the same placement through the tree in a scratch copy of
   the flow at commit 4576753, with three of ``clock_control``'s ungated
   registers moved onto the root gates' clock net (see Causes left).
@@ -353,3 +357,46 @@ timing. Both ports are driven from ``clock_control``'s registers on the
 ungated clock (``scan_frame`` itself, and the scan enable register that
 gates ``scan_out``); every other port's arcs, the abstract's pins and its
 obstructions pass. The cause is not traced yet.
+
+Run C: last slew repair at global route
+---------------------------------------
+
+flow/global_route.tcl now repairs slew and load once more on the routed
+estimate after the last incremental route, and reroutes the nets that
+changed. On this build's tree database, with the flow SDC of commit
+2009796:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 8 slew violations.
+   STAGE global_route setup wns slow -21.3 ps
+   STAGE global_route hold wns fast -0.6 ps
+   STAGE global_route register clock slow 762.7 to 861.7 ps, spread 99.0 ps
+   MODE global_route func slow setup -21.3 ps (13 endpoints) hold 8.8 ps (0 endpoints)
+   MODE global_route func fast setup 220.8 ps (0 endpoints) hold -0.6 ps (1 endpoints)
+   MODE global_route shift slow setup -99.7 ps (4 endpoints) hold 8.8 ps (0 endpoints)
+   MODE global_route shift fast setup 150.6 ps (0 endpoints) hold -0.6 ps (1 endpoints)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route, one corner a session
+     - this build
+     - run C
+   * - pins over the slew limit, func, slow
+     - 37
+     - 0
+   * - shift hold at partition 3's scan inputs, fast (ps)
+     - -60.0
+     - passes (worst shift hold -0.6 ps, ``u_ingress/edge_base[1]`` into
+       ``u_fetch/pull_address[1]``)
+   * - func setup, slow (ps)
+     - -9.0
+     - -21.3 (an SRAM read into ``u_gather/lane_zero[0]``)
+   * - shift setup, slow (ps)
+     - -91.7
+     - -99.7 (``rst_n`` into ``u_ingress/edge_ready``)
+
+Run C was not routed. The shift setup miss of ``rst_n`` is the class of
+``clock_control``'s late registers above, since ``rst_n`` counts from them
+in shift.

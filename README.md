@@ -69,9 +69,13 @@ Open, each with its figure in `signoff/pending`:
 - Clock tree: register spread 112.4 ps and skew through the hierarchy
   150.1 ps against 80 and 100, clock pin slew 60.1 ps against 60.
 - Slew: 37 pins on two `u_gather` nets lengthened by the last incremental
-  route after the slew repair.
+  route after the slew repair. A last slew repair after that route is now
+  in the flow and left none at global route in run C, not yet routed.
 - Gate-level simulation in test mode: the partition's simulation-only
   checks arm on a scan-loaded reset copy in capture.
+- Top hand-off views: built and read back, but 54 clock-to-output arcs of
+  `scan_frame` and `scan_out` differ from the top's own timing by 7 to
+  21 ps (`views_engine`).
 - Top size: 48,379 logic cells against the 45,000 that sign-off allows. No
   function is cut to meet it.
 - Partition utilisation (56.4%) and the outline goal cannot both hold.
