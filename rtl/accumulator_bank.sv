@@ -207,17 +207,18 @@ module accumulator_bank (
   assign retired = modify_update;
 
   // SWEEP AND UPDATE EXCLUSION
-  // The checks arm once rst_n has been low on two edges in a row, a full
-  // reset rather than one scan-loaded reset copy reading low, and disarm at
-  // a shift pulse, after which the state is whatever the chains loaded.
+  // The checks arm once rst_n has been low on two edges in a row outside
+  // test mode, and disarm at a shift pulse, after which the state is
+  // whatever the chains loaded. In test mode the top's reset copy moves only
+  // on the top's own pulses, so one scan-loaded low can span several edges.
   logic reset_low = 1'b0;
   logic reset_applied = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_low <= !rst_n;
+    reset_low <= !rst_n && !test_mode;
     if (scan_shift) begin
       reset_applied <= 1'b0;
-    end else if (!rst_n && reset_low) begin
+    end else if (!rst_n && !test_mode && reset_low) begin
       reset_applied <= 1'b1;
     end
   end

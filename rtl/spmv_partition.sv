@@ -117,6 +117,7 @@ module spmv_partition #(
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .test_mode  (test_mode),
       .scan_shift (scan_shift),
       .in_valid  (arriving),
       .in_data   ({lane_item[1], lane_item[0]}),

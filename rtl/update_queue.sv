@@ -5,6 +5,7 @@ module update_queue #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,   // check arming only
   input  logic               scan_shift,  // disarms the check only
   input  logic [1:0]         in_valid,
   input  logic [2*WIDTH-1:0] in_data,     // lane 0 in the low half
@@ -94,17 +95,18 @@ module update_queue #(
   end
 
   // OVERFLOW CHECK
-  // The checks arm once rst_n has been low on two edges in a row, a full
-  // reset rather than one scan-loaded reset copy reading low, and disarm at
-  // a shift pulse, after which the state is whatever the chains loaded.
+  // The checks arm once rst_n has been low on two edges in a row outside
+  // test mode, and disarm at a shift pulse, after which the state is
+  // whatever the chains loaded. In test mode the top's reset copy moves only
+  // on the top's own pulses, so one scan-loaded low can span several edges.
   logic reset_low = 1'b0;
   logic reset_applied = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_low <= !rst_n;
+    reset_low <= !rst_n && !test_mode;
     if (scan_shift) begin
       reset_applied <= 1'b0;
-    end else if (!rst_n && reset_low) begin
+    end else if (!rst_n && !test_mode && reset_low) begin
       reset_applied <= 1'b1;
     end
   end
