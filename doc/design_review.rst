@@ -197,11 +197,10 @@ the test named with it passes on the current RTL unless it says otherwise.
        it once with ``scan_en`` high. That exit fails on the
        ``clock_control`` before commit 5224e75, whose root gates opened
        while the register was still set (runs/mutants_4.rst). Sign-off
-       ``gatesim`` runs it from all ones as well. On the top on record 23
-       of its 24 items pass, but ``test=test_mode`` fails from
-       every start on partition 0's sweep check, which the top's scan-loaded
-       reset copy arms in capture (runs/top_fixes_1.rst, signoff/pending),
-       so the exit is not yet shown at gate level
+       ``gatesim`` runs it from all ones as well. On the netlist of
+       runs/top_fixes_1.rst all 24 items pass from every start once the
+       partition's checks arm only on edges outside test mode; before that
+       a scan-loaded reset copy armed them (runs/top_fixes_2.rst)
    * - P2
      - In push mode two queued vertices whose edge lists share a beat had that
        beat's edges applied twice.

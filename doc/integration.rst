@@ -513,9 +513,10 @@ Gate-level simulation of the routed trial run I2 failed from one random
 start on that (runs/top_eco_1.rst). The top on record carries the RTL that
 holds the gates closed. The bench's ``test=test_mode`` leaves test mode with
 ``scan_en`` high and fails on the earlier ``clock_control``
-(runs/mutants_4.rst). In the gate-level run of the top on record the same
-test fails on the partition's sweep check, armed in capture (see Open
-items), so the exit has not yet been shown on a final netlist.
+(runs/mutants_4.rst). Gate-level simulation of the final netlist of
+runs/top_fixes_1.rst passes that test from three random starts and from all
+ones, with the partition's checks arming only on edges outside test mode
+(runs/top_fixes_2.rst).
 
 In test mode every SRAM and register-file wrapper returns the value of four
 scan flops, repeated 16 times, as read data instead of the macro's contents,
@@ -595,8 +596,11 @@ Both builds on record have been through it. The partition's views pass
 all 101 items (runs/partition_route_6.rst). The top's pass 100 and fail 54,
 every failure a clock-to-output arc of ``scan_frame`` or ``scan_out`` at
 each corner, with the view 7 to 21 ps earlier than the block's own timing
-(runs/top_fixes_1.rst). Until that is traced, chip integration should take
-those two ports' output timing from the netlist and SPEF.
+(runs/top_fixes_1.rst). Those nine ports have their pins at the channel
+mouths, where no cell may stand, so their buffers drive about 125 um of
+wire to the pins, and ``write_timing_model`` loses the delay that an
+external load adds along that wire (runs/top_fixes_2.rst). Chip integration
+should take those ports' output timing from the netlist and SPEF.
 
 Estimates
 ---------
@@ -658,17 +662,6 @@ otherwise.
        Threshold swaps cannot shorten a wire, so a repair after that route
        or an ECO that can add buffers is needed (63 pins on
        runs/top_eco_1.rst)
-   * - ``spmv_engine:gatesim``
-     - 23 of 24 items pass. ``test=test_mode`` fails from every start on
-       partition 0's sweep check. The partition's checks now arm only after
-       two reset edges and disarm at a shift pulse, but in capture the top's
-       scan-loaded reset copy holds the partition's ``rst_n`` low for a
-       whole frame of five edges, which arms them, and the scan-loaded top
-       registers then drive the partition against its protocol. Disarming
-       the checks while ``test_mode`` is high, tried on the same netlist and
-       not kept, moves the failure to partition 1's accumulator bank check
-       after test mode ends, so the checks' arming after a test is not
-       settled yet
    * - ``spmv_engine:drc``
      - tool: sign-off draws the register files inside the partitions as empty
        cells, so each supply via landing on their M4 bars breaks M4.W.3

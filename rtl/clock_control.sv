@@ -74,6 +74,37 @@ module clock_control (
     end
   end
 
+  // GATE ENABLE REGISTERS
+  // Copies of the phase counter, the scan enable register and the withheld
+  // frame flag that feed only the root gates' enables. The flow clocks them
+  // from a root gate's own clock net, about 700 ps ahead of the register
+  // tree, so that the enables have the whole cycle. The originals stay on the
+  // tree with the registers that they feed, since the scan enable's
+  // multicycle hold counts from the same edge as the flops' SE pins.
+  (* keep *) logic [2:0] gate_phase;
+  (* keep *) logic       gate_scan_enable;
+  (* keep *) logic       gate_withheld;
+  logic [2:0] gate_phase_next;
+
+  always_comb begin
+    if (!test_mode_q || gate_phase >= 3'd4) begin
+      gate_phase_next = 3'd0;
+    end else begin
+      gate_phase_next = gate_phase + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gate_phase <= gate_phase_next;
+    if (!test_mode_q) begin
+      gate_scan_enable <= 1'b0;
+      gate_withheld <= 1'b0;
+    end else if (gate_phase_next == 3'd4) begin
+      gate_scan_enable <= scan_en;
+      gate_withheld <= (scan_en != gate_scan_enable);
+    end
+  end
+
   // GROUP ENABLES
   // Bit 0 is the top's group, bit k+1 partition k's.
   logic [4:0] group_enable;
@@ -84,12 +115,12 @@ module clock_control (
   // mode and the groups never shift together.
   always_comb begin
     if (!test_mode_q) begin
-      group_enable = scan_enable_q ? 5'b00000 : 5'b11111;
-    end else if (frame_withheld) begin
+      group_enable = gate_scan_enable ? 5'b00000 : 5'b11111;
+    end else if (gate_withheld) begin
       group_enable = 5'b00000;
-    end else if (scan_enable_q) begin
-      group_enable = 5'b00001 << phase_next;
-    end else if (phase_next <= 3'd1) begin
+    end else if (gate_scan_enable) begin
+      group_enable = 5'b00001 << gate_phase_next;
+    end else if (gate_phase_next <= 3'd1) begin
       group_enable = 5'b11111;
     end else begin
       group_enable = 5'b00000;
@@ -138,6 +169,19 @@ module clock_control (
   always_ff @(posedge clk) begin
     if ($past(test_mode_q)) begin
       scan_frame_edge: assert ((scan_frame != $past(scan_frame)) == (phase == 3'd0));
+    end
+  end
+
+  // The gate enable registers take the same next state as the originals, so
+  // they agree from the first edge that sees test_mode_q low, at power-up
+  // too. The shift SDC's multicycles on the root gate enables rest on this.
+  logic copies_aligned = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!test_mode_q) copies_aligned <= 1'b1;
+    if (copies_aligned) begin
+      gate_copies: assert (gate_phase == phase && gate_scan_enable == scan_enable_q
+                           && gate_withheld == frame_withheld);
     end
   end
 

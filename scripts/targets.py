@@ -35,6 +35,9 @@ ARRIVAL = re.compile(r"^pin (\S+) (\S+) (-?[0-9.]+)$")
 MACRO_PIN = re.compile(r"^macro (\S+) (\S+)$")
 FLAT_HEADER = re.compile(r"^(mode|corner|parasitics) (.+)$")
 PARTITION_PIN = re.compile(r"^(u_part[0-3])/")
+# clock_control's registers on the ungated core clock run while the groups
+# shift and belong to no stagger group.
+UNGATED_PIN = re.compile(r"^u_clock_control/(phase|u_test_mode_sync/|scan_enable_q|frame_withheld|scan_frame|gate_)")
 
 # Skew through the hierarchy reads flat timing's files, not the database.
 NO_DATABASE = {"hierarchy_skew"}
@@ -161,8 +164,10 @@ def check_group_skew(args, block, limits):
 
     # The register files are clocked ahead of the registers on purpose, so
     # they are not part of the group.
-    group = [(pin, arrival) for pin, master, arrival in arrivals if FLAVOUR.search(master)]
-    left_out = len(arrivals) - len(group)
+    group = [(pin, arrival) for pin, master, arrival in arrivals
+             if FLAVOUR.search(master) and not UNGATED_PIN.match(pin)]
+    ungated = sum(1 for pin, master, arrival in arrivals if FLAVOUR.search(master) and UNGATED_PIN.match(pin))
+    left_out = len(arrivals) - len(group) - ungated
     if not group:
         unmeasured(target, f"no register clock pins in {report}")
         return
@@ -172,7 +177,8 @@ def check_group_skew(args, block, limits):
     result(spread <= limits["group_skew_ps"],
            f"{target}: {spread:.1f} ps over {len(group)} register clock pins, limit {limits['group_skew_ps']:.0f} ps "
            f"(corner {corner}, propagated, parasitics {parasitics}; earliest {early[1]:.1f} ps at {early[0]}, "
-           f"latest {late[1]:.1f} ps at {late[0]}; {left_out} macro and partition clock pins left out)")
+           f"latest {late[1]:.1f} ps at {late[0]}; {left_out} macro and partition clock pins and {ungated} registers "
+           f"on the ungated clock left out)")
 
 
 def read_flat_arrivals(path, mode):
@@ -221,9 +227,12 @@ def check_hierarchy_skew(args, block, limits):
 
         top = []
         instances = {name: [] for name in PARTITIONS}
+        ungated = 0
         for pin, arrival in arrivals:
             match = PARTITION_PIN.match(pin)
-            if match:
+            if UNGATED_PIN.match(pin):
+                ungated += 1
+            elif match:
                 instances[match.group(1)].append(arrival)
             else:
                 top.append(arrival)
@@ -245,7 +254,7 @@ def check_hierarchy_skew(args, block, limits):
                f"parasitics {parasitics}; top {len(top)} register clock pins, mean {sum(top) / len(top):.1f} ps, "
                f"{min(top):.1f} to {max(top):.1f} ps; partitions {len(partition)}, "
                f"mean {sum(partition) / len(partition):.1f} ps, {min(partition):.1f} to {max(partition):.1f} ps "
-               f"({means}); macro clock pins left out: {counts})")
+               f"({means}); macro clock pins left out: {counts}; {ungated} registers on the ungated clock left out)")
 
 
 # UTILISATION

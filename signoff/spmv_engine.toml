@@ -68,6 +68,11 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# REGISTERS CLOCKED APART
+[[timing.offset]]
+name = ["u_clock_control/gate_*"]
+reason = "copies of the phase counter, scan enable register and withheld-frame flag that feed only the root clock gates' enables; the flow clocks them from a root gate's clock net, about 700 ps ahead of the register tree, so that the enables have the whole cycle. gate_scan_enable samples scan_en, whose paths are multicycles of five cycles in shift and held by case analysis in func and capture; the assertion gate_copies in clock_control holds them equal to the originals"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]

@@ -61,6 +61,9 @@ proc report_stage {stage} {
     lassign [register_clock_spread] early late
     lappend lines [format "register clock slow %.1f to %.1f ps, spread %.1f ps" $early $late [expr {$late - $early}]]
     lappend lines [format "register clock mean slow %.1f ps" [mean_register_arrival]]
+    if {[info exists ::partition_master] && [info exists ::env(PARTITION_CLOCK)]} {
+        lappend lines [format "partition register clock mean slow %.1f ps" [partition_register_arrival]]
+    }
     set handle [open $reports/${stage}_summary.rpt w]
     foreach line $lines {
         puts "STAGE $stage $line"
@@ -71,6 +74,28 @@ proc report_stage {stage} {
     tee -file $reports/${stage}_summary.rpt -append {report_clock_skew -scenes slow -digits 1}
     tee -file $reports/${stage}_summary.rpt -append {report_clock_skew -scenes fast -digits 1}
     report_clock_wires $stage $reports/${stage}_clock_wires.rpt
+}
+
+# The partitions' registers: each partition's clock pin plus the mean
+# insertion of its slow timing view's clock file, averaged over the copies.
+proc partition_register_arrival {} {
+    set handle [open $::env(PARTITION_CLOCK)]
+    set line [read $handle]
+    close $handle
+    if {![regexp {register clock mean slow ([0-9.]+) ps} $line -> insertion]} {
+        stage_failed "no slow mean clock arrival in $::env(PARTITION_CLOCK)"
+    }
+    set total 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition_master} continue
+        set total [expr {$total + [late_arrival [$inst getName]/$::partition_clock_pin]}]
+        incr count
+    }
+    if {$count == 0} {
+        stage_failed "no $::partition_master instance"
+    }
+    return [expr {$total / $count + $insertion}]
 }
 
 # Placed instances on clock nets: the tree's buffers and gates, and the
@@ -174,11 +199,26 @@ proc is_macro_pin {pin} {
     return [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
 }
 
+# Registers on the ungated core clock belong to no stagger group, so the
+# group figures leave them out (a level lists them in ungated_registers).
+proc is_ungated_register_pin {pin} {
+    if {![info exists ::ungated_registers]} {
+        return 0
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    foreach pattern $::ungated_registers {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc mean_register_arrival {} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock_pins] {
-        if {[is_macro_pin $pin]} continue
+        if {[is_macro_pin $pin] || [is_ungated_register_pin $pin]} continue
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
         incr count
     }
@@ -529,12 +569,13 @@ proc hang_lockups {pattern lead window reach} {
     }
 }
 
-# Late arrival spread over the registers (clock gates and macros aside).
+# Late arrival spread over the registers (clock gates, macros and ungated
+# registers aside).
 proc register_clock_spread {} {
     set early ""
     set late ""
     foreach pin [all_registers -clock_pins] {
-        if {[is_macro_pin $pin]} continue
+        if {[is_macro_pin $pin] || [is_ungated_register_pin $pin]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$early eq "" || $arrival < $early} { set early $arrival }
         if {$late eq "" || $arrival > $late} { set late $arrival }

@@ -13,6 +13,14 @@ set clock_insertion_balance 1
 set clock_gate_window 25           ;# ps ahead of the registers' mean, slow corner
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set root_gates {u_clock_control/*}
+set gate_enable_registers {u_clock_control/gate_*}
+set gate_enable_register_count 5
+set scan_enable_register {u_clock_control/scan_enable_q*}
+set scan_frame_register {u_clock_control/scan_frame*}
+set scan_frame_reach 80            ;# um
+set scan_frame_window 15           ;# ps, slow corner, early side of the aim
+set ungated_registers {u_clock_control/phase* u_clock_control/u_test_mode_sync/* u_clock_control/scan_enable_q*
+    u_clock_control/frame_withheld* u_clock_control/scan_frame* u_clock_control/gate_*}
 
 # LEAVES
 # Leaf drivers ahead of the late end of the register arrivals are delayed

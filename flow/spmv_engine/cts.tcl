@@ -294,6 +294,93 @@ foreach {inst pin net} $detached {
 }
 puts "CLOCK $added delay buffers ahead of early SRAM clocks"
 
+# ROOT GATE ENABLE REGISTERS
+# The registers that feed only the root gates' enables come off the register
+# tree and onto the clock net of the latest root gate, about 700 ps earlier,
+# so that the enables have the whole cycle and hold nowhere counts from a
+# gate that is clocked after them.
+set gate_clock_pin ""
+set gate_clock_arrival -1e9
+foreach gate [concat [list $top_gate] [dict values $partition_gates]] {
+    set arrival [late_arrival [$gate getName]/CLK]
+    if {$arrival > $gate_clock_arrival} {
+        set gate_clock_pin [$gate findITerm CLK]
+        set gate_clock_arrival $arrival
+    }
+}
+set gate_clock_net [$gate_clock_pin getNet]
+set moved {}
+foreach inst [$block getInsts] {
+    if {![string match $gate_enable_registers [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $gate_clock_net
+    lappend moved [$inst getName]
+    # A tree buffer left without a load goes, with any buffer that fed it alone.
+    while {[llength [$old_net getITerms]] == 1} {
+        set driver [lindex [$old_net getITerms] 0]
+        set buffer [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} break
+        set input_net [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+        set old_net $input_net
+    }
+}
+if {[llength $moved] != $gate_enable_register_count} {
+    stage_failed "expected $gate_enable_register_count root gate enable registers, found [llength $moved]"
+}
+estimate_parasitics -placement
+puts [format "CLOCK %d root gate enable registers on %s, clock at %.1f ps" [llength $moved] \
+    [$gate_clock_net getName] [late_arrival [lindex $moved 0]/CLK]]
+
+# SCAN FRAME REGISTER
+# scan_frame's register is a port register of two groups: of all port
+# registers in func, whose mean is about 120 ps ahead of the ungated leaf,
+# and of clk's three in shift, where the scan enable register stays on that
+# leaf. It is hung on the ungated clock net that comes nearest the middle of
+# the two, so that it is within the port skew limit of both means.
+lassign [port_register_arrival] port_registers port_mean
+set scan_enable_arrival [late_arrival [get_full_name [get_pins -of_objects [get_cells $scan_enable_register] -filter "name == CLK"]]]
+set frame_target [expr {($port_mean + $scan_enable_arrival) / 2.0}]
+set frame_register [$block findInst [get_full_name [get_cells $scan_frame_register]]]
+set frame_pin [$frame_register findITerm CLK]
+lassign [$frame_pin getAvgXY] found frame_x frame_y
+set best ""
+foreach output [clock_tree_drivers clk] {
+    set driver [$output getInst]
+    set arrival [late_arrival [$driver getName]/Y]
+    lassign [$output getAvgXY] found driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $frame_x) + abs($driver_y - $frame_y)}]]
+    if {$distance > $scan_frame_reach} continue
+    set score [expr {abs($arrival - $frame_target) + 0.5 * $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score [$output getNet] $arrival $distance]
+    }
+}
+if {$best eq ""} {
+    stage_failed "no ungated clock net within $scan_frame_reach um of [$frame_register getName]"
+}
+lassign $best score frame_net net_arrival distance
+set old_net [$frame_pin getNet]
+if {$old_net ne $frame_net} {
+    $frame_pin disconnect
+    $frame_pin connect $frame_net
+}
+estimate_parasitics -placement
+
+# The ungated leaf is the latest net of that clock, and the group balance
+# can move the port registers past it, so delay buffers make up the rest.
+for {set step 0} {$step < $group_delay_limit} {incr step} {
+    if {[late_arrival [$frame_register getName]/CLK] >= $frame_target - $scan_frame_window} break
+    delay_clock_pin $frame_pin $group_delay_buffer frame_delay$step
+    estimate_parasitics -placement
+}
+puts [format "CLOCK %s on %s at %.1f ps (%.1f um away), aim %.1f ps between the port registers' mean %.1f ps and the scan enable register's %.1f ps" \
+    [$frame_register getName] [$frame_net getName] [late_arrival [$frame_register getName]/CLK] $distance \
+    $frame_target $port_mean $scan_enable_arrival]
+
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree

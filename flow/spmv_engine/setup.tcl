@@ -14,12 +14,13 @@ set lockup_cell DLLx1_ASAP7_75t_R
 set scan_enable scan_enable
 set scan_clock top_clk
 # The phase counter, the test_mode synchroniser, the scan enable register,
-# the withheld-frame flag and scan_frame run on the core clock while the
+# the withheld-frame flag, their copies for the root gates and scan_frame
+# run on the core clock while the
 # groups shift, so they stay out of the chains. So does the reset
 # synchroniser, whose first stage may feed nothing but the second. The root
 # gates take no test enable. Each SRAM wrapper's registered test_mode
 # must hold in shift and capture, so it stays out too.
-set scan_exclude {u_clock_control/phase* u_clock_control/u_test_mode_sync/* u_clock_control/u_reset_sync/* u_clock_control/scan_enable_q* u_clock_control/frame_withheld* u_clock_control/scan_frame* u_clock_control/*/u_icg *test_select*}
+set scan_exclude {u_clock_control/phase* u_clock_control/u_test_mode_sync/* u_clock_control/u_reset_sync/* u_clock_control/scan_enable_q* u_clock_control/frame_withheld* u_clock_control/scan_frame* u_clock_control/gate_* u_clock_control/*/u_icg *test_select*}
 set scan_no_end {}
 # The top's segment of chain k starts at partition 0's scan_out[k].
 set scan_source {u_part0/scan_out[%d]}
