@@ -172,3 +172,48 @@ net ``clknet_4_2__leaf_top_clk_regs`` spans a 112 um box, its far leaf
 buffers reach 851 ps against 750 ps at its driver, and the gather banks 0
 and 1 near them hang on those leaves (908 to 918 ps against an aim of
 821 ps), which is what the SRAM read paths into ``lane_zero`` pay for.
+
+Tree options at the tree stage (runs D0 to D2)
+----------------------------------------------
+
+From run D's placement, the tree stage of the committed flow (no group
+offset) was run three times in scratch folders at three threads, against the
+partition views of runs/partition_route_6.rst: D0 as committed, D1 with
+``clock_tree_synthesis -distance_between_buffers 50``, D2 with
+``-balance_levels``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, placement estimates, slow
+     - D0
+     - D1
+     - D2
+   * - register spread after the tree (ps)
+     - 81.7
+     - 56.2
+     - 81.7
+   * - setup after repair (ps)
+     - -7.2
+     - +2.6
+     - -7.2
+   * - hold after repair, fast (ps)
+     - +8.2
+     - +8.4
+     - +8.2
+   * - register spread after repair (ps)
+     - 82.2
+     - 55.7
+     - 82.2
+   * - hold buffers
+     - 1,861
+     - 2,441
+     - as D0
+
+D2 came out identical to D0, so ``-balance_levels`` does nothing here. D1
+takes the spread down by a third, at 580 more hold buffers, and the flow now
+uses it. It has not been judged at global route. In D0 the ``scan_frame``
+register lands at 818.2 ps, 17.7 ps after the port registers' mean of
+800.5 ps and 0.6 ps from the scan enable register, inside both port groups'
+limit. The gather banks 0 and 1 still hang 95 ps (D0) and 45 ps (D1) after
+their aim, on the far leaves of ``clknet_4_2__leaf_top_clk_regs``.

@@ -6,6 +6,9 @@ set clock_sink_diameter 30
 # buffers ahead of the register tree, but without it the leaf balance left
 # the registers 390 ps apart (run G of runs/top_tree_3.rst).
 set clock_insertion_balance 1
+# Buffers every 50 um along the tree's long nets took the spread at the
+# tree stage from 82.2 to 55.7 ps (run D1 of runs/top_fixes_2.rst).
+set clock_tree_options {-distance_between_buffers 50}
 
 # GATED BRANCHES
 # Functional clock gates behind the top group's gate are balanced as in the

@@ -64,7 +64,8 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$inserti
     -sink_clustering_size $clock_sink_cluster \
     -sink_clustering_max_diameter $clock_sink_diameter \
     -repair_clock_nets \
-    -dont_use_dummy_load
+    -dont_use_dummy_load \
+    {*}$clock_tree_options
 
 set ::clock_tree_built 1
 read_constraints $sdc
