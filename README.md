@@ -10,43 +10,52 @@ direction, step control and clock control units with twelve SRAM macros, and
 four copies of the hardened `spmv_partition` (two lanes, four update queues,
 four accumulator banks and the sweep, five register-file macros each).
 
-**Status: the partition is signed off, the top is not.** The partition of
-`runs/partition_route_6.rst`, rebuilt on the current RTL, gives SIGNOFF PASS
-in func, shift and capture; its utilisation (56.4% against 53% plus or minus
-2) misses and is listed. The top of `runs/top_fixes_1.rst`, routed by make
-with no router violation and the threshold-swap ECO, gives SIGNOFF OPEN,
-every miss on the pending list: shift hold -90.1 ps at partition 3's scan
-inputs (-292.4 ps before), setup -8.8 ps in func and capture on the edge
-stream's input path into `u_ingress`, -7.4 ps in shift and port skew
-84.9 ps at `scan_frame` from `clock_control`'s late ungated registers, clock pin slew 60.1 ps against 60, 37 pins over the signal
-slew limit, 1,180 M4.W.3 markers on the partitions' register-file supply
-bars (a 'tool:' row, with `make nested-drc-engine` standing in), gate-level
-simulation in test mode, and the top's size. Register spread (112.4 ps) and
-skew through the hierarchy (150.1 ps) miss their targets. Release 1.0 has
-not been made.
+**Release 1.0 is commit 26b338a, and its top is not signed off.** The
+release run (`RELEASE=1 make signoff` from a clean clone, `runs/release_1_0.rst`)
+gives SIGNOFF PASS for the partition, also under the release bars, and
+SIGNOFF FAIL for the top. The top's misses, each with its figure and cause
+in `signoff/pending`: setup -5.7 ps (SS, func and capture) at one
+`edge_tdata` input into `u_ingress`, shift hold -1.1 ps (FF) at one scan
+input into partition 3, port register skew 80.9 ps against 50 at
+`scan_frame` (an ungated register the tree balances late), gate-level
+simulation in test mode (the partition's checks armed by a scan-loaded reset
+copy, fixed in later RTL), 1,330 M4.W.3 markers on the partitions'
+register-file bars (a 'tool:' row, `make nested-drc-engine` standing in and
+passing), and the top's size (48,379 logic cells against 45,000). Its
+electrical check passes, but the commit still listed the slew pins of the
+previous build, so the check failed on that stale row. Our own checks miss
+on flat timing (func -35.1 ps, capture -46.1 ps, hold -1.3 ps), register
+spread (109.1 ps against 80), skew through the hierarchy (147.0 against
+100), the partition's utilisation and 54 clock-to-output arcs of the top's
+test outputs in its views. Later commits carry fixes judged at global route
+and not yet built to GDS (`runs/top_fixes_2.rst`, `runs/partition_route_7.rst`).
 
 ![Routed top: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
 ## Targets and results
 
 Each row names the run record or table under `runs/` that it comes from.
+Layout figures are from the release run at commit 26b338a
+(`runs/release_1_0.rst`, `runs/signoff.csv`).
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | pull throughput at least 5,000 edges per kilocycle at depth 8 | 5,148 (depths 4 to 16) | `runs/depth_sweep.csv`, bench `test=workload` |
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
-| partition about 22,000 cells | 22,582 logic cells (25,276 cells) | `runs/partition_route_6.rst` |
-| top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells, listed | `runs/top_fixes_1.rst` |
+| partition about 22,000 cells | 22,582 logic cells (25,276 cells) | `runs/release_1_0.rst` |
+| top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells, listed | `runs/release_1_0.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
-| partition at 1 GHz in func, shift and capture | SIGNOFF PASS: setup +2.9 ps (shift, slow), hold +10.8 ps (fast) | `runs/partition_route_6.rst` |
-| partition utilisation 53% plus or minus 2 | 56.4% at the outline's 10,050 um2 die, listed | `runs/partition_route_6.rst` |
-| register spread within a group 80 ps | partition 67.9 ps; top 112.4 ps routed, listed | `make targets-partition` (`runs/partition_route_6.rst`), `make targets-engine` (`runs/top_fixes_1.rst`) |
-| hold buffers under 8% of cell area | partition 5.27%; top 3.73% routed (4,582 buffers) | `make targets-partition`, `make targets-engine` (`runs/top_fixes_1.rst`) |
-| SLVT at most 32% of cells | partition 7.0%; top 3.1% routed | `make targets-partition`, `make targets-engine` (`runs/top_fixes_1.rst`) |
-| scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, no unknown bit (`runs/partition_route_6.rst`); top chains of 3,319 to 3,323 flops, no unknown bit, from twelve start states on the final netlists | `make scan-shift-partition`, `make scan-shift-engine` (`runs/top_fixes_1.rst`) |
-| four-state reset: no unknown control output | both levels pass on the current synthesis (`edge_tready` first high 134 cycles after release) | `make reset-x` (`runs/top_fixes_1.rst`) |
-| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | partition 0.275% (pull), 0.045% (shift); top 1.456% (pull), 0.744% (shift), on the final pair | `make ir-125` (`runs/top_fixes_1.rst`) |
-| top timing at 1 GHz | routed by make, after the ECO: setup -8.8 ps (func and capture, SS), -7.4 ps (shift, SS); shift hold -90.1 ps (SS) at 8 scan inputs | `runs/top_fixes_1.rst`, `runs/signoff.csv` |
+| partition at 1 GHz in func, shift and capture | SIGNOFF PASS, also under the release bars: setup +2.9 ps (shift, slow), hold +10.8 ps (fast) | `runs/release_1_0.rst` |
+| top at 1 GHz in func, shift and capture | SIGNOFF FAIL: setup -5.7 ps (func and capture, SS, 1 endpoint), shift hold -1.1 ps (FF, 1 endpoint), shift setup passes | `runs/release_1_0.rst` |
+| partition utilisation 53% plus or minus 2 | 56.4% at the outline's 10,050 um2 die, listed | `runs/release_1_0.rst` |
+| register spread within a group 80 ps | partition 67.9 ps; top 109.1 ps, listed | `make targets-partition`, `make targets-engine` (`runs/release_1_0.rst`) |
+| skew through the hierarchy 100 ps | 147.0 ps in func and capture, listed | `make targets-engine` (`runs/release_1_0.rst`) |
+| hold buffers under 8% of cell area | partition 5.27%; top 4.91% (6,105 buffers) | `runs/release_1_0.rst` |
+| SLVT at most 32% of cells | partition 7.0%; top 3.2% | `runs/release_1_0.rst` |
+| scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, top segments of 1,239 flops; no unknown bit at either level on the final netlists | `make scan-shift-partition`, `make scan-activity-engine` (`runs/release_1_0.rst`) |
+| four-state reset: no unknown control output | both levels pass | `make reset-x` (`runs/release_1_0.rst`) |
+| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift) | `make ir-125` (`runs/release_1_0.rst`) |
+| flat timing across both levels | func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); shift passes | `make flat-timing` (`runs/release_1_0.rst`) |
 
 ## What is closed and what is open
 
@@ -56,26 +65,23 @@ the RTL of both levels and the self-checking bench with coverage and
 mutants in CI; the partition from RTL to GDS and its hand-off views, with
 a read-back check of the views (`make views-check-partition`).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` (release run unless
+named):
 
-- Top timing (`runs/top_fixes_1.rst`). The shift hold at partition 3's scan
-  inputs is counted from the root gate's output in the flow SDC since that
-  run, which closed it at global route in its run A; the top has not been
-  rebuilt with it. `clock_control`'s ungated registers sit on the tree with
-  the top's registers, about 760 ps after the root gates whose enables they
-  drive, which costs the shift setup miss and the port skew at
-  `scan_frame`. Func and capture miss by 8.8 ps on `edge_tdata` into
-  `u_ingress/record_edge`, inside the port's 600 ps.
-- Clock tree: register spread 112.4 ps and skew through the hierarchy
-  150.1 ps against 80 and 100, clock pin slew 60.1 ps against 60.
-- Slew: 37 pins on two `u_gather` nets lengthened by the last incremental
-  route after the slew repair. A last slew repair after that route is now
-  in the flow and left none at global route in run C, not yet routed.
-- Gate-level simulation in test mode: the partition's simulation-only
-  checks arm on a scan-loaded reset copy in capture.
-- Top hand-off views: built and read back, but 54 clock-to-output arcs of
-  `scan_frame` and `scan_out` differ from the top's own timing by 7 to
-  21 ps (`views_engine`).
+- Top timing: one func and capture endpoint at -5.7 ps on `edge_tdata`
+  into `u_ingress/record_edge`, whose leaf is about 100 ps ahead of the
+  port reference, and one shift hold endpoint at -1.1 ps at a scan input.
+- Clock tree: port skew 80.9 ps at `scan_frame`, register spread 109.1 ps
+  and skew through the hierarchy 147.0 ps. The `scan_frame` hang and the
+  tree's buffer spacing of `runs/top_fixes_2.rst` improve these at the tree
+  stage and are not routed yet.
+- Gate-level simulation in test mode fails on the release; the check
+  arming of commit 7d66996 passes it on the previous top netlist.
+- Top hand-off views: 54 clock-to-output arcs of the test outputs, whose
+  buffers drive 125 um of wire that `write_timing_model` does not model
+  under load (`views_engine`, `runs/top_fixes_2.rst`).
+- DRC: a 'tool:' row; sign-off draws the partitions' register files empty
+  at the top, and `make nested-drc-engine` stands in.
 - Top size: 48,379 logic cells against the 45,000 that sign-off allows. No
   function is cut to meet it.
 - Partition utilisation (56.4%) and the outline goal cannot both hold.
