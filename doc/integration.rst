@@ -9,24 +9,28 @@ Its ports, records and registers are given in doc/interface.rst, and its
 design in doc/spec.rst. These notes give what the chip needs to place, feed,
 clock, reset and test it.
 
-The design is not signed off as a whole, and no release has been made.
+Release 1.0 is commit 26b338a, built from a clean checkout by one
+``RELEASE=1 make signoff`` (runs/release_1_0.rst). The design is not signed
+off as a whole.
 
-- The partition on record is runs/partition_route_6.rst, rebuilt from the
-  current RTL. It gives SIGNOFF PASS in func, shift and capture. Its
-  utilisation misses its target and stays listed.
-- The top on record is runs/top_fixes_1.rst, routed by make at commit
-  008896a against the partition of runs/partition_route_6.rst, with the
-  threshold-swap ECO of flow/eco.tcl after routing. Its sign-off gives
-  SIGNOFF OPEN, and every miss stands in signoff/pending (see Open items).
-- Both builds carry the RTL of commit 5224e75, which is the current RTL.
-  ``clock_control`` keeps every root gate closed while its scan enable
-  register reads 1 outside test mode, and the partitions' check-only
-  assertions arm after two reset edges.
-- The flow SDC has changed since the top on record was built. It now counts
-  the hold of the scan inputs from partition 3's root gate output, which
-  closed them at global route in a trial of the same placement
-  (runs/top_fixes_1.rst, run A). No layout carries this change yet.
+- The partition of the release gives SIGNOFF PASS in func, shift and capture
+  and passes the release bars. Its utilisation misses its target and stays
+  listed. Its back end repeated byte for byte that of
+  runs/partition_route_6.rst.
+- The top of the release gives SIGNOFF FAIL: one setup endpoint at -5.7 ps
+  in func and capture, one shift hold endpoint at -1.1 ps, the port register
+  skew at ``scan_frame``, the listed size and DRC rows, and a stale
+  electrical row that the commit still carried although no pin was over the
+  slew limit. Every miss stands in signoff/pending (see Open items).
+- Later commits change the partition's check-only assertions, which now arm
+  only on edges outside test mode (the partition rebuilt on them is
+  runs/partition_route_7.rst, SIGNOFF PASS), and ``clock_control``, whose
+  root gates take their enables from copies of its phase, scan enable and
+  withheld-frame registers (runs/top_fixes_2.rst). No top routed to GDS
+  carries them yet.
 
+The release run is "on record" below: the partition on record and the top
+on record are the two levels that it built.
 Every measured figure below names the run record it comes from, and every
 setting names the script that holds it.
 
@@ -127,8 +131,8 @@ facing the spine.
 
 The vertical edge is on M4 alone. The first routed pass alternated M4 and M6
 there, and two of its M6 pins shorted to VSS where the core's M6 straps end
-(runs/engine_route_1.rst). The top on record routes with no router violation
-and passes LVS (runs/top_fixes_1.rst).
+(runs/engine_route_1.rst). The top on record passes sign-off's routing and
+LVS checks (runs/release_1_0.rst).
 
 Every port but ``clk`` has a ``BUFx2`` of its own
 (flow/spmv_engine/setup.tcl). Sign-off assumes a ``BUFx4`` driving each input
@@ -188,7 +192,7 @@ built one.
 The L holds 15 VDD and 15 VSS bumps, which feed the M9 straps at 250 and 260
 points (runs/engine_floorplan_2.rst). The array moves only with the die, so
 the committed copy also serves the top on record, whose sign-off IR check
-passed with it (runs/top_fixes_1.rst). The package's own drop is in none of
+passed with it (runs/release_1_0.rst). The package's own drop is in none of
 the figures below.
 
 IR drop
@@ -210,32 +214,32 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
      - run
    * - partition on record, pull at the workload (43.35 mW), sign-off
      - 0.4%
-     - 0.18%
-     - runs/partition_route_6.rst, runs/signoff.csv
+     - passes
+     - runs/release_1_0.rst, runs/signoff.csv
    * - partition on record, pull at 1.25 times (19.71 mW)
      - 0.5%
      - 0.275% VDD, 0.229% VSS
-     - runs/top_fixes_1.rst, signoff/pending
+     - runs/release_1_0.rst
    * - partition on record, shift at 1.25 times (6.07 mW)
      - 0.5%
      - 0.045% VDD, 0.042% VSS
-     - runs/top_fixes_1.rst, signoff/pending
+     - runs/release_1_0.rst
    * - top, grid only at the floorplan, 1.25 times the estimate
      - 2.5%
      - 1.14% VDD, 1.25% VSS
      - runs/engine_floorplan_2.rst
-   * - top on record, pull at the workload (251.2 mW), sign-off
+   * - top on record, pull at the workload (251.4 mW), sign-off
      - 2.0%
      - passes; the figure is not in the record
-     - runs/top_fixes_1.rst, runs/signoff.csv
-   * - top on record, pull at 1.25 times (133.77 mW)
+     - runs/release_1_0.rst, runs/signoff.csv
+   * - top on record, pull at 1.25 times (133.98 mW)
      - 2.5%
-     - 1.456% VDD, 1.186% VSS
-     - runs/top_fixes_1.rst
-   * - top on record, shift at 1.25 times (41.47 mW)
+     - 1.463% VDD, 1.198% VSS
+     - runs/release_1_0.rst
+   * - top on record, shift at 1.25 times (41.62 mW)
      - 2.5%
-     - 0.744% VDD, 0.368% VSS
-     - runs/top_fixes_1.rst
+     - 0.749% VDD, 0.371% VSS
+     - runs/release_1_0.rst
    * - first routed pass of the top, pull at the workload (244.8 mW),
        sign-off
      - 2.0%
@@ -247,9 +251,9 @@ to the top, which is 0.4% and 2.0% at the workload's own power (the
      - 0.573% VDD, 0.349% VSS
      - runs/ir_125_1.rst
 
-The two builds on record went through the 1.25-times check as one pair of
-final databases. In pull the worst figures of the two levels (1.456% and
-0.275%) add to 1.73%, and in shift (0.744% and 0.045%) to 0.79%, within
+The two levels of the release went through the 1.25-times check as one pair
+of final databases. In pull the worst figures of the two levels (1.463% and
+0.275%) add to 1.74%, and in shift (0.749% and 0.045%) to 0.79%, within
 the 3%, so ``make ir-125`` passes. The top's figures leave the partition's own drop out. Sign-off's
 figures use its own power, in which the macros draw more than their set
 power (flow/spmv_partition/pdn.tcl gives about 7.5 mW a register file). The
@@ -292,38 +296,51 @@ Figures are at the slow corner unless the row says otherwise.
      - 343.6 to 411.5 ps, spread 67.9 ps (flow extraction); mean 335.3 ps
        slow, 240.4 ps typical and 185.1 ps fast in the timing views' clock
        files, of which the top balances to the slow one
-     - runs/partition_route_6.rst
+     - runs/partition_route_6.rst, repeated byte for byte by the release
+       (runs/release_1_0.rst)
    * - first partition, clock pin to registers, mean at three corners
      - 307.5 ps slow, 222.5 ps typical, 172.6 ps fast
      - runs/partition_route_1.rst
    * - top on record, registers from ``clk``, final, extracted
-     - 731.8 to 844.3 ps, spread 112.4 ps (target 80)
-     - runs/top_fixes_1.rst
+     - 735.7 to 844.8 ps, spread 109.1 ps (target 80), mean 765.5 ps
+     - runs/release_1_0.rst (``make targets-engine``)
+   * - top on record, partitions' registers through the hierarchy, final
+     - 783.3 to 882.7 ps, mean 830.0 ps (``u_part0`` 847.2, ``u_part1``
+       834.3, ``u_part2`` 815.2, ``u_part3`` 823.4)
+     - runs/release_1_0.rst (``make targets-engine``)
    * - top on record, skew between the top's and the partitions' registers
-     - 150.1 ps in func and in capture (target 100)
-     - runs/top_fixes_1.rst
+     - 147.0 ps in func and in capture (target 100)
+     - runs/release_1_0.rst
    * - top on record, port registers from ``clk``, final
-     - mean 712.8 ps, ``scan_frame`` 84.9 ps later at 797.8 ps (limit 50 ps
+     - mean 717.3 ps, ``scan_frame`` 80.9 ps later at 798.2 ps (limit 50 ps
        from the mean)
-     - runs/top_fixes_1.rst
+     - runs/release_1_0.rst
    * - top on record, clock pin slew, typical, final
-     - 60.1 ps on 3 of 9,942 pins (limit 60)
-     - runs/top_fixes_1.rst
+     - 47.4 ps at worst (limit 60)
+     - runs/release_1_0.rst
    * - tree of the top on record, placement estimates
-     - registers 822.8 to 862.3 ps, spread 39.5 ps; partition clock pins
-       420.0 ps (``u_part2``) to 442.8 ps (``u_part0``)
+     - registers 822.8 to 862.3 ps, spread 39.5 ps
+     - runs/release_1_0.rst
+   * - the same tree in the build of runs/top_fixes_1.rst, placement
+       estimates
+     - partition clock pins 420.0 ps (``u_part2``) to 442.8 ps
+       (``u_part0``)
      - runs/top_fixes_1.rst
-   * - top on record at global route, fast corner
+   * - that build at global route, fast corner
      - partition 3's root gate output 147.5 ps, its clock pin 273.5 ps
      - runs/top_fixes_1.rst
 
-The spread grows from 39.5 ps at the tree to 100.4 ps at global route and
-112.4 ps routed, and the skew through the hierarchy follows it. The tree
-balances ``clock_control``'s registers on the ungated ``clk`` with the top's
-registers at about 860 ps, while the five root gates whose enables they
-drive see the clock at about 100 ps (runs/top_fixes_1.rst). This costs the
-shift setup miss into the top group's gate and the port skew at
-``scan_frame`` (see Open items).
+In the release run the spread grew from 39.5 ps at the tree to 94.6 ps at
+global route and 109.1 ps routed, and the skew through the hierarchy
+follows it: the top's registers come out about 65 ps earlier on average than
+the partitions'. The tree balances ``clock_control``'s registers on the
+ungated ``clk`` with the top's registers, while the five root gates whose
+enables they drive see the clock at about 100 ps (runs/top_fixes_1.rst).
+This costs the port skew at ``scan_frame`` (see Open items). Since the
+release, the root gates take their enables from copies clocked from the
+latest root gate's net, ``scan_frame``'s register is hung between the port
+registers' means, and the tree places its buffers at most 50 um apart
+(runs/top_fixes_2.rst, judged at the tree stage and global route only).
 
 The partition's mean insertion is written to each timing view's clock file
 (``spmv_partition_slow_clock.txt``) from a session with that corner alone.
@@ -400,8 +417,8 @@ reset.
   leaves 600 ps inside for ``edge_tready`` and ``result_tvalid`` and 500 ps
   for ``fetch_arvalid``, and no hold check (constraints/spmv_engine.*.sdc).
   Flat timing of the first top routed by make read +226.6 ps on it in func
-  (runs/top_eco_1.rst). runs/top_fixes_1.rst gives no figure for this
-  path on the top on record.
+  (runs/top_eco_1.rst). No record gives a figure for this path on the top
+  on record.
 - Internal reset. ``clock_control`` takes ``rst_n`` through a two-register
   synchroniser on ``top_clk`` and one copy register in each unit and each
   partition link, so every unit takes its reset on the third edge after the
@@ -412,8 +429,8 @@ reset.
 - Power-up. The registers are unknown until the reset has reached them, so
   ``rst_n`` must stay low for at least eight ``clk`` cycles at power-up. The
   four-state reset simulation holds it low for eight and finds no unknown
-  control output on either level's synthesis of the current RTL
-  (runs/top_fixes_1.rst, and runs/reset_x_1.rst for earlier netlists). The
+  control output on either level's synthesis of the release RTL
+  (runs/release_1_0.rst, and runs/reset_x_1.rst for earlier netlists). The
   synchroniser moves only on ``top_clk``, and at power-up the root gates
   can hold the clock back until the ``test_mode`` synchroniser and the scan
   enable register have cleared, which takes one edge longer since the
@@ -421,8 +438,8 @@ reset.
   change. A later reset may be one cycle long.
 - After release. The partitions clear their accumulators and visited stores,
   and in the four-state simulation ``ctl_ready`` is first high in cycle 128
-  (runs/top_repair_1.rst) and ``edge_tready`` in cycle 134 after release
-  (runs/top_fixes_1.rst).
+  (runs/top_repair_1.rst, and again in the release run) and
+  ``edge_tready`` in cycle 134 after release (runs/release_1_0.rst).
   The bench holds ``edge_tready`` to edge 135 of doc/interface.rst,
   "Reset", in every reset run. The ingress then takes and discards every
   beat until a restart packet (opcode 0x05), so the controller must drain
@@ -457,13 +474,13 @@ is gated low by the internal scan enable outside shift.
      - run
    * - partition on record, each of 8
      - 520 or 521
-     - runs/partition_route_6.rst
+     - runs/partition_route_6.rst, repeated by the release
    * - top's own segment, top on record, each of 8
      - 1,239
-     - runs/top_fixes_1.rst (``make targets-engine``)
+     - runs/release_1_0.rst (``make targets-engine``)
    * - whole chain, top on record, simulated on the final netlists
      - 3,319 to 3,323, every chain shifting exactly its length
-     - runs/top_fixes_1.rst (``make scan-shift-engine``)
+     - runs/release_1_0.rst (``make scan-shift-engine``)
 
 A load or unload of the top on record therefore takes 3,323 frames,
 16,615 ``clk`` cycles or 16.6 us at 1.000 ns. The chains, with their order,
@@ -476,8 +493,12 @@ register 1, withheld-frame flag 1, ``scan_frame`` 1), the reset
 synchroniser (2), whose first stage may feed nothing but the second, and
 the registered ``test_mode`` in each of the top's 12 SRAM wrappers, which
 must hold in shift and capture (``scan_exclude`` in
-flow/spmv_engine/setup.tcl). The top on record passes sign-off's crossing
-check with the reset synchroniser out of the chains (runs/top_fixes_1.rst).
+flow/spmv_engine/setup.tcl), 22 in all in the release. Since the release
+the root gates' enable copies of the phase counter (3) and the scan enable
+register (1) are left out as well, and synthesis merges the withheld-frame
+flag into its copy, which keeps its name: 26 in all at the scan stage of the
+current build. The top on record passes sign-off's crossing
+check with the reset synchroniser out of the chains (runs/release_1_0.rst).
 
 Protocol
 ~~~~~~~~
@@ -513,10 +534,12 @@ Gate-level simulation of the routed trial run I2 failed from one random
 start on that (runs/top_eco_1.rst). The top on record carries the RTL that
 holds the gates closed. The bench's ``test=test_mode`` leaves test mode with
 ``scan_en`` high and fails on the earlier ``clock_control``
-(runs/mutants_4.rst). Gate-level simulation of the final netlist of
-runs/top_fixes_1.rst passes that test from three random starts and from all
-ones, with the partition's checks arming only on edges outside test mode
-(runs/top_fixes_2.rst).
+(runs/mutants_4.rst). The release's gate-level simulation fails that test
+from every start on a partition check (see Open items), because the
+release's partition checks arm in capture. Gate-level simulation of the final netlist of
+runs/top_fixes_1.rst passes it from three random starts and from all ones
+with the partition's checks arming only on edges outside test mode
+(runs/top_fixes_2.rst), which later commits carry.
 
 In test mode every SRAM and register-file wrapper returns the value of four
 scan flops, repeated 16 times, as read data instead of the macro's contents,
@@ -528,10 +551,10 @@ late for a parity tree, so the logic that drives the top's SRAM inputs is
 not observed by scan. The top's select is a register of ``test_mode`` in
 each wrapper, one cycle after the synchroniser. Scan therefore does not
 test the macros. The partition on record passes the scan shift simulation
-with no unknown capture bit (runs/partition_route_6.rst). The top on record
-passes it on the final netlists of both levels, from twelve start states of
-the phase counter, scan enable and synchroniser, with no unknown capture bit
-(runs/top_fixes_1.rst).
+with no unknown capture bit, and the top on record passes it on the final
+netlists of both levels, from twelve start states of the phase counter,
+scan enable and synchroniser, with no unknown capture bit
+(runs/release_1_0.rst).
 
 Hand-off views
 --------------
@@ -592,11 +615,11 @@ Liberty view as text and fails on any line it cannot read. It compares:
   the session sees. The tolerance is 0.5 ps for constraints and 2.0 ps for
   table delays.
 
-Both builds on record have been through it. The partition's views pass
-all 101 items (runs/partition_route_6.rst). The top's pass 100 and fail 54,
+Both levels of the release have been through it (runs/release_1_0.rst).
+The partition's views pass all 101 items. The top's pass 100 and fail 54,
 every failure a clock-to-output arc of ``scan_frame`` or ``scan_out`` at
-each corner, with the view 7 to 21 ps earlier than the block's own timing
-(runs/top_fixes_1.rst). Those nine ports have their pins at the channel
+each corner, with the view 7 to 21 ps earlier than the block's own timing,
+as on runs/top_fixes_1.rst. Those nine ports have their pins at the channel
 mouths, where no cell may stand, so their buffers drive about 125 um of
 wire to the pins, and ``write_timing_model`` loses the delay that an
 external load adds along that wire (runs/top_fixes_2.rst). Chip integration
@@ -630,7 +653,7 @@ Open items
 ----------
 
 Each miss stands in signoff/pending with its figure and cause. The figures
-are from the top on record (runs/top_fixes_1.rst) unless the row says
+are from the release run (runs/release_1_0.rst) unless the row says
 otherwise.
 
 .. list-table::
@@ -639,62 +662,51 @@ otherwise.
    * - item
      - state
    * - ``spmv_engine:slack``
-     - shift hold -90.1 ps (SS), -86.7 ps (TT) and -86.9 ps (FF) at the
-       eight ``scan_in`` paths into partition 3 (-292.4 ps on
-       runs/top_eco_1.rst). The flow SDC of this top counted their hold
-       from partition 3's clock pin, while the shift mode counts from the
-       root gate's output, 126 ps earlier at the fast corner. The flow SDC
-       now counts from the gate output, which closed them at global route in
-       run A (+10.0 ps fast, +25.1 ps slow), and no layout carries it yet.
-       Setup -8.8 ps (SS) in func (6 endpoints) and capture (7) on
-       ``edge_tdata[135]`` into ``u_ingress/record_edge``, inside the 600 ps
-       that the port's input delay leaves. Setup -7.4 ps (SS) in shift from
-       the scan enable register into the top group's root gate enable, for
-       the reason given under Insertion delay
+     - setup -5.7 ps (SS) in func and capture at one endpoint,
+       ``edge_tdata[394]`` into ``u_ingress/record_edge[6]``, inside the
+       600 ps that the port's 400 ps input delay leaves: the capture
+       register's leaf sees the clock about 100 ps before the port
+       reference. Shift hold -1.1 ps (FF) at ``scan_in[0]`` into
+       ``u_part3``. Shift setup passes. The shift hold at the scan inputs
+       was -90.1 ps on runs/top_fixes_1.rst
    * - ``spmv_engine:clocks``
-     - port register skew 84.9 ps against 50 at ``scan_frame``; clock pin
-       slew 60.1 ps at TT against 60 on 3 of 9,942 pins, on one leaf in
-       ``u_gather``
+     - port register skew 80.9 ps against 50 at ``scan_frame`` (798.2 ps
+       against a mean of 717.3 ps), the ungated register that the tree
+       balances with the partitions. Clock pin slew passes (47.4 ps)
+   * - ``spmv_engine:gatesim``
+     - ``test=test_mode`` fails from every start on the release's partition
+       check in ``sweep``, which arms in capture. The later commits' checks
+       pass it on the netlist of runs/top_fixes_1.rst (runs/top_fixes_2.rst)
    * - ``spmv_engine:electrical``
-     - 37 pins over the 320 ps slew limit at every corner (worst 361.3 ps
-       SS, 387.0 ps FF), all on two ``u_gather`` nets that the last
-       incremental route lengthened after the slew repair at global route.
-       Threshold swaps cannot shorten a wire, so a repair after that route
-       or an ECO that can add buffers is needed (63 pins on
-       runs/top_eco_1.rst)
+     - every electrical item passes; the verdict fails because the release
+       commit still listed the 37 slew pins of runs/top_fixes_1.rst. The row
+       has been removed since
    * - ``spmv_engine:drc``
      - tool: sign-off draws the register files inside the partitions as empty
        cells, so each supply via landing on their M4 bars breaks M4.W.3
-       (1,180 markers); ``make nested-drc-engine`` stands in and places all
-       1,180 on the bars of six register files
+       (1,330 markers); ``make nested-drc-engine`` stands in and places all
+       1,330 on the bars of the register files
    * - ``spmv_engine:size``
-     - 48,358 logic cells at the top's synthesis of the current RTL against
-       the 45,000 that sign-off allows (runs/top_timing_6.rst)
+     - 48,379 logic cells at the top's synthesis against the 45,000 that
+       sign-off allows
    * - ``flat_timing``
-     - func is measured with the test mode copy left free, so that the
-       root gates pass a clock: setup -41.5 ps slow at ``edge_tdata[135]``
-       into ``u_ingress``, hold -1.8 ps fast at a partition link into
-       ``u_part0``. Capture setup -52.2 ps slow and hold -1.8 ps fast. Shift
-       setup -7.4 ps slow, hold +22.6 ps slow and +3.8 ps fast. Flat timing
-       counts the input ports from the mean clock arrival of both levels'
-       registers, so its input paths read later than sign-off's
+     - func setup -35.1 ps slow and hold -1.3 ps fast; capture setup
+       -46.1 ps slow and hold -1.3 ps fast; shift passes (setup +2.9 ps
+       slow, hold +0.5 ps fast). Flat timing counts the input ports from the
+       mean clock arrival of both levels' registers, so its input paths read
+       later than sign-off's
    * - ``targets_engine``
-     - register spread within the top's group 112.4 ps against 80; skew
-       through the hierarchy 150.1 ps in func and capture against 100. SLVT
-       share (3.1%), hold-buffer area (3.73%, 4,582 buffers) and chain
+     - register spread within the top's group 109.1 ps against 80; skew
+       through the hierarchy 147.0 ps in func and capture against 100. SLVT
+       share (3.2%), hold-buffer area (4.91%, 6,105 buffers) and chain
        balance pass
    * - ``targets_partition``
-     - utilisation 56.4% against 53% plus or minus 2 points on the partition
-       on record, because the outline goal holds the die at 10,050 um2 on the
-       grown netlist (runs/partition_route_6.rst)
+     - utilisation 56.4% against 53% plus or minus 2 points, because the
+       outline goal holds the die at 10,050 um2 on the grown netlist
+   * - ``views_engine``
+     - the read-back of the top's views fails 54 clock-to-output arcs of
+       ``scan_frame`` and ``scan_out`` (see Hand-off views)
 
-The hand-off views of the top on record were built and read back, and its
-check fails on the clock-to-output arcs of ``scan_frame`` and ``scan_out``
-(``views_engine`` in signoff/pending, runs/top_fixes_1.rst). Its sign-off run with ``--record`` gave FAIL on
-``levels``, because the partition's check RTL was changed for a trial while
-the run was going. With the RTL back at commit 008896a,
-``signoff run --only levels`` passes, so the verdict of the database is
-SIGNOFF OPEN. The installed
-detailed router reroutes every net after an incremental global route, so
-ECOs on a routed database are limited to threshold swaps, which leave every
-wire valid (runs/top_eco_1.rst).
+The installed detailed router reroutes every net after an incremental
+global route, so ECOs on a routed database are limited to threshold swaps,
+which leave every wire valid (runs/top_eco_1.rst).

@@ -1236,8 +1236,8 @@ top's from its synthesis and its first routed pass (runs/engine_backend_1.rst).
      - 45,673
      - 41,006
      - 5,903
-     - not final yet
-     - not final yet
+     - not built at the freeze
+     - not built at the freeze
      - 76,008 (L)
 
 The partition's outline, 82.35 x 122.04 um at 53.5% utilisation, is the goal
@@ -1276,8 +1276,100 @@ per kilocycle after each of them, and the bench passes on their merge.
      - request ring, address channel ring, row pointer arrival loaded in every
        cycle
 
-The top's figures in the table above come from before these commits. Its
-placement and sign-off timing with them are pending.
+The top's figures in the table above come from before these commits. The
+release's figures with them are under Final sizes and margins.
+
+Final sizes and margins
+-----------------------
+
+The release run (runs/release_1_0.rst, commit 26b338a, built from a clean
+checkout) gives the final figures below. Sizes come from sign-off's record
+(runs/signoff.csv) and from ``make targets-partition`` and
+``make targets-engine`` on the final databases; cell counts there leave out
+fill, decap, taps, end caps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells at synthesis
+     - final cells
+     - final cell area (um2)
+     - hold buffers
+     - die (um2)
+   * - partition
+     - 22,582
+     - 29,367
+     - 4,024.5
+     - 2,908 (5.27% of cell area)
+     - 10,050
+   * - top, own logic
+     - 48,379
+     - 65,993
+     - 9,064.6
+     - 6,105 (4.91% of cell area)
+     - 101,353 rectangle, 76,008 L
+
+From synthesis to the final database the partition's cells grew by 30% and
+the top's by 36% over their logic cells, in scan, the clock trees, hold
+buffers and repair. The partition's cells, taps and macros take 5,422 um2 of
+its 9,613 um2 core, 56.4%, against the 53% that sized its outline: the
+outline goal is kept and the utilisation target stays listed.
+
+Margins against the specification's limits, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - partition
+     - top
+   * - setup, SS, 5% OCV, worst mode
+     - 0
+     - +2.9 ps
+     - -5.7 ps (func and capture, one endpoint)
+   * - hold, worst mode and corner
+     - 0
+     - +10.8 ps (FF)
+     - -1.1 ps (shift, FF, one endpoint)
+   * - register spread within a stagger group, SS
+     - 80 ps
+     - 67.9 ps
+     - 109.1 ps
+   * - skew through the hierarchy, func and capture
+     - 100 ps
+     - not applicable
+     - 147.0 ps
+   * - port register skew
+     - 50 ps
+     - passes
+     - 80.9 ps at ``scan_frame``
+   * - IR drop at 1.25 times, pull, worst rail
+     - 0.5% and 2.5% shares of 3%
+     - 0.275%
+     - 1.463% (sum 1.74%)
+   * - IR drop at 1.25 times, shift, worst rail
+     - 0.5% and 2.5% shares of 3%
+     - 0.045%
+     - 0.749% (sum 0.79%)
+   * - power, pull workload
+     - none
+     - 43.35 mW
+     - 251.4 mW with the four partitions
+   * - SLVT share of cells
+     - 32%
+     - 7.0%
+     - 3.2%
+   * - hold-buffer area
+     - under 8%
+     - 5.27%
+     - 4.91%
+
+The partition's worst setup margin, 2.9 ps, is in shift at SS, on its
+shift outputs. Flat timing of the release pair, which times both levels'
+netlists and SPEF together, passes shift (setup +2.9 ps, hold +0.5 ps), so
+that margin holds in the top.
 
 Figures from runs
 -----------------
