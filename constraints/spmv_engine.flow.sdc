@@ -42,9 +42,15 @@ set_output_delay {*}$outside -min 0 $fetch_outputs
 # test_mode, scan_en and the scan ports stay free here and are timed at the
 # core clock, so that placement and repair see the shift paths too. A root
 # clock gate whose enable is held high would pass no clock edge in OpenSTA.
+# Their earliest arrival is 15 ps early here, a hold margin for the flow's
+# repair only: the release top missed shift hold by 1.1 ps at scan_in[0]
+# (runs/release_1_0.rst) and run D by 2.0 ps at scan_en (runs/top_fixes_2.rst)
+# after hold repair to a 10 ps margin, and these inputs have 2.5 ns of setup
+# in shift. The mode SDCs keep 0.
+set test_hold_margin 15
 set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -max 500 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -min [expr {-$test_hold_margin}] $test_inputs
 
 # The chains enter partition 3 first. In shift the scan inputs count from
 # partition 3's group clock at its root gate, and the partition's flops see
@@ -56,7 +62,7 @@ set_input_delay {*}$outside -min 0 $test_inputs
 # route (runs/top_fixes_1.rst).
 set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -reference_pin [get_pins {u_clock_control/g_partition_gate\[3\].u_gate/u_icg/GCLK}] \
-    -min 0 [get_ports {scan_in[*]}]
+    -min [expr {-$test_hold_margin}] [get_ports {scan_in[*]}]
 set test_outputs [get_ports {scan_out[*] scan_frame}]
 set_output_delay {*}$outside -max 500 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
@@ -82,8 +88,15 @@ set_false_path -to [get_pins {u_part0/scan_in[*] u_part1/scan_in[*] u_part2/scan
 # RESET
 # The controller drives rst_n from a register, like the stream ports, but it
 # asserts asynchronously to the engine.
+# In shift its earliest arrival counts from the core clock's own registers
+# in clock_control, whose leaf the tree builds ahead of the top's registers
+# that sample rst_n (790.8 against 819.5 ps at global route in run E of
+# runs/top_fixes_3.rst, where shift hold missed by 41.7 ps slow at
+# reset_seen). Here it counts from that leaf too, which is also earlier than
+# the mean that func counts from.
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_clock_control/scan_enable_q*/CLK}] \
+    -min 0 [get_ports rst_n]
 
 # The raw reset gates the three handshakes through one AND2 at each pin. The
 # specification asks only that they are low in every cycle in which rst_n is

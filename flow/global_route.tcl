@@ -90,10 +90,16 @@ if {[info exists repair_rounds] && $repair_rounds > 1} {
 # The incremental route after the repair lengthens some of the nets that it
 # reroutes. On the top two u_gather nets then broke the slew limit at 37
 # pins (runs/top_fixes_1.rst), so slew and load are repaired once more on
-# the routed estimate, and the nets that changed are rerouted.
+# the routed estimate, and the nets that changed are rerouted. That repair
+# and its route took hold from -2.2 ps to -16.9 ps fast and -25.2 ps slow at
+# the top's ingress inputs (run E of runs/top_fixes_3.rst), so hold is
+# repaired after it too.
 if {[info exists slew_margin]} {
     estimate_parasitics -global_routing
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    if {$timing_repair} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt

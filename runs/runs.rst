@@ -332,6 +332,51 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 
      - 
      - 
+   * - top_fixes_2, run D
+     - top, enable copies for the root gates and a group offset of 75 ps, later withdrawn (scratch)
+     - global route
+     - -20.7 (func and capture, one corner a session); -25.8 (shift)
+     - 
+     - -2.0 (shift, at the scan enable register)
+     - 0
+     - 
+     - hold buffers 2,268 at the tree, 143 at global route
+   * - top_fixes_2, runs D0 to D2
+     - top, run D's placement, tree as committed (D0), with buffers every 50 um (D1), with -balance_levels (D2) (scratch)
+     - tree
+     - -7.2 (D0, D2), +2.6 (D1)
+     - 
+     - +8.2 (D0, D2), +8.4 (D1)
+     - 
+     - 
+     - spread 82.2 ps (D0, D2), 55.7 ps (D1); hold buffers 1,861 (D0), 2,441 (D1)
+   * - partition_route_7
+     - partition, 7d66996 (checks arm outside test mode)
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +12.9 (sign-off)
+     - 0
+     - +6.0
+     - 0
+     - 0 router violations, DRC pass
+     - 4,028 um2, 56.4%; spread 72.9 ps; hold buffers 5.01%
+   * - release_1_0
+     - both levels, 26b338a, clean checkout, ``RELEASE=1 make signoff``
+     - GDS, both sign-off runs and the release bars; partition SIGNOFF PASS, top SIGNOFF FAIL
+     - partition +2.9; top -5.7 (func and capture, one endpoint), shift passes
+     - 
+     - partition +10.8; top -1.1 (shift, one endpoint)
+     - 0
+     - top 1,330 M4.W.3 markers on register-file bars (nested check passes)
+     - partition 4,024 um2, 56.4%; top 9,065 um2, spread 109.1 ps, hold buffers 4.91%
+   * - top_fixes_3, run E
+     - top, 7082a65 and the scan-input hold margin, against partition_route_7
+     - global route (route stopped)
+     - -32.9 (tree); -36.9 (global route, flow); -26.8 (func and capture, one corner a session); +43.0 (shift)
+     - -234.0 (global route, flow)
+     - -16.9 (flow); func -5.7 fast, -27.3 slow; shift -25.3 fast, -41.7 slow
+     - 0
+     - 
+     - spread 55.2 ps (tree), 65.4 ps (global route); top mean 815.0 ps, partitions 819.6 ps
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and
