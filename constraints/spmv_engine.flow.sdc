@@ -92,9 +92,14 @@ set_false_path -to [get_pins {u_part0/scan_in[*] u_part1/scan_in[*] u_part2/scan
 # in clock_control, whose leaf the tree builds ahead of the top's registers
 # that sample rst_n (790.8 against 819.5 ps at global route in run E of
 # runs/top_fixes_3.rst, where shift hold missed by 41.7 ps slow at
-# reset_seen). Here it counts from that leaf too, which is also earlier than
-# the mean that func counts from.
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+# reset_seen). Here it counts from that leaf too. OpenSTA keeps one
+# reference pin for a port's input delays on one clock edge, so the latest
+# arrival counts from the same leaf, and 100 ps more covers the distance to
+# the registers' mean that func counts it from (96 ps in run F, where 400 ps
+# from the leaf let hold repair put three buffers ahead of the raw reset
+# gates and func then missed by 86.7 ps at fetch_arvalid).
+set_input_delay -clock clk -reference_pin [get_pins {u_clock_control/scan_enable_q*/CLK}] \
+    -max 500 [get_ports rst_n]
 set_input_delay -clock clk -reference_pin [get_pins {u_clock_control/scan_enable_q*/CLK}] \
     -min 0 [get_ports rst_n]
 

@@ -93,3 +93,80 @@ SDC's minimum delays move nothing before the tree, and run F goes on from
 run E's placement (``make -o`` on the floorplan, and on the partition's
 global route, whose script change does not apply to the partition: it sets
 no slew margin).
+
+.. code-block:: text
+
+   STAGE cts setup wns slow -32.9 ps
+   STAGE cts hold wns fast 8.4 ps
+   STAGE cts register clock slow 769.9 to 825.1 ps, spread 55.2 ps
+   STAGE global_route setup wns slow -2.5 ps
+   STAGE global_route setup tns slow -6.7 ps
+   STAGE global_route hold wns fast -3.6 ps
+   STAGE global_route hold wns slow 21.1 ps
+   STAGE global_route register clock slow 780.5 to 904.0 ps, spread 123.5 ps
+   STAGE global_route register clock mean slow 820.2 ps
+   STAGE global_route partition register clock mean slow 820.4 ps
+   MODE global_route func slow setup -86.7 ps (6 endpoints) hold 19.0 ps (0 endpoints)
+   MODE global_route func fast setup 174.0 ps (0 endpoints) hold -3.6 ps (3 endpoints)
+   MODE global_route capture slow setup -86.7 ps (6 endpoints) hold 19.0 ps (0 endpoints)
+   MODE global_route capture fast setup 174.0 ps (0 endpoints) hold -3.6 ps (3 endpoints)
+   MODE global_route shift slow setup -4.8 ps (1 endpoints) hold 10.4 ps (0 endpoints)
+   MODE global_route shift fast setup 166.4 ps (0 endpoints) hold -3.6 ps (3 endpoints)
+
+The hold repair after the last slew repair closed the ingress class (func
+hold +19.0 ps slow) and the shift hold at ``reset_seen``. Apart from one
+path, setup is within 2.5 ps in func and capture.
+
+That path is ``rst_n`` to ``fetch_arvalid``, -86.7 ps in func and capture
+and -4.8 ps in shift. Three hold buffers now stand on the port's net ahead
+of its buffer, so they delay the raw reset gate as well as the registers
+that need them. In the flow the second ``set_input_delay`` with its own
+reference pin had replaced the first one's reference for the latest
+arrival as well: the path read 400 ps from the ungated leaf (790.8 ps)
+instead of from the reference register near the mean (887.0 ps) and passed
+by 9.6 ps, so hold repair saw room for the buffers. ``-add_delay`` keeps
+the same single reference (checked on this database), so the flow SDC now
+gives the latest arrival 500 ps from the same leaf, which reads -90.4 ps on
+this database against func's -86.7 ps. The route was stopped, and the tree
+stage runs again, since it reads the same SDC.
+
+Run G
+-----
+
+``make backend-engine`` from run E's placement with the flow SDC of run F
+and the changed ``rst_n`` budget: tree, global route, detailed route, ECO,
+finish and GDS.
+
+.. code-block:: text
+
+   STAGE cts setup wns slow -32.9 ps
+   STAGE cts setup tns slow -34.8 ps
+   STAGE cts hold wns fast 8.4 ps
+   STAGE cts register clock slow 769.9 to 825.1 ps, spread 55.2 ps
+   STAGE global_route setup wns slow -55.7 ps
+   STAGE global_route setup tns slow -196.9 ps
+   STAGE global_route hold wns fast -3.9 ps
+   STAGE global_route hold wns slow -4.1 ps
+   STAGE global_route register clock slow 788.6 to 866.2 ps, spread 77.7 ps
+   STAGE global_route register clock mean slow 816.9 ps
+   STAGE global_route partition register clock mean slow 822.5 ps
+   MODE global_route func slow setup -21.6 ps (17 endpoints) hold -7.0 ps (2 endpoints)
+   MODE global_route func fast setup 210.5 ps (0 endpoints) hold 2.9 ps (0 endpoints)
+   MODE global_route capture slow setup -21.6 ps (17 endpoints) hold -7.0 ps (2 endpoints)
+   MODE global_route capture fast setup 210.5 ps (0 endpoints) hold 2.9 ps (0 endpoints)
+   MODE global_route shift slow setup -1.1 ps (1 endpoints) hold 9.2 ps (0 endpoints)
+   MODE global_route shift fast setup 150.8 ps (0 endpoints) hold 0.4 ps (0 endpoints)
+
+The flow's -55.7 ps is its half-cycle reading of the scan hop from
+``u_part0/scan_out[2]``, which no sign-off mode times that way. In the
+sign-off modes the raw reset path is closed (shift reads -1.1 ps on
+``rst_n`` into ``u_ingress/edge_ready``), shift hold passes, and func and
+capture miss setup by 21.6 ps at 17 endpoints: the gather SRAM read of bank
+4 into ``lane_zero[5]`` (-21.6 ps), ``test_select`` of a frontier bitmap
+wrapper into gather bank 6's inputs (-17.3 ps), ``u_frontier/next_count``
+into ``queue_word`` (-13.6 ps) and the frontier's ``current`` into gather
+bank 7 (-10.8 ps). Hold misses by 7.0 ps at the slow corner at two
+``edge_tdata`` inputs into ``u_ingress/beat``. The spread within the top's
+group, 77.7 ps, is inside the 80 ps target at this stage, and the top's
+registers are 5.6 ps from the partitions' mean. The route was started on
+these figures.
