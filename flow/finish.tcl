@@ -2,6 +2,7 @@ source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/backend.tcl
 source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/clock.tcl    ;# the partition clock pin that the stage report reads
 suppress_message STA 1212
 suppress_message STA 1111    ;# arcs that differ between the SS and FF views
 suppress_message STA 1140    ;# the register files' one view, read for each corner

@@ -377,6 +377,24 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 
      - spread 55.2 ps (tree), 65.4 ps (global route); top mean 815.0 ps, partitions 819.6 ps
+   * - top_fixes_3, run F
+     - top, run E's placement, hold repair after the last slew repair, rst_n counted from the ungated leaf
+     - global route (route stopped)
+     - -2.5 (flow); -86.7 (func and capture, rst_n to fetch_arvalid); -4.8 (shift)
+     - -6.7 (flow)
+     - -3.6 (flow); func +19.0 slow, -3.6 fast; shift +10.4 slow, -3.6 fast
+     - 0
+     - 
+     - spread 123.5 ps (global route); top mean 820.2 ps, partitions 820.4 ps
+   * - top_fixes_3, run G
+     - top, run E's placement, ea71725 (rst_n's latest arrival from the same leaf plus 100 ps)
+     - global route
+     - -55.7 (flow, scan hop read at half a cycle); -21.6 (func and capture); -1.1 (shift)
+     - -196.9 (flow)
+     - -3.9 (flow); func -7.0 slow, +2.9 fast; shift +9.2 slow, +0.4 fast
+     - 0
+     - 
+     - spread 55.2 ps (tree), 77.7 ps (global route); top mean 816.9 ps, partitions 822.5 ps
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and

@@ -33,16 +33,16 @@ spmv_partition,bench_pull_random_order_edges_per_kcycle,3081
 spmv_partition,bench_pull_start_ns,9019
 spmv_partition,bench_push_edges_per_kcycle,5762
 spmv_partition,bench_sweep_results_per_kcycle,5805
-spmv_partition,cell_area_um2,4024.47
+spmv_partition,cell_area_um2,4028.37
 spmv_partition,core_area_um2,9613.18
 spmv_partition,die_area_um2,10050
 spmv_partition,excepted_endpoints,8488
 spmv_partition,exceptions,9
-spmv_partition,hold_slack_ns,0.010832
+spmv_partition,hold_slack_ns,0.005958
 spmv_partition,multicycles,3
 spmv_partition,period_ns,1
-spmv_partition,power_mw,43.3547
-spmv_partition,setup_slack_ns,0.002894
-spmv_partition,synth_cells,25276
+spmv_partition,power_mw,43.2972
+spmv_partition,setup_slack_ns,0.012889
+spmv_partition,synth_cells,25363
 spmv_partition,timed_endpoints,30744
-spmv_partition,wire_length_um,166491
+spmv_partition,wire_length_um,164317

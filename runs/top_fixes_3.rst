@@ -170,3 +170,83 @@ bank 7 (-10.8 ps). Hold misses by 7.0 ps at the slow corner at two
 group, 77.7 ps, is inside the 80 ps target at this stage, and the top's
 registers are 5.6 ps from the partitions' mean. The route was started on
 these figures.
+
+Run G, routed
+~~~~~~~~~~~~~
+
+The detailed route ended with no violation in 63.5 minutes. The ECO moved
+200 cells to a faster flavour (166 in the flow's constraints, 27 in
+capture, 7 in shift). The finish stage first stopped on a variable that
+its stage report reads (``partition_clock_pin``, set in the level's
+clock.tcl, which finish.tcl did not read since commit 7082a65); finish.tcl
+now reads it, and the finish stage and GDS ran again from the same ECO
+database.
+
+.. code-block:: text
+
+   ROUTE detailed route violations 0
+   ECO capture after setup repair: setup 0.6 ps slow, hold -6.0 ps fast, 0 slew violations
+   STAGE final setup wns slow -73.4 ps           (flow SDC, the scan hop above)
+   STAGE final hold wns fast -9.5 ps
+   STAGE final hold wns slow -3.6 ps
+   STAGE final register clock slow 745.5 to 840.2 ps, spread 94.7 ps
+   STAGE final register clock mean slow 783.6 ps
+   STAGE final partition register clock mean slow 810.4 ps
+
+Sign-off (``signoff run signoff/spmv_engine.toml -j 6 --record``): setup
+passes in every mode and corner, for the first time at the top. Hold fails
+in one class:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.036532 ns, edge_tdata[61] to u_ingress/beat[61]$_DFFE_PP_/D; 37 of 21193 endpoints miss
+   fail hold/func/FF: -0.022753 ns, edge_tdata[61] to u_ingress/beat[61]$_DFFE_PP_/D; 80 of 21193 endpoints miss
+   fail hold/shift/SS: -0.005256 ns, edge_tdata[61] to u_ingress/beat[61]$_DFFE_PP_/D; 3 of 31340 endpoints miss
+   fail hold/capture/SS: -0.036532 ns (as func)
+
+Cause, from sign-off's hold report and its effective SDC: sign-off counts
+the ``edge_`` inputs from ``u_egress/beats[0][102]``'s clock pin, the
+register its port budget picks near the mean, which the early clock reaches
+at 681.2 ps (SS), while ``u_ingress/beat[61]`` sees the late clock at
+805.1 ps behind its gate's leaf. The flow's repair sees a different
+reference: the flow stages read the SDC before they propagate the clocks
+(``load_clocked_stage``), and in such a session the budget procedure chose
+``u_gather/access_lanes[0][21]`` (seen in the run F check sessions), so the
+flow's hold repair closed these inputs against another register than
+sign-off does. The fix, not yet run: propagate the clocks before the SDC is
+read in the flow's stages, or read it again afterwards, so that both pick
+their reference from propagated arrivals.
+
+Our own checks on run G's final databases:
+
+.. code-block:: text
+
+   FLAT func slow setup 0.6 ps tns 0.0 ps hold -17.8 ps FAIL
+   FLAT func fast setup 236.6 ps tns 0.0 ps hold -8.2 ps FAIL
+   FLAT shift slow setup 102.2 ps tns 0.0 ps hold -3.6 ps FAIL
+   FLAT shift fast setup 174.8 ps tns 0.0 ps hold -5.0 ps FAIL
+   FLAT capture slow setup 0.6 ps tns 0.0 ps hold -17.8 ps FAIL
+   FLAT capture fast setup 236.6 ps tns 0.0 ps hold -8.2 ps FAIL
+   reset_x spmv_engine: PASS
+   scan_shift pulses capture_a: FAIL start phase 1 enable 0 synchroniser 11, 9992 frames: SCAN_TB pulse_error frame 3 group 3 at cycle 0 of the frame; ...
+   scan_shift pulses capture_b: PASS start phase 1 enable 0 synchroniser 00, ...
+   scan_shift capture: FAIL 3341 unknown capture bits in the unload (chains 0 to 7: 430, 383, 370, 499, 457, 554, 402, 246)
+
+Flat setup passes in every mode (+0.6 ps in func and capture); flat hold
+fails by up to 17.8 ps.
+
+The scan shift simulation now fails from starts inside test mode
+(synchroniser 11), and passes from the starts that enter it (synchroniser
+00). It starts the phase counter, the scan enable register and the
+synchroniser from chosen states, and every other unscanned register from
+its own. Since commit 7082a65 the root gates take their enables from copies
+of the phase counter and the scan enable register, which count on their own
+and reload only while the synchronised ``test_mode`` is low. A start inside
+test mode with copies unequal to the originals then pulses groups outside
+their slots, and the copies never catch up until test mode is left. The
+tester always enters test mode through its rise, where both reload, but the
+check asks for the right pulses from random phase states as well, so this
+is a listed miss: either the copies must reload from the
+originals, or the check must start them equal and the specification must
+say so. This was read from the check's messages and the RTL, not traced in
+a waveform.
