@@ -26,8 +26,12 @@ off as a whole.
   only on edges outside test mode (the partition rebuilt on them is
   runs/partition_route_7.rst, SIGNOFF PASS), and ``clock_control``, whose
   root gates take their enables from copies of its phase, scan enable and
-  withheld-frame registers (runs/top_fixes_2.rst). No top routed to GDS
-  carries them yet.
+  withheld-frame registers (runs/top_fixes_2.rst). The top rebuilt on
+  them (run G of runs/top_fixes_3.rst, not a release) passes sign-off's
+  setup in every mode and its gate-level simulation, and misses hold at
+  the ``edge_tdata`` inputs (-36.5 ps SS); its own scan shift check fails
+  from starts inside test mode. The figures below stay those of the
+  release.
 
 The release run is "on record" below: the partition on record and the top
 on record are the two levels that it built.

@@ -30,13 +30,28 @@ spread (109.1 ps against 80), skew through the hierarchy (147.0 against
 test outputs in its views. Later commits carry fixes judged at global route
 and not yet built to GDS (`runs/top_fixes_2.rst`, `runs/partition_route_7.rst`).
 
+**Latest top build (run G, `runs/top_fixes_3.rst`, not a release):** the top
+rebuilt on the current RTL against the partition of
+`runs/partition_route_7.rst` (SIGNOFF PASS, setup +12.9 ps, hold +6.0 ps).
+Sign-off's setup passes at the top in every mode and corner for the first
+time, and gate-level simulation passes all 24 items, test mode among them.
+Hold misses at the `edge_tdata` inputs into `u_ingress/beat` (-36.5 ps SS in
+func and capture at 37 endpoints, -5.3 ps in shift), because the flow and
+sign-off count the port budget from different reference registers (the
+flow reads its SDC before the clocks are propagated); the fix is known and
+not yet run. Flat timing passes setup (+0.6 ps) and misses hold (-17.8 ps);
+the scan shift check fails from starts inside test mode since the root
+gates' enable copies count on their own (listed).
+
 ![Routed top: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
 ## Targets and results
 
 Each row names the run record or table under `runs/` that it comes from.
 Layout figures are from the release run at commit 26b338a
-(`runs/release_1_0.rst`, `runs/signoff.csv`).
+(`runs/release_1_0.rst`). `runs/signoff.csv` holds sign-off's latest
+records: the partition of `runs/partition_route_7.rst` and the top of run G
+(`runs/top_fixes_3.rst`).
 
 | target (the specification's) | measured | run |
 |---|---|---|
