@@ -204,7 +204,29 @@ in one class:
    fail hold/shift/SS: -0.005256 ns, edge_tdata[61] to u_ingress/beat[61]$_DFFE_PP_/D; 3 of 31340 endpoints miss
    fail hold/capture/SS: -0.036532 ns (as func)
 
-Cause, from sign-off's hold report and its effective SDC: sign-off counts
+The verdict, with every row of signoff/pending as committed before this
+run:
+
+.. code-block:: text
+
+   OPEN  slack        45 of 54 items passed
+   OPEN  clocks       13 of 18 items passed
+   OPEN  drc          3 of 4 items passed   (1,180 M4.W.3 markers, the 'tool:' row)
+   PASS  gatesim      24 of 24 items passed
+   PASS  electrical   19 of 19 items passed
+   SIGNOFF OPEN spmv_engine (not signed off): 26 passed; open: size, drc, slack, clocks; not applicable: frozen, antenna, faults, record
+   setup_slack_ns=0.000567 hold_slack_ns=-0.036532 cell_area_um2=8801.67 power_mw=249.869 synth_cells=53905
+
+No item fails outside the listed rows, against one in the release run.
+``clocks`` fails port register skew: 53.3 ps against 50 at
+``u_ingress/edge_ready`` in func and capture (3 of 1,157 port registers), and
+in shift 163.1 ps SS between ``scan_frame`` (734.5 ps) and the mean of the
+two port registers on ``clk``, since the root gates' scan enable copy
+samples ``scan_en`` on the root gate's early net. The read-back of the top's
+views passes 100 items and fails the same 54 clock-to-output arcs of
+``scan_frame`` and ``scan_out`` as before.
+
+Cause of the hold class, from sign-off's hold report and its effective SDC: sign-off counts
 the ``edge_`` inputs from ``u_egress/beats[0][102]``'s clock pin, the
 register its port budget picks near the mean, which the early clock reaches
 at 681.2 ps (SS), while ``u_ingress/beat[61]`` sees the late clock at
