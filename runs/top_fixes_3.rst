@@ -272,3 +272,10 @@ is a listed miss: either the copies must reload from the
 originals, or the check must start them equal and the specification must
 say so. This was read from the check's messages and the RTL, not traced in
 a waveform.
+
+``make targets-engine`` on run G: register spread within the top's group
+94.7 ps against 80 (109.1 ps in the release), skew through the hierarchy
+118.1 ps against 100 (147.0 ps); channels, SLVT share 3.1%, hold-buffer
+area 3.79% (4,573 buffers) and chain balance pass. ``make ir-125`` and
+``make nested-drc-engine`` on run G had not ended when this record was
+written.
