@@ -395,6 +395,15 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 
      - spread 55.2 ps (tree), 77.7 ps (global route); top mean 816.9 ps, partitions 822.5 ps
+   * - top_fixes_3, run G, routed
+     - top, the same build to GDS, whole sign-off run, SIGNOFF OPEN
+     - GDS
+     - +0.6 (sign-off, every mode passes); +0.6 (flat, func and capture)
+     - 0 (sign-off)
+     - -36.5 SS, -22.8 FF (sign-off, edge_tdata into u_ingress/beat); flat -17.8 slow
+     - 0
+     - 0 router violations; 1,180 M4.W.3 markers on register-file bars
+     - 8,802 um2; spread 94.7 ps; skew through the hierarchy 118.1 ps; hold buffers 3.79%
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and
