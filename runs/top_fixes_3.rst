@@ -276,6 +276,10 @@ a waveform.
 ``make targets-engine`` on run G: register spread within the top's group
 94.7 ps against 80 (109.1 ps in the release), skew through the hierarchy
 118.1 ps against 100 (147.0 ps); channels, SLVT share 3.1%, hold-buffer
-area 3.79% (4,573 buffers) and chain balance pass. ``make ir-125`` and
-``make nested-drc-engine`` on run G had not ended when this record was
-written.
+area 3.79% (4,573 buffers) and chain balance pass. ``make ir-125`` on the pair of run G
+and runs/partition_route_7.rst passes: top pull 1.481% (VDD), shift
+0.629%, partition pull 0.241%, shift 0.047%, against shares of 2.5% and
+0.5%. Its shift activity comes from the scan run above, which failed its
+pulse checks from the starts inside test mode, so the shift figure rests on
+that run's activity as written. ``make nested-drc-engine`` passes: all
+1,180 M4.W.3 markers lie on the register files' bars.
