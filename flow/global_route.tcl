@@ -24,6 +24,34 @@ foreach {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# PORT BUDGETS ON ROUTED ESTIMATES
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival, which it picks when it is read. load_clocked_stage reads it before
+# any wire exists, so at the top the flow counted the edge_tdata inputs from
+# u_gather/access_lanes[0][21] while sign-off counted them from a register
+# 124 ps earlier against the beat registers' clock, and hold at those inputs
+# was repaired to -7.0 ps slow here but missed by 36.5 ps at sign-off. Read
+# on the routed estimate of run G's global route database, the pick moves to
+# u_gather/read_row[0][2] and hold reads -35.5 ps (run H of
+# runs/top_fixes_4.rst). The SDC is therefore read again on each routed
+# estimate that a repair works from. The partition on record was repaired
+# with the first pick and passes sign-off, so it keeps that until it is
+# next rebuilt.
+proc refresh_port_budgets {} {
+    global design
+    if {$::env(LEVEL) ne "spmv_engine"} {
+        return
+    }
+    read_constraints constraints/$design.flow.sdc
+    set_propagated_clock [all_clocks]
+    foreach {key pin} [array get ::clock_arrival::chosen] {
+        puts "PORT BUDGETS $key from [get_full_name $pin]"
+    }
+    array unset ::clock_arrival::chosen
+}
+
+refresh_port_budgets
 report_stage global_route_initial
 
 # REPAIR AT GLOBAL ROUTE
@@ -81,6 +109,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 if {[info exists repair_rounds] && $repair_rounds > 1} {
     global_route -congestion_iterations 30 -verbose
     estimate_parasitics -global_routing
+    refresh_port_budgets
     report_stage global_route_second
     repair_and_reroute
     global_route -end_incremental -congestion_report_file $reports/congestion_second.rpt
@@ -96,6 +125,7 @@ if {[info exists repair_rounds] && $repair_rounds > 1} {
 # repaired after it too.
 if {[info exists slew_margin]} {
     estimate_parasitics -global_routing
+    refresh_port_budgets
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     if {$timing_repair} {
         repair_timing -hold -hold_margin $hold_margin
@@ -112,6 +142,7 @@ if {[info exists unbuffered_ports]} {
 }
 
 estimate_parasitics -global_routing
+refresh_port_budgets
 check_constraints
 report_stage global_route
 write_db $::env(OUT)/global_route.odb

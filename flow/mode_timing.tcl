@@ -18,6 +18,11 @@ if {$stage in {global_route}} {
 } else {
     estimate_parasitics -placement
 }
+# The SDC picks each port budget's reference register when it is read, and
+# the first read saw no wires, so it is read again on the estimate, as the
+# global route stage does.
+read_constraints constraints/$design.$mode.sdc
+set_propagated_clock [all_clocks]
 
 set reports $::env(OUT)/reports/modes
 file mkdir $reports
