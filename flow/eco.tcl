@@ -2,6 +2,7 @@ source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/backend.tcl
 source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/clock.tcl
 suppress_message STA 1212
 suppress_message STA 1111    ;# arcs that differ between the SS and FF views
 suppress_message STA 1140    ;# the register files' one view, read for each corner
@@ -14,12 +15,16 @@ suppress_message STA 1140    ;# the register files' one view, read for each corn
 # routed database and writes it.
 # The clock step reads the typical corner alone, at which the specification
 # bounds the clock pins' slew, in the flow's constraints.
+# The spread step, the first, reads the flow's constraints at both corners.
 set mode $::env(ECO_MODE)
 set swaps_file $::env(OUT)/eco_swaps.tcl
 set spef $::env(OUT)/eco.spef
 if {$mode eq "clock"} {
     set sdc constraints/$design.flow.sdc
     set corners {typical}
+} elseif {$mode eq "spread"} {
+    set sdc constraints/$design.flow.sdc
+    set corners {slow fast}
 } else {
     set sdc constraints/$design.$mode.sdc
     set corners {slow fast}
@@ -154,7 +159,116 @@ proc swap_paths {margin passes} {
     }
 }
 
-if {$mode ne "clock"} {
+# REGISTER SPREAD
+# The global route stage routes the top's clock nets afresh in its second
+# round and again in each incremental route, and a trunk net that comes out
+# longer makes a whole branch late: in run H of runs/top_fixes_4.rst the
+# registers under clkbuf_2_1_0_top_clk_regs reached 917.7 ps against a mean
+# of 823.1 ps. Here each clock buffer whose registers all see the clock more
+# than spread_window ps after the registers' mean moves one flavour faster,
+# the top-most such buffer of a branch only, a pass at a time. A swap stays
+# only if hold (worst and total, at both corners) and the total setup miss
+# at the slow corner get no worse; the wires stay as routed.
+set spread_window 30.0             ;# ps after the mean, slow corner
+
+proc clock_buffers_above {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend found $inst
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $found
+}
+
+proc timing_guard {} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    return [list \
+        [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e12}] \
+        [expr {([sta::total_negative_slack_scene_cmd $slow min] + [sta::total_negative_slack_scene_cmd $fast min]) * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]]
+}
+
+proc reduce_spread {window passes} {
+    global mode
+    set block [ord::get_db_block]
+    lassign [timing_guard] hold_floor hold_tns_floor setup_tns_floor
+    set hold_floor [expr {min(0.0, $hold_floor)}]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set mean [mean_register_arrival]
+        set below [dict create]
+        foreach pin [all_registers -clock_pins] {
+            if {[is_macro_pin $pin] || [is_ungated_register_pin $pin]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            foreach inst [clock_buffers_above [sta::sta_to_db_pin $pin]] {
+                dict lappend below [$inst getName] $arrival
+            }
+        }
+        set late {}
+        dict for {name arrivals} $below {
+            if {[tcl::mathfunc::min {*}$arrivals] > $mean + $window} {
+                lappend late $name
+            }
+        }
+        set swapped 0
+        set kept 0
+        foreach name $late {
+            set inst [$block findInst $name]
+            set covered 0
+            foreach above [clock_buffers_above [$inst findITerm A]] {
+                if {[lsearch -exact $late [$above getName]] >= 0} {
+                    set covered 1
+                    break
+                }
+            }
+            set was [[$inst getMaster] getName]
+            set faster [faster_master $was]
+            if {$covered || $faster eq ""} continue
+            swap_master $name $faster
+            lassign [timing_guard] hold hold_tns setup_tns
+            if {$hold < $hold_floor || $hold_tns < $hold_tns_floor - 0.1 || $setup_tns < $setup_tns_floor - 0.1} {
+                swap_master $name $was
+                incr kept
+                continue
+            }
+            set hold_tns_floor [expr {min($hold_tns_floor, $hold_tns)}]
+            set setup_tns_floor [expr {min($setup_tns_floor, $setup_tns)}]
+            incr swapped
+        }
+        lassign [register_clock_spread] early latest
+        puts [format "ECO %s spread pass %d: %d branches over %.0f ps after the mean, %d moved, %d kept by the timing guard; registers %.1f to %.1f ps" \
+            $mode $pass [llength $late] $window $swapped $kept $early $latest]
+        if {$swapped == 0} {
+            break
+        }
+    }
+}
+
+if {$mode eq "spread"} {
+    reduce_spread $spread_window 3
+    eco_figures "after spread"
+}
+
+if {$mode ni {clock spread}} {
     swap_paths $eco_setup_margin 3
     eco_figures "after setup repair"
 }
@@ -211,7 +325,7 @@ proc clock_pins_over {limit} {
     return $pins
 }
 
-foreach pass {1 2} {
+foreach pass [expr {$mode eq "spread" ? {} : {1 2}}] {
     if {$mode eq "clock"} {
         set pins [clock_pins_over $clock_pin_slew]
     } else {
@@ -225,7 +339,7 @@ eco_figures "after slew repair"
 # HOLD
 # The swaps make paths faster, so hold is read again. A miss here is
 # reported and left for sign-off.
-if {$mode ne "clock"} {
+if {$mode ni {clock spread}} {
     report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_${mode}_hold.rpt
     report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_${mode}_setup.rpt
 }

@@ -82,9 +82,10 @@ $(ENGINE_DIR)/route.odb: $(ENGINE_DIR)/global_route.odb flow/route.tcl $(ENGINE_
 	$(call run_engine,flow/route.tcl,route)
 
 # ECO
-# Threshold swaps on the routed database (flow/eco.tcl): setup and data slew
-# in the flow's own constraints and in capture, the clock pins' slew at the
-# typical corner, then setup in shift, which writes the database.
+# Threshold swaps on the routed database (flow/eco.tcl): late clock branches
+# against the register spread, setup and data slew in the flow's own
+# constraints and in capture, the clock pins' slew at the typical corner,
+# then setup in shift, which writes the database.
 run_eco = ECO_MODE=$(1) ECO_WRITE=$(2) BLOCK_VIEWS_TYPICAL=$(PARTITION_TIMING_DIR)/spmv_partition_typical.lib \
 	$(call run_engine,flow/eco.tcl,eco_$(1)); grep '^ECO' $(ENGINE_DIR)/logs/eco_$(1).log
 
@@ -92,6 +93,7 @@ $(ENGINE_DIR)/route_eco.odb: FLOW_THREADS := 8
 $(ENGINE_DIR)/route_eco.odb: $(ENGINE_DIR)/route.odb flow/eco.tcl $(ENGINE_BACKEND) constraints/spmv_engine.flow.sdc \
 		constraints/spmv_engine.capture.sdc constraints/spmv_engine.shift.sdc $(PARTITION_TIMING_DIR)/spmv_partition_typical.lib
 	rm -f $(ENGINE_DIR)/eco_swaps.tcl $(ENGINE_DIR)/eco.spef $@
+	$(call run_eco,spread,0)
 	$(call run_eco,flow,0)
 	$(call run_eco,capture,0)
 	$(call run_eco,clock,0)
