@@ -30,8 +30,12 @@ off as a whole.
   them (run G of runs/top_fixes_3.rst, not a release) passes sign-off's
   setup in every mode and its gate-level simulation, and misses hold at
   the ``edge_tdata`` inputs (-36.5 ps SS); its own scan shift check fails
-  from starts inside test mode. The figures below stay those of the
-  release.
+  from starts inside test mode. Run J of runs/top_fixes_4.rst, routed
+  again from run G's tree with the port budgets read on the routed
+  estimate, hold repaired after the last incremental route and the ECO's
+  spread step, passes sign-off's slack in every mode and corner; port
+  register skew (54.8 ps at ``edge_ready``, 163.2 ps at ``scan_frame`` in
+  shift) stays open. The figures below stay those of the release.
 
 The release run is "on record" below: the partition on record and the top
 on record are the two levels that it built.

@@ -404,6 +404,33 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 0 router violations; 1,180 M4.W.3 markers on register-file bars
      - 8,802 um2; spread 94.7 ps; skew through the hierarchy 118.1 ps; hold buffers 3.79%
+   * - top_fixes_4, run H
+     - top, bfc0103 from run G's tree
+     - global route (stopped in detailed route)
+     - -17.6 (flow SDC)
+     - 
+     - -24.6
+     - 0
+     - 
+     - spread 133.4 ps at global route (run G 77.7)
+   * - top_fixes_4, run I
+     - top, 0510672 and the hold passes, from synthesis
+     - global route (stopped)
+     - -128.7 (flow SDC, test-mode read data into a gather SRAM); -36.4 at placement
+     - -4,439.6
+     - +9.9
+     - 0
+     - 
+     - spread 83.1 ps (tree), 136.8 ps (first global route), 112.9 ps (end of global route)
+   * - top_fixes_4, run J
+     - top, d4fef62 from run G's tree, whole sign-off run, SIGNOFF OPEN
+     - GDS
+     - slack passes in every mode and corner (sign-off); +9.4 (flat, func and capture)
+     - 0 (sign-off)
+     - passes (sign-off); flat -4.4 fast
+     - 0
+     - 0 router violations
+     - spread 92.6 ps (133.4 without the ECO's spread step); skew through the hierarchy 118.2 ps; hold buffers 4.60%
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and

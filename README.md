@@ -30,28 +30,35 @@ spread (109.1 ps against 80), skew through the hierarchy (147.0 against
 test outputs in its views. Later commits carry fixes judged at global route
 and not yet built to GDS (`runs/top_fixes_2.rst`, `runs/partition_route_7.rst`).
 
-**Latest top build (run G, `runs/top_fixes_3.rst`, not a release):** the top
-rebuilt on the current RTL against the partition of
-`runs/partition_route_7.rst` (SIGNOFF PASS, setup +12.9 ps, hold +6.0 ps).
-Sign-off's setup passes at the top in every mode and corner for the first
-time, and gate-level simulation passes all 24 items, test mode among them.
-Hold misses at the `edge_tdata` inputs into `u_ingress/beat` (-36.5 ps SS in
-func and capture at 37 endpoints, -5.3 ps in shift), because the flow and
-sign-off count the port budget from different reference registers (the
-flow reads its SDC before the clocks are propagated); the fix is known and
-not yet run. Flat timing passes setup (+0.6 ps) and misses hold (-17.8 ps);
-the scan shift check fails from starts inside test mode since the root
-gates' enable copies count on their own (listed).
+**Latest top build (run J, `runs/top_fixes_4.rst`, not a release):** the
+top of run G's tree, routed again with the global route stage reading its
+SDC on the routed estimate (so the port budgets count from the register
+that sign-off picks) and repairing hold after its last incremental route,
+and with a spread step first in the ECO on the routed database, which moves
+late clock branches one threshold flavour faster (register spread 133.4 to
+92.6 ps). Against the partition of `runs/partition_route_7.rst` (SIGNOFF
+PASS), sign-off's slack passes at the top in every mode and corner for the
+first time, hold at the `edge_tdata` inputs included; gate-level simulation
+passes all 24 items. Still open at the top: port register skew (54.8 ps at
+`edge_ready` in func and capture, 163.2 ps at `scan_frame` in shift), the
+DRC 'tool:' row and the size. Flat timing passes setup everywhere and misses
+hold by 4.4 ps at the fast corner at one boundary path into partition 3.
+Run J's RTL predates commit 0510672, whose root gate enable copies load
+their originals' next state; on that RTL the scan shift check passes from
+starts inside test mode on the placed netlist of run I, which was stopped
+at global route at -128.7 ps (the record gives the path), so no routed top
+carries it yet.
 
 ![Routed top: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
 ## Targets and results
 
 Each row names the run record or table under `runs/` that it comes from.
-Layout figures are from the release run at commit 26b338a
-(`runs/release_1_0.rst`). `runs/signoff.csv` holds sign-off's latest
-records: the partition of `runs/partition_route_7.rst` and the top of run G
-(`runs/top_fixes_3.rst`).
+Figures are from the release run at commit 26b338a (`runs/release_1_0.rst`)
+unless a row names run J (`runs/top_fixes_4.rst`), the latest top build and
+not a release; the picture above is run J's. `runs/signoff.csv` holds
+sign-off's latest records: the partition of `runs/partition_route_7.rst`
+and the top of run J.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -61,16 +68,16 @@ records: the partition of `runs/partition_route_7.rst` and the top of run G
 | top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells, listed | `runs/release_1_0.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS, also under the release bars: setup +2.9 ps (shift, slow), hold +10.8 ps (fast) | `runs/release_1_0.rst` |
-| top at 1 GHz in func, shift and capture | SIGNOFF FAIL: setup -5.7 ps (func and capture, SS, 1 endpoint), shift hold -1.1 ps (FF, 1 endpoint), shift setup passes | `runs/release_1_0.rst` |
+| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS, 1 endpoint), shift hold -1.1 ps (FF, 1 endpoint); run J: sign-off's slack passes in every mode and corner (verdict open on port skew, DRC tool row and size) | `runs/release_1_0.rst`, `runs/top_fixes_4.rst` |
 | partition utilisation 53% plus or minus 2 | 56.4% at the outline's 10,050 um2 die, listed | `runs/release_1_0.rst` |
-| register spread within a group 80 ps | partition 67.9 ps; top 109.1 ps, listed | `make targets-partition`, `make targets-engine` (`runs/release_1_0.rst`) |
-| skew through the hierarchy 100 ps | 147.0 ps in func and capture, listed | `make targets-engine` (`runs/release_1_0.rst`) |
-| hold buffers under 8% of cell area | partition 5.27%; top 4.91% (6,105 buffers) | `runs/release_1_0.rst` |
-| SLVT at most 32% of cells | partition 7.0%; top 3.2% | `runs/release_1_0.rst` |
+| register spread within a group 80 ps | partition 67.9 ps; top 109.1 ps (release), 92.6 ps (run J), listed | `make targets-partition`, `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_4.rst`) |
+| skew through the hierarchy 100 ps | 147.0 ps (release), 118.2 ps (run J) in func and capture, listed | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_4.rst`) |
+| hold buffers under 8% of cell area | partition 5.27%; top 4.91% (6,105 buffers; run J 4.60%, 5,595) | `runs/release_1_0.rst`, `runs/top_fixes_4.rst` |
+| SLVT at most 32% of cells | partition 7.0%; top 3.2% (run J 2.9%) | `runs/release_1_0.rst`, `runs/top_fixes_4.rst` |
 | scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, top segments of 1,239 flops; no unknown bit at either level on the final netlists | `make scan-shift-partition`, `make scan-activity-engine` (`runs/release_1_0.rst`) |
 | four-state reset: no unknown control output | both levels pass | `make reset-x` (`runs/release_1_0.rst`) |
 | static IR 0.5% in the partition, 2.5% top share, at 1.25 times | partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift) | `make ir-125` (`runs/release_1_0.rst`) |
-| flat timing across both levels | func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); shift passes | `make flat-timing` (`runs/release_1_0.rst`) |
+| flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run J: setup passes in every mode (+9.4 ps), hold -4.4 ps (fast, func and capture), listed | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_4.rst`) |
 
 ## What is closed and what is open
 
@@ -80,18 +87,19 @@ the RTL of both levels and the self-checking bench with coverage and
 mutants in CI; the partition from RTL to GDS and its hand-off views, with
 a read-back check of the views (`make views-check-partition`).
 
-Open, each with its figure in `signoff/pending` (release run unless
-named):
+Open, each with its figure in `signoff/pending` (run J unless named):
 
-- Top timing: one func and capture endpoint at -5.7 ps on `edge_tdata`
-  into `u_ingress/record_edge`, whose leaf is about 100 ps ahead of the
-  port reference, and one shift hold endpoint at -1.1 ps at a scan input.
-- Clock tree: port skew 80.9 ps at `scan_frame`, register spread 109.1 ps
-  and skew through the hierarchy 147.0 ps. The `scan_frame` hang and the
-  tree's buffer spacing of `runs/top_fixes_2.rst` improve these at the tree
-  stage and are not routed yet.
-- Gate-level simulation in test mode fails on the release; the check
-  arming of commit 7d66996 passes it on the previous top netlist.
+- Top timing: closed at sign-off on run J (the release missed setup by
+  5.7 ps and shift hold by 1.1 ps). Flat timing misses hold by 4.4 ps at
+  the fast corner at one boundary path into partition 3.
+- Clock tree: port register skew 54.8 ps at `edge_ready` in func and
+  capture and 163.2 ps at `scan_frame` in shift, register spread 92.6 ps
+  and skew through the hierarchy 118.2 ps. The global route stage adds 45
+  to 54 ps of spread to the tree that placement estimates balanced
+  (`runs/top_fixes_4.rst`); the ECO's spread step takes some of it back.
+- Scan shift from starts inside test mode fails on run J; the RTL fix
+  (commit 0510672) passes it on run I's placed netlist and has no routed
+  top yet.
 - Top hand-off views: 54 clock-to-output arcs of the test outputs, whose
   buffers drive 125 um of wire that `write_timing_model` does not model
   under load (`views_engine`, `runs/top_fixes_2.rst`).
