@@ -85,6 +85,16 @@ if {[llength $lockups]} {
 # them. The flow leaves them to the shift mode.
 set_false_path -to [get_pins {u_part0/scan_in[*] u_part1/scan_in[*] u_part2/scan_in[*]}]
 
+# The hop from partition 0's lockup latch into the top's own segment reads
+# the same way, a half cycle through the 500 ps arc. It was the flow's worst
+# setup path on the top (-55.7 ps at run G's global route and -73.4 ps at
+# its final stage, runs/top_fixes_3.rst), though no mode times it so: shift
+# times it between partition 0's group clock and the top's, and in func and
+# capture the scan enable deselects it (make scan-inputs-engine checks that
+# these pins reach only scan inputs selected by the scan enable). Setup
+# only, so that hold repair still sees the hop.
+set_false_path -setup -through [get_pins {u_part0/scan_out[*]}]
+
 # RESET
 # The controller drives rst_n from a register, like the stream ports, but it
 # asserts asynchronously to the engine.

@@ -42,7 +42,9 @@ module clock_control (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // keep, with the copies below, because both load phase_next and synthesis
+  // would merge them.
+  (* keep *) always_ff @(posedge clk) begin
     phase <= phase_next;
   end
 
@@ -52,15 +54,25 @@ module clock_control (
   // value reaches all groups before their next pulse.
   logic scan_enable_q;
   logic frame_withheld;
+  logic scan_enable_next;
+  logic withheld_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!test_mode_q) begin
-      scan_enable_q <= 1'b0;
-      frame_withheld <= 1'b0;
+      scan_enable_next = 1'b0;
+      withheld_next = 1'b0;
     end else if (phase_next == 3'd4) begin
-      scan_enable_q <= scan_en;
-      frame_withheld <= (scan_en != scan_enable_q);
+      scan_enable_next = scan_en;
+      withheld_next = (scan_en != scan_enable_q);
+    end else begin
+      scan_enable_next = scan_enable_q;
+      withheld_next = frame_withheld;
     end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    scan_enable_q <= scan_enable_next;
+    frame_withheld <= withheld_next;
   end
 
   // FRAME MARKER
@@ -81,9 +93,23 @@ module clock_control (
   // tree, so that the enables have the whole cycle. The originals stay on the
   // tree with the registers that they feed, since the scan enable's
   // multicycle hold counts from the same edge as the flops' SE pins.
+  // Each copy loads the next state of its original, computed from the
+  // original, so that it equals the original from the first edge on, from
+  // any power-up state. Copies that counted on their own kept any difference
+  // they started with while test_mode_q stayed high. The path from the
+  // original on the tree to its copy ahead of the tree has the cycle less
+  // that lead, which a few gates of next-state logic fit.
   (* keep *) logic [2:0] gate_phase;
   (* keep *) logic       gate_scan_enable;
   (* keep *) logic       gate_withheld;
+
+  (* keep *) always_ff @(posedge clk) begin
+    gate_phase <= phase_next;
+    gate_scan_enable <= scan_enable_next;
+    gate_withheld <= withheld_next;
+  end
+
+  // The coming phase is decoded again from the copy, beside the gates.
   logic [2:0] gate_phase_next;
 
   always_comb begin
@@ -91,17 +117,6 @@ module clock_control (
       gate_phase_next = 3'd0;
     end else begin
       gate_phase_next = gate_phase + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    gate_phase <= gate_phase_next;
-    if (!test_mode_q) begin
-      gate_scan_enable <= 1'b0;
-      gate_withheld <= 1'b0;
-    end else if (gate_phase_next == 3'd4) begin
-      gate_scan_enable <= scan_en;
-      gate_withheld <= (scan_en != gate_scan_enable);
     end
   end
 
@@ -172,14 +187,14 @@ module clock_control (
     end
   end
 
-  // The gate enable registers take the same next state as the originals, so
-  // they agree from the first edge that sees test_mode_q low, at power-up
-  // too. The shift SDC's multicycles on the root gate enables rest on this.
-  logic copies_aligned = 1'b0;
+  // The gate enable registers load their originals' next state, so they
+  // agree with them from the first edge on, whatever the power-up state. The
+  // shift SDC's multicycles on the root gate enables rest on this.
+  logic copies_loaded = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!test_mode_q) copies_aligned <= 1'b1;
-    if (copies_aligned) begin
+    copies_loaded <= 1'b1;
+    if (copies_loaded) begin
       gate_copies: assert (gate_phase == phase && gate_scan_enable == scan_enable_q
                            && gate_withheld == frame_withheld);
     end
