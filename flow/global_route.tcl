@@ -134,6 +134,35 @@ if {[info exists slew_margin]} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
 }
+
+# LAST HOLD PASSES
+# Each incremental route reroutes the nets that the repair and the
+# legalisation touched, clock nets among them. In run H of
+# runs/top_fixes_4.rst the last hold repair left three endpoints to repair,
+# and after the incremental route that followed it hold read -24.6 ps fast,
+# between two u_distributor registers whose clocks sat 38 ps apart at the
+# slow corner (5 ps in run G); the
+# stage's register spread rose from 110.9 to 133.4 ps over its last two
+# repairs (run G, from the same tree: 105.7 to 77.7 ps). At the top, hold
+# is therefore read again on the new estimate and repaired, with its own
+# incremental route, until it passes or two passes have run; each pass
+# touches fewer nets than the one before.
+if {$::env(LEVEL) eq "spmv_engine" && $timing_repair} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        estimate_parasitics -global_routing
+        refresh_port_budgets
+        set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
+            [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+        puts [format "HOLD PASS %d: worst hold %.1f ps before repair" $pass $worst_hold]
+        if {$worst_hold >= 0} {
+            break
+        }
+        repair_timing -hold -hold_margin $hold_margin
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $reports/congestion_hold_$pass.rpt
+    }
+}
 check_legal_placement
 global_connect
 check_supply_pins
