@@ -141,12 +141,11 @@ if {[info exists slew_margin]} {
 # runs/top_fixes_4.rst the last hold repair left three endpoints to repair,
 # and after the incremental route that followed it hold read -24.6 ps fast,
 # between two u_distributor registers whose clocks sat 38 ps apart at the
-# slow corner (5 ps in run G); the
-# stage's register spread rose from 110.9 to 133.4 ps over its last two
-# repairs (run G, from the same tree: 105.7 to 77.7 ps). At the top, hold
-# is therefore read again on the new estimate and repaired, with its own
-# incremental route, until it passes or two passes have run; each pass
-# touches fewer nets than the one before.
+# slow corner (5 ps in run G). The stage's register spread rose from 110.9
+# to 133.4 ps over its last two repairs (run G, from the same tree: 105.7
+# to 77.7 ps). At the top, hold is therefore read again on the new estimate
+# and repaired, with its own incremental route, until it passes or two
+# passes have run; each pass touches fewer nets than the one before.
 if {$::env(LEVEL) eq "spmv_engine" && $timing_repair} {
     for {set pass 1} {$pass <= 2} {incr pass} {
         estimate_parasitics -global_routing
