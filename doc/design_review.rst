@@ -119,7 +119,13 @@ Findings on the plan
        phase counter, scan enable and synchroniser and sees exactly one pulse
        per group per frame in every run (runs/top_fixes_1.rst). It fails
        unless the starts include phases 5 to 7. Its four capture runs, which
-       check every chain, start from states of their own
+       check every chain, start from states of their own. Three of them
+       start inside test mode, and they failed on run G of
+       runs/top_fixes_3.rst, whose root gate enable copies counted on their
+       own; with copies that load their originals' next state they pass on
+       the placed netlist of run I (runs/top_fixes_4.rst), and the
+       assertion ``gate_copies`` holds from the first edge in every bench
+       run
    * - R8
      - When ``rst_n`` fell with the ports open, valid and ready stayed high for
        two to four cycles, so one edge beat was accepted and lost, and the

@@ -498,10 +498,11 @@ synchroniser (2), whose first stage may feed nothing but the second, and
 the registered ``test_mode`` in each of the top's 12 SRAM wrappers, which
 must hold in shift and capture (``scan_exclude`` in
 flow/spmv_engine/setup.tcl), 22 in all in the release. Since the release
-the root gates' enable copies of the phase counter (3) and the scan enable
-register (1) are left out as well, and synthesis merges the withheld-frame
-flag into its copy, which keeps its name: 26 in all at the scan stage of the
-current build. The top on record passes sign-off's crossing
+the root gates' enable copies of the phase counter (3), the scan enable
+register (1) and the withheld-frame flag (1) are left out as well: 27 in
+all at the scan stage of the current build (26 on run G of
+runs/top_fixes_3.rst, where synthesis had merged the withheld-frame flag
+into its copy). The top on record passes sign-off's crossing
 check with the reset synchroniser out of the chains (runs/release_1_0.rst).
 
 Protocol

@@ -666,6 +666,16 @@ to every group, each with that reason. The assertions ``scan_enable_slot``
 (no group is enabled in the five edges after a change) in ``clock_control``
 cover them in every bench run.
 
+The five root gates decode their enables from copies of the phase counter,
+the scan enable register and the withheld-frame flag, which the back end
+clocks ahead of the register tree so that the enables have the whole
+cycle. Each copy loads its original's next state on every ``clk`` edge,
+computed from the original, so the copies equal the originals from the
+first edge after power-up, whatever state either started in, also with
+``test_mode`` high from the start. The assertion ``gate_copies`` in
+``clock_control`` checks this from the first edge in every bench run, and
+the scan shift simulation of the top starts from states inside test mode.
+
 In capture all five gates pass the same two ``clk`` pulses in every frame,
 aligned, on the edges of phases 0 and 1, for launch and capture at speed.
 doc/interface.rst gives the edges of every pulse counted from the rise of
