@@ -122,7 +122,9 @@ reset arrived; it changes no logic, but the netlists moved (partition
 24,826 to 24,644 cells at synthesis, top 45,673 to 45,762). Commit 5224e75
 re-arms those checks after two reset edges and holds every root gate closed
 while the scan enable register reads 1 outside test mode
-(`runs/mutants_4.rst`). At freeze:
+(`runs/mutants_4.rst`). Commit 0510672 makes the root gates' enable copies
+in `clock_control` load their originals' next state, because the scan
+shift check failed from starts inside test mode (`runs/top_fixes_4.rst`). At freeze:
 
 | level | cells at synthesis | logic cells | cell area at synthesis | final cells | final cell area | macros | die |
 |---|---|---|---|---|---|---|---|
