@@ -221,3 +221,24 @@ Own checks on run J:
 
 ``make ir-125`` and ``make scan-activity-engine`` were not run on run J;
 the IR figures on record stay run G's.
+
+Run J: the two failed checks again, in the checkout's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With run J's layout and sign-off report in the checkout's own build and
+the slack row removed, at commit 9797b9c:
+
+.. code-block:: text
+
+   signoff run signoff/spmv_engine.toml --only levels,slack
+   PASS  slack   54 of 54 items passed (setup_slack_ns=0.009373, hold_slack_ns=0.004347)
+   FAIL  levels  spmv_partition: build/signoff/spmv_partition/report.json says PASS, but changed since: rtl/clock_control.sv
+
+The partition's configuration lists ``rtl/clock_control.sv`` (its bench is
+the top's), so commit 0510672 made its sign-off report stale. The
+partition's sign-off was run again on the same layout
+(``signoff run signoff/spmv_partition.toml -j 6 --record``): SIGNOFF PASS,
+28 passed, setup +12.9 ps, hold +6.0 ps, the figures on record unchanged.
+``signoff run signoff/spmv_engine.toml --only levels`` then passes. No
+whole sign-off run of the top has been made since; its last whole run is
+the one above.
