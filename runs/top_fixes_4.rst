@@ -242,3 +242,17 @@ partition's sign-off was run again on the same layout
 ``signoff run signoff/spmv_engine.toml --only levels`` then passes. No
 whole sign-off run of the top has been made since; its last whole run is
 the one above.
+
+More spread passes (probe, not in the flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same rule run again for up to eight passes on run J's ECO database
+(flow SDC of commit c48e751, both corners, the ECO's SPEF), in a session of
+its own: 10 more swaps took the registers from 747.9-840.5 ps to
+747.9-832.2 ps (spread 84.3 ps) with setup (+9.4 ps slow) and hold
+(-19.0 ps fast, +6.8 ps slow in the flow SDC) unchanged, and the third
+pass found nothing more to move. The latest branches then sit within
+50 ps of the mean (782.6 ps); the rest of the spread is the early side,
+35 ps below the mean, which faster flavours cannot move. Closing 80 ps
+needs the early branches slower or the tree rebalanced after global
+route.
