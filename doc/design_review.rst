@@ -237,7 +237,10 @@ the test named with it passes on the current RTL unless it says otherwise.
        Counted from the gate output they close at global route in run A of
        the same record, and no layout carries that SDC yet. ``scan_frame``
        is clocked 84.9 ps after the mean of the port registers, against
-       50 ps (runs/top_fixes_1.rst)
+       50 ps (runs/top_fixes_1.rst). On run J of runs/top_fixes_4.rst the
+       scan inputs pass shift hold at sign-off, and in shift ``scan_frame``
+       sits 163.2 ps from the mean of the two port registers that sign-off
+       counts on ``clk`` (listed under clocks)
    * - P5
      - Nothing ended a push step, and the barrier ignored fetches still in
        flight.
