@@ -26,32 +26,9 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 
 # PORT BUDGETS ON ROUTED ESTIMATES
-# The SDC counts each port budget from the register nearest the mean clock
-# arrival, which it picks when it is read. load_clocked_stage reads it before
-# any wire exists, so at the top the flow counted the edge_tdata inputs from
-# u_gather/access_lanes[0][21] while sign-off counted them from a register
-# 124 ps earlier against the beat registers' clock, and hold at those inputs
-# was repaired to -7.0 ps slow here but missed by 36.5 ps at sign-off. Read
-# on the routed estimate of run G's global route database, the pick moves to
-# u_gather/read_row[0][2] and hold reads -35.5 ps (run H of
-# runs/top_fixes_4.rst). The SDC is therefore read again on each routed
-# estimate that a repair works from. The partition on record was repaired
-# with the first pick and passes sign-off, so it keeps that until it is
-# next rebuilt.
-proc refresh_port_budgets {} {
-    global design
-    if {$::env(LEVEL) ne "spmv_engine"} {
-        return
-    }
-    read_constraints constraints/$design.flow.sdc
-    set_propagated_clock [all_clocks]
-    foreach {key pin} [array get ::clock_arrival::chosen] {
-        puts "PORT BUDGETS $key from [get_full_name $pin]"
-    }
-    array unset ::clock_arrival::chosen
-}
-
-refresh_port_budgets
+# The top reads its SDC again on each routed estimate that a repair works
+# from (refresh_port_budgets, flow/lib/backend.tcl).
+refresh_port_budgets constraints/$design.flow.sdc
 report_stage global_route_initial
 
 # REPAIR AT GLOBAL ROUTE
@@ -109,7 +86,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 if {[info exists repair_rounds] && $repair_rounds > 1} {
     global_route -congestion_iterations 30 -verbose
     estimate_parasitics -global_routing
-    refresh_port_budgets
+    refresh_port_budgets constraints/$design.flow.sdc
     report_stage global_route_second
     repair_and_reroute
     global_route -end_incremental -congestion_report_file $reports/congestion_second.rpt
@@ -125,7 +102,7 @@ if {[info exists repair_rounds] && $repair_rounds > 1} {
 # repaired after it too.
 if {[info exists slew_margin]} {
     estimate_parasitics -global_routing
-    refresh_port_budgets
+    refresh_port_budgets constraints/$design.flow.sdc
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     if {$timing_repair} {
         repair_timing -hold -hold_margin $hold_margin
@@ -133,6 +110,37 @@ if {[info exists slew_margin]} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+}
+
+# HOLD BUFFERS WHOSE NEED HAS GONE
+# Each fresh and incremental route reroutes clock nets, and the clock pins
+# move. In run I of runs/top_fixes_4.rst hold at u_gather/g_bank[3]'s SRAM
+# pins read -96.4 ps fast at the first routed estimate and was repaired
+# there; at the end of the stage the path from
+# u_frontier/g_store[1].u_bitmap/test_data[0] to that SRAM's write data
+# missed setup by 128.7 ps through three hold buffers (169 ps), while hold at
+# the same pin passed by 173.1 ps fast. At the top, each path with less
+# setup slack than the setup margin gives up its first hold buffer whose
+# output keeps three times the buffer's fast delay over the hold margin
+# (the output's worst hold slack over both corners), one buffer a path a
+# pass (trim_hold_buffers, flow/lib/backend.tcl). The buffers go inside an
+# incremental session of the global router, which stops the tool otherwise
+# (a segmentation fault in GlobalRouter::removeNet). Setup is then repaired
+# once more, and the hold passes below read hold again.
+if {$::env(LEVEL) eq "spmv_engine" && $timing_repair} {
+    estimate_parasitics -global_routing
+    refresh_port_budgets constraints/$design.flow.sdc
+    global_route -start_incremental
+    puts [format "HOLD TRIM: %d hold buffers taken out" [trim_hold_buffers $setup_margin $hold_margin $hold_trim_passes]]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_trim.rpt
+    estimate_parasitics -global_routing
+    refresh_port_budgets constraints/$design.flow.sdc
+    report_stage global_route_trim
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_trim_setup.rpt
 }
 
 # LAST HOLD PASSES
@@ -149,7 +157,7 @@ if {[info exists slew_margin]} {
 if {$::env(LEVEL) eq "spmv_engine" && $timing_repair} {
     for {set pass 1} {$pass <= 2} {incr pass} {
         estimate_parasitics -global_routing
-        refresh_port_budgets
+        refresh_port_budgets constraints/$design.flow.sdc
         set worst_hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
             [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
         puts [format "HOLD PASS %d: worst hold %.1f ps before repair" $pass $worst_hold]
@@ -170,7 +178,7 @@ if {[info exists unbuffered_ports]} {
 }
 
 estimate_parasitics -global_routing
-refresh_port_budgets
+refresh_port_budgets constraints/$design.flow.sdc
 check_constraints
 report_stage global_route
 write_db $::env(OUT)/global_route.odb

@@ -660,3 +660,81 @@ proc repair_mode_setup {mode_sdc flow_sdc margin} {
     read_constraints $flow_sdc
     set_propagated_clock [all_clocks]
 }
+
+# PORT BUDGETS ON ROUTED ESTIMATES
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival, which it picks when it is read. load_clocked_stage reads it before
+# any wire exists, so at the top the flow counted the edge_tdata inputs from
+# u_gather/access_lanes[0][21] while sign-off counted them from a register
+# 124 ps earlier against the beat registers' clock, and hold at those inputs
+# was repaired to -7.0 ps slow here but missed by 36.5 ps at sign-off. Read
+# on the routed estimate of run G's global route database, the pick moves to
+# u_gather/read_row[0][2] and hold reads -35.5 ps (run H of
+# runs/top_fixes_4.rst). The SDC is therefore read again on each routed
+# estimate that a repair works from, and on the ECO's extraction. The
+# partition on record was repaired with the first pick and passes sign-off,
+# so it keeps that until it is next rebuilt.
+proc refresh_port_budgets {sdc} {
+    if {$::env(LEVEL) ne "spmv_engine"} {
+        return
+    }
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    foreach {key pin} [array get ::clock_arrival::chosen] {
+        puts "PORT BUDGETS $key from [get_full_name $pin]"
+    }
+    array unset ::clock_arrival::chosen
+}
+
+# HOLD BUFFERS WHOSE NEED HAS GONE
+# Each path with less setup slack than setup_limit ps at the slow corner
+# gives up its first hold buffer whose output keeps three times the
+# buffer's fast delay over hold_margin ps (the output's worst hold slack
+# over both corners), one buffer a path a pass. The caller holds the global
+# router in an incremental session. Returns how many went.
+proc trim_hold_buffers {setup_limit hold_margin passes} {
+    set total 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        # The hold buffers of each path are listed first: reading a pin's
+        # hold slack starts a new search, which frees the paths found here.
+        set chains {}
+        foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $setup_limit] {
+            set chain {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+                set cell [get_cells -of_objects $pin]
+                if {[string match hold* [file tail [get_full_name $cell]]]} {
+                    lappend chain $cell
+                }
+            }
+            lappend chains $chain
+        }
+        set removed {}
+        set seen [dict create]
+        foreach chain $chains {
+            foreach cell $chain {
+                set name [get_full_name $cell]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                set output [get_pins -of_objects $cell -filter "direction == output"]
+                set input [get_pins -of_objects $cell -filter "direction == input"]
+                set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+                if {[get_property $output slack_min] - 3.0 * $delay >= $hold_margin} {
+                    lappend removed $cell
+                    break
+                }
+            }
+        }
+        if {[llength $removed] == 0} break
+        remove_buffers {*}$removed
+        incr total [llength $removed]
+        puts [format "HOLD TRIM pass %d: %d paths within %.1f ps, %d hold buffers taken out; setup %.1f ps slow, hold %.1f ps fast, %.1f ps slow" \
+            $pass [llength $chains] $setup_limit [llength $removed] \
+            [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}] \
+            [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}] \
+            [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]]
+    }
+    return $total
+}

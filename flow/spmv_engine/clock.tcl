@@ -72,6 +72,7 @@ set macro_clock_keep_by_distance 1
 # REPAIR
 set hold_margin 10                 ;# ps
 set setup_margin 5                 ;# ps
+set hold_trim_passes 3             ;# at global route, flow/global_route.tcl
 
 # Slew at global route is repaired to 80% of the limit and load to 90%,
 # since 148 pins of the first routed top broke the slew limit at the slow
