@@ -296,20 +296,17 @@ foreach {inst pin net} $detached {
 puts "CLOCK $added delay buffers ahead of early SRAM clocks"
 
 # ROOT GATE ENABLE REGISTERS
-# The registers that feed only the root gates' enables come off the register
-# tree and onto the clock net of the latest root gate, about 700 ps earlier,
-# so that the enables have the whole cycle and hold nowhere counts from a
-# gate that is clocked after them.
-set gate_clock_pin ""
-set gate_clock_arrival -1e9
-foreach gate [concat [list $top_gate] [dict values $partition_gates]] {
-    set arrival [late_arrival [$gate getName]/CLK]
-    if {$arrival > $gate_clock_arrival} {
-        set gate_clock_pin [$gate findITerm CLK]
-        set gate_clock_arrival $arrival
-    }
-}
-set gate_clock_net [$gate_clock_pin getNet]
+# The registers that feed only the root gates' enables go onto the ungated
+# leaf of the scan enable register. In shift, sign-off counts clk's port
+# registers against the mean of all twelve registers on clk; with the five
+# copies on the clock net of the latest root gate, about 390 ps ahead of the
+# other seven, that mean fell to 570.9 ps and scan_frame's register
+# (734.0 ps) stood 163.2 ps from it (run J of runs/top_fixes_4.rst). On the
+# leaf the enables still have half a cycle or more before the root gates'
+# clock pins of the next edge, and they are launched after the gates' clock
+# pins of the same edge, so hold counts from no later gate either.
+set enable_register_pin [[$block findInst [get_full_name [get_cells $scan_enable_register]]] findITerm CLK]
+set gate_clock_net [$enable_register_pin getNet]
 set moved {}
 foreach inst [$block getInsts] {
     if {![string match $gate_enable_registers [$inst getName]]} continue
@@ -333,8 +330,9 @@ if {[llength $moved] != $gate_enable_register_count} {
     stage_failed "expected $gate_enable_register_count root gate enable registers, found [llength $moved]"
 }
 estimate_parasitics -placement
-puts [format "CLOCK %d root gate enable registers on %s, clock at %.1f ps" [llength $moved] \
-    [$gate_clock_net getName] [late_arrival [lindex $moved 0]/CLK]]
+puts [format "CLOCK %d root gate enable registers on %s, clock at %.1f ps, the scan enable register's at %.1f ps" \
+    [llength $moved] [$gate_clock_net getName] [late_arrival [lindex $moved 0]/CLK] \
+    [late_arrival [get_full_name [get_pins -of_objects [get_cells $scan_enable_register] -filter "name == CLK"]]]]
 
 # SCAN FRAME REGISTER
 # scan_frame's register is a port register of two groups: of all port
