@@ -84,6 +84,11 @@ if {![file exists $spef]} {
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
+# The port budgets count from the register that the SDC picks on the
+# extracted wires, as at sign-off, not from the pick made on reading the
+# database (flow/lib/backend.tcl). Run J of runs/top_fixes_4.rst was made
+# before this.
+refresh_port_budgets $sdc
 
 proc eco_figures {label} {
     global mode
@@ -263,8 +268,12 @@ proc reduce_spread {window passes} {
     }
 }
 
+# Three passes were still moving 20 buffers on run J of
+# runs/top_fixes_4.rst; more passes there took the spread from 92.6 to
+# 84.3 ps and found nothing more to move in the third of them, so the step
+# runs until a pass moves nothing, eight passes at most.
 if {$mode eq "spread"} {
-    reduce_spread $spread_window 3
+    reduce_spread $spread_window 8
     eco_figures "after spread"
 }
 
