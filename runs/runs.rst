@@ -431,6 +431,24 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 0 router violations
      - spread 92.6 ps (133.4 without the ECO's spread step); skew through the hierarchy 118.2 ps; hold buffers 4.60%
+   * - top_fixes_5, run K
+     - top, global route of b41784b from run I's tree
+     - global route (detailed route stopped)
+     - +5.0 (global route)
+     - 0
+     - +9.9 fast
+     - 0
+     - 
+     - spread 112.9 ps; 100 hold buffers taken out by the trim
+   * - top_fixes_5, run L
+     - top, ea2003e from run I's placement, whole sign-off run, SIGNOFF OPEN
+     - GDS
+     - +7.6 func and capture, +36.0 shift (sign-off); -3.7 (flat, func and capture)
+     - 0 (sign-off)
+     - +3.3 fast (sign-off and flat)
+     - 0
+     - 0 router violations; 1,180 M4.W.3 markers on register-file bars
+     - spread 73.5 ps; skew through the hierarchy 108.2 ps; hold buffers 3.68%; clock pin slew 71.9 ps at 2 pins
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and

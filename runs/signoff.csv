@@ -9,20 +9,20 @@ spmv_engine,bench_pull_random_order_edges_per_kcycle,3081
 spmv_engine,bench_pull_start_ns,9019
 spmv_engine,bench_push_edges_per_kcycle,5762
 spmv_engine,bench_sweep_results_per_kcycle,5805
-spmv_engine,cell_area_um2,8864.6
+spmv_engine,cell_area_um2,8862.47
 spmv_engine,core_area_um2,99970.8
 spmv_engine,die_area_um2,101353
-spmv_engine,excepted_endpoints,20290
+spmv_engine,excepted_endpoints,20292
 spmv_engine,exceptions,34
-spmv_engine,hold_slack_ns,0.004347
-spmv_engine,max_delays_ns,7.40545
+spmv_engine,hold_slack_ns,0.003316
+spmv_engine,max_delays_ns,7.734
 spmv_engine,multicycles,12
 spmv_engine,period_ns,1
-spmv_engine,power_mw,76.8499
-spmv_engine,setup_slack_ns,0.009373
-spmv_engine,synth_cells,53905
-spmv_engine,timed_endpoints,74706
-spmv_engine,wire_length_um,675688
+spmv_engine,power_mw,249.933
+spmv_engine,setup_slack_ns,0.007649
+spmv_engine,synth_cells,53929
+spmv_engine,timed_endpoints,74707
+spmv_engine,wire_length_um,712700
 spmv_partition,bench_cycles,35674
 spmv_partition,bench_pull_crowded_edges_per_kcycle,2178
 spmv_partition,bench_pull_degree4_edges_per_kcycle,5321
