@@ -58,6 +58,17 @@ proc faster_master {master} {
     return ""
 }
 
+# The swaps key every cell by its database name. A cell that the tree
+# builder named after a net inside a unit, such as
+# clkbuf_leaf_12_u_egress\/_06945_, keeps the escaped slash there, while
+# the timer calls it clkbuf_leaf_12_u_egress/_06945_; on run L of
+# runs/top_fixes_5.rst the clock step therefore could not move the driver of
+# the leaf whose two clock pins read 71.9 ps. Names are taken from the
+# database object.
+proc database_name {cell} {
+    return [[sta::sta_to_db_inst $cell] getName]
+}
+
 # EARLIER SWAPS
 set swaps {}
 if {[file exists $swaps_file]} {
@@ -142,7 +153,7 @@ proc swap_paths {margin passes} {
                 if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
                     continue
                 }
-                set inst [get_full_name [get_cells -of_objects $pin]]
+                set inst [database_name [get_cells -of_objects $pin]]
                 if {[dict exists $masters $inst]} {
                     lappend cells $inst
                 }
@@ -272,8 +283,67 @@ proc reduce_spread {window passes} {
 # runs/top_fixes_4.rst; more passes there took the spread from 92.6 to
 # 84.3 ps and found nothing more to move in the third of them, so the step
 # runs until a pass moves nothing, eight passes at most.
+# PARTITION CLOCK PINS
+# Skew through the hierarchy counts the partitions' registers against the
+# top's. On run L of runs/top_fixes_5.rst partition 0's registers reached
+# 866.3 ps, with a mean of 829.2 ps against the top's 782.1 ps, since the
+# tree stage's partition clock pin balance left u_part0's pin 20 to 30 ps
+# after the others' and the spread step passes over partition pins. A
+# partition whose registers' mean (its clock pin plus its own insertion)
+# sits more than partition_window ps after the top registers' mean has
+# every clock buffer between its root gate and its pin moved one flavour
+# faster, under the same timing guard, a pass at a time.
+set partition_window 15.0          ;# ps, slow corner
+
+proc speed_partition_clocks {window passes} {
+    global mode partition_master partition_clock_pin
+    set handle [open $::env(PARTITION_CLOCK)]
+    set text [read $handle]
+    close $handle
+    if {![regexp {register clock mean slow ([0-9.]+) ps} $text -> insertion]} {
+        stage_failed "no slow mean clock arrival in $::env(PARTITION_CLOCK)"
+    }
+    set block [ord::get_db_block]
+    lassign [timing_guard] hold_floor hold_tns_floor setup_tns_floor
+    set hold_floor [expr {min(0.0, $hold_floor)}]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set mean [mean_register_arrival]
+        set swapped 0
+        set kept 0
+        set late {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $partition_master} continue
+            set name [$inst getName]
+            set partition_mean [expr {[late_arrival $name/$partition_clock_pin] + $insertion}]
+            if {$partition_mean <= $mean + $window} continue
+            lappend late [format "%s %.1f" $name $partition_mean]
+            foreach buffer [clock_buffers_above [$inst findITerm $partition_clock_pin]] {
+                set was [[$buffer getMaster] getName]
+                set faster [faster_master $was]
+                if {$faster eq ""} continue
+                swap_master [$buffer getName] $faster
+                lassign [timing_guard] hold hold_tns setup_tns
+                if {$hold < $hold_floor || $hold_tns < $hold_tns_floor - 0.1 || $setup_tns < $setup_tns_floor - 0.1} {
+                    swap_master [$buffer getName] $was
+                    incr kept
+                    continue
+                }
+                set hold_tns_floor [expr {min($hold_tns_floor, $hold_tns)}]
+                set setup_tns_floor [expr {min($setup_tns_floor, $setup_tns)}]
+                incr swapped
+            }
+        }
+        puts [format "ECO %s partition pass %d: top registers' mean %.1f ps; late partitions: %s; %d buffers moved, %d kept by the timing guard" \
+            $mode $pass $mean [expr {[llength $late] ? [join $late ", "] : "none"}] $swapped $kept]
+        if {$swapped == 0} {
+            break
+        }
+    }
+}
+
 if {$mode eq "spread"} {
     reduce_spread $spread_window 8
+    speed_partition_clocks $partition_window 2
     eco_figures "after spread"
 }
 
@@ -293,7 +363,7 @@ proc swap_net_drivers {pins} {
     set drivers {}
     foreach pin $pins {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set inst [get_full_name [get_cells -of_objects $driver]]
+            set inst [database_name [get_cells -of_objects $driver]]
             if {[dict exists $masters $inst]} {
                 lappend drivers $inst
             }
@@ -334,12 +404,57 @@ proc clock_pins_over {limit} {
     return $pins
 }
 
-foreach pass [expr {$mode eq "spread" ? {} : {1 2}}] {
-    if {$mode eq "clock"} {
-        set pins [clock_pins_over $clock_pin_slew]
-    } else {
-        set pins [slew_violators $reports/eco_${mode}_slew_$pass.rpt]
+# A clock driver moves straight to its fastest flavour, and goes back if
+# a pin of its net is still over the limit: on probe M of
+# runs/top_fixes_5.rst the fastest flavour left u_egress's leaf at 67.6 ps
+# and only made its registers 9 ps earlier, which took the register spread
+# from 73.5 to 82.2 ps.
+proc swap_clock_drivers {pins limit} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach pin $pins {
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set nets [database_name [get_cells -of_objects $driver]] $net
+        }
     }
+    set swapped 0
+    set kept 0
+    dict for {name net} $nets {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            stage_failed "no instance $name to swap"
+        }
+        set was [[$inst getMaster] getName]
+        set fastest $was
+        while {[faster_master $fastest] ne ""} {
+            set fastest [faster_master $fastest]
+        }
+        if {$fastest eq $was} continue
+        swap_master $name $fastest
+        set over 0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_property $load slew_max] > $limit} {
+                set over 1
+            }
+        }
+        if {$over} {
+            swap_master $name $was
+            incr kept
+        } else {
+            incr swapped
+        }
+    }
+    return [list $swapped $kept]
+}
+
+if {$mode eq "clock"} {
+    set pins [clock_pins_over $clock_pin_slew]
+    lassign [swap_clock_drivers $pins $clock_pin_slew] swapped kept
+    puts "ECO $mode slew: [llength $pins] pins over the limit, $swapped drivers moved to their fastest flavour, $kept left as they were since a pin stays over the limit"
+}
+foreach pass [expr {$mode in {spread clock} ? {} : {1 2}}] {
+    set pins [slew_violators $reports/eco_${mode}_slew_$pass.rpt]
     set swapped [swap_net_drivers $pins]
     puts "ECO $mode slew pass $pass: [llength $pins] pins over the limit, $swapped drivers moved to a faster flavour"
 }
