@@ -124,8 +124,8 @@ Findings on the plan
        runs/top_fixes_3.rst, whose root gate enable copies counted on their
        own; with copies that load their originals' next state they pass on
        the placed netlist of run I (runs/top_fixes_4.rst) and on the final
-       netlists of run L (runs/top_fixes_5.rst, all twelve starts, no
-       unknown capture bit), and the assertion ``gate_copies`` holds from
+       netlists of runs L and N (runs/top_fixes_5.rst, all twelve starts,
+       no unknown capture bit), and the assertion ``gate_copies`` holds from
        the first edge in every bench run
    * - R8
      - When ``rst_n`` fell with the ports open, valid and ready stayed high for
@@ -241,9 +241,9 @@ the test named with it passes on the current RTL unless it says otherwise.
        50 ps (runs/top_fixes_1.rst). On run J of runs/top_fixes_4.rst the
        scan inputs pass shift hold at sign-off, and in shift ``scan_frame``
        sits 163.2 ps from the mean of the registers that sign-off counts on
-       ``clk``. On run L of runs/top_fixes_5.rst, with the root gate enable
-       copies on the scan enable register's leaf, it sits 0.7 ps from that
-       mean and the port skew items pass
+       ``clk``. On runs L and N of runs/top_fixes_5.rst, with the root gate
+       enable copies on the scan enable register's leaf, it sits 0.7 ps
+       from that mean and the port skew items pass
    * - P5
      - Nothing ended a push step, and the barrier ignored fetches still in
        flight.

@@ -35,11 +35,12 @@ off as a whole.
   estimate, hold repaired after the last incremental route and the ECO's
   spread step, passes sign-off's slack in every mode and corner; port
   register skew (54.8 ps at ``edge_ready``, 163.2 ps at ``scan_frame`` in
-  shift) stays open. Run L of runs/top_fixes_5.rst, the first routed top
-  on the current RTL, is SIGNOFF OPEN with nothing failing outside the
-  pending list: slack and port register skew pass in every mode, and one
-  gated leaf's clock pin slew (71.9 ps against 60 at two pins), the DRC
-  'tool:' row and the size stay open. The figures below stay those of the
+  shift) stays open. Runs L and N of runs/top_fixes_5.rst, the first
+  routed top on the current RTL and its ECO, are SIGNOFF OPEN with nothing
+  failing outside the pending list: slack and port register skew pass in
+  every mode, and one gated leaf's clock pin slew (71.9 ps against 60 at
+  two pins), the DRC 'tool:' row and the size stay open; on run N flat
+  timing and the clock targets pass as well. The figures below stay those of the
   release.
 
 The release run is "on record" below: the partition on record and the top

@@ -449,6 +449,24 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 0 router violations; 1,180 M4.W.3 markers on register-file bars
      - spread 73.5 ps; skew through the hierarchy 108.2 ps; hold buffers 3.68%; clock pin slew 71.9 ps at 2 pins
+   * - top_fixes_5, probe M2
+     - top, run L's routed database, ECO with database names and partition clock pins
+     - GDS (own checks only)
+     - +3.3 (flat)
+     - 0 (flat)
+     - +3.3 fast (flat)
+     - 0
+     - 
+     - spread 82.2 ps (the leaf driver's swap); skew through the hierarchy 84.1 ps
+   * - top_fixes_5, run N
+     - top, run L's routed database with the ECO of this record's commit, whole sign-off run, SIGNOFF OPEN
+     - GDS
+     - +7.6 func and capture, +36.0 shift (sign-off); +3.3 (flat)
+     - 0
+     - +3.3 fast (sign-off and flat)
+     - 0
+     - 0 router violations; 1,180 M4.W.3 markers on register-file bars
+     - spread 73.5 ps; skew through the hierarchy 84.1 ps; hold buffers 3.68%; clock pin slew 71.9 ps at 2 pins
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and

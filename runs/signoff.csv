@@ -18,7 +18,7 @@ spmv_engine,hold_slack_ns,0.003316
 spmv_engine,max_delays_ns,7.734
 spmv_engine,multicycles,12
 spmv_engine,period_ns,1
-spmv_engine,power_mw,249.933
+spmv_engine,power_mw,249.936
 spmv_engine,setup_slack_ns,0.007649
 spmv_engine,synth_cells,53929
 spmv_engine,timed_endpoints,74707

@@ -151,8 +151,8 @@ miss; the difference between the two readings is not traced. The two
 clock pins over 60 ps are ``u_egress/beats[1][162]`` and
 ``u_egress/beats[1][168]`` at the far end of the gated leaf
 ``clknet_leaf_12_u_egress/_06945_`` (22 fF of wire, 18 loads), whose
-driver has no faster flavour left; a threshold swap cannot shorten the
-wire.
+driver the ECO did not move, for the reason found below (the ECO's name
+lookup).
 
 Run L: sign-off
 ~~~~~~~~~~~~~~~
@@ -214,18 +214,25 @@ which had been touched when the build was laid out for the top; the
 layout is the one that the partition's sign-off judged, so the report's
 date was renewed and the check run again.
 
-Probe M: the ECO's name lookup (not kept)
------------------------------------------
+Probes M and M2, and run N: three ECO changes on run L's routed database
+------------------------------------------------------------------------
 
-The clock step of the ECO could not move the driver of
+All three start from run L's ``route.odb`` in a scratch build and rerun
+only the ECO and what follows it.
+
+The ECO's name lookup. The clock step could not move the driver of
 ``clknet_leaf_12_u_egress/_06945_``, a ``BUFx12_ASAP7_75t_R``, although it
 has faster flavours. A session on run L's final database shows why: the
 tree builder named that driver after a net inside ``u_egress``, so its
 database name is ``clkbuf_leaf_12_u_egress\/_06945_`` with an escaped
-slash, while the timer calls it ``clkbuf_leaf_12_u_egress/_06945_``; the
-ECO keys its swaps by the timer's name, so it skips every such cell, in
-the setup step as well. With the name taken from the database object
-instead (a scratch branch, run M, from run L's ``route.odb``):
+slash, while the timer calls it ``clkbuf_leaf_12_u_egress/_06945_``. The
+ECO kept its list of cells by the timer's names, so it skipped every cell
+whose database name holds an escape: these leaf drivers and, in the setup
+step, every cell inside a generate block (``u_gather/g_bank\[2\].u_bank/...``,
+``u_gather/data_lanes\[2\]\[25\]...``). The names are now taken from the
+database object.
+
+Probe M (the name fix alone, stopped before finish):
 
 .. code-block:: text
 
@@ -234,24 +241,96 @@ instead (a scratch branch, run M, from run L's ``route.odb``):
    ECO clock slew pass 1: 2 pins over the limit, 1 drivers moved            (run L: 0)
    ECO clock after slew repair: worst clock pin slew 67.6 ps typical        (run L: 71.9 ps)
 
-The fastest flavour of the driver leaves the two pins at 67.6 ps, still
+The leaf driver's fastest flavour leaves the two pins at 67.6 ps, still
 over the 60 ps limit, since most of their slew is the leaf's 22 fF of
-wire, and the extra setup swaps gain nothing at the worst endpoint. The
-probe was stopped before finish, and the fix is not in the flow: run L's
-database was built without it. The leaf needs splitting or a repeater at
-the tree or global route stage.
+wire.
 
-Still open after run L
+Partition clock pins. Probe M2 adds a step after the spread step: a
+partition whose registers' mean (its clock pin's arrival plus its own
+insertion, 337.1 ps) sits more than 15 ps after the top registers' mean
+has the clock buffers between its root gate and its pin moved one flavour
+faster, under the spread step's timing guard. Built to GDS, with flat
+timing and the targets:
+
+.. code-block:: text
+
+   ECO spread partition pass 1: top registers' mean 782.1 ps; late partitions: u_part0 823.3; 3 buffers moved, 0 kept by the timing guard
+   ECO spread partition pass 2: top registers' mean 782.1 ps; late partitions: none
+   make flat-timing     setup +3.3 ps slow in func and capture, +36.0 ps in shift; hold +3.3 ps fast: PASS
+   make targets-engine  skew through the hierarchy 84.1 ps: PASS; register spread 82.2 ps: FAIL
+                        (earliest u_egress/beats[1][29] at 749.4 ps)
+
+The three buffers are u_part0's clock pin repeaters
+(``partition_clk_0__repeater0`` to ``2``), and the ECO now moves 102 cells
+with bracketed names and the leaf driver besides. The spread failed
+because the leaf driver's fastest flavour made its eighteen registers
+9 ps earlier (758.1 to 749.4 ps) without bringing its pins under the
+limit.
+
+Clock drivers all or nothing. Run N therefore moves a clock driver straight
+to its fastest flavour and puts it back if any pin of its net is still
+over the limit.
+
+Run N: the three ECO changes, signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds-engine`` and ``make views-engine`` from run L's ``route.odb``
+with the flow of the commit that carries this record (``flow/eco.tcl``:
+the names, the partition step and the clock driver rule), then moved
+into the checkout's own build folder for sign-off. Run L's sign-off and
+checks are those above; run N replaces it as the build on record.
+
+.. code-block:: text
+
+   ECO spread partition pass 1: late partitions: u_part0 823.3; 3 buffers moved, 0 kept by the timing guard
+   ECO flow after setup repair: setup 9.1 ps slow (339 swaps)
+   ECO clock slew: 2 pins over the limit, 0 drivers moved to their fastest flavour, 1 left as they were
+   STAGE final register clock slow 758.1 to 831.6 ps, spread 73.5 ps; partition register clock mean slow 785.0 ps
+
+``signoff run signoff/spmv_engine.toml -j 6 --record`` in the checkout's
+build:
+
+.. code-block:: text
+
+   SIGNOFF OPEN spmv_engine (not signed off): 27 passed; open: size, drc, clocks
+   PASS  slack    54 of 54 items passed: setup +7.6 ps (func and capture SS), +36.0 ps (shift SS);
+                  hold +3.3 ps (FF), +14.8 ps (TT), +22.2 ps (SS)
+   OPEN  clocks   15 of 18 items passed; port skew passes in every mode (21.2 ps func, 0.7 ps at
+                  scan_frame in shift); fail slew/{func,shift,capture}/TT: 71.907 ps at u_egress/beats[1][162], 2 pins
+   OPEN  drc      rule/M4.W.3: 1180 markers
+   OPEN  size     48424 cells (at most 45000)
+   PASS  gatesim 24 of 24, equiv, rtl, lvs, routing, electrical, ir, levels, sdc, constrained, exceptions
+
+Sign-off reads run N with run L's slack, skew, slew and DRC figures: the
+partition step's three repeaters and the 102 more setup swaps change none
+of them; power reads 249.9 mW.
+
+Own checks on run N:
+
+.. code-block:: text
+
+   make flat-timing           setup +3.3 ps slow in func and capture, +36.0 ps in shift; hold +22.2 ps slow,
+                              +3.3 ps fast in every mode: PASS
+   make targets-engine        register spread 73.5 ps (limit 80); skew through the hierarchy 84.1 ps in func
+                              and capture (limit 100; u_part0's mean 795.2 ps, partitions 747.5 to 832.9 ps,
+                              top 758.1 to 831.6 ps); hold buffers 3.68% (4,474); SLVT 3.8%; channels and
+                              chain balance: PASS
+   make scan-activity-engine  PASS from all twelve starts and the activity run; 0 unknown capture bits
+   make reset-x               PASS at both levels
+   make views-check-engine    100 passed, 54 failed (the test outputs' clock-to-output arcs, as before)
+   make ir-125                PASS, the figures of run L to the 0.001%: top pull 1.470% VDD, 1.125% VSS,
+                              shift 0.665% and 0.327%; partition pull 0.241% and 0.206%, shift 0.047% and 0.042%
+   make nested-drc-engine     1,180 M4.W.3 markers, all on the bars of 6 register files: PASS
+
+
+Still open after run N
 ----------------------
 
 - Clock pin slew at one gated leaf of ``u_egress`` (71.9 ps against 60 at
-  the typical corner), the only failing item of sign-off's clocks check.
-- Skew through the hierarchy 108.2 ps: partition 0's clock pin sits late
-  (the tree stage's partition clock pin balance left it at 406.3 ps against 375.8 to
-  388.6 ps for the others), and the ECO has no step for partition clock
-  pins.
-- Flat timing: -3.7 ps at one ``edge_tdata`` input path whose capture
-  register sits on an early branch (the spread step moves late branches
-  only).
-- The ECO's name lookup (probe M above).
+  the typical corner, 67.6 ps at the driver's fastest flavour), the only
+  failing item of sign-off's clocks check. The leaf needs splitting or a
+  repeater at the tree or global route stage, where the wires may still
+  change.
+- The ECO's shift session reads -43.2 ps where sign-off passes shift; the
+  difference between the two readings is not traced.
 - DRC 'tool:' row, size and the views' test-output arcs, as on run J.

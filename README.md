@@ -30,24 +30,28 @@ spread (109.1 ps against 80), skew through the hierarchy (147.0 against
 test outputs in its views. Later commits carry fixes judged at global route
 and not yet built to GDS (`runs/top_fixes_2.rst`, `runs/partition_route_7.rst`).
 
-**Latest top build (run L, `runs/top_fixes_5.rst`, not a release):** the
+**Latest top build (run N, `runs/top_fixes_5.rst`, not a release):** the
 first routed top on the current RTL (commit 0510672 and later), from
-synthesis. The global route stage now takes out hold buffers that paths
-short of setup no longer need and repairs setup once more (run I had
-stopped there at -128.7 ps through three such buffers), the root gate
-enable copies sit on the scan enable register's ungated leaf, and the ECO
-reads its SDC again on the extracted wires. Against the partition of
-`runs/partition_route_7.rst` (SIGNOFF PASS), the top's sign-off is OPEN
-with nothing failing outside `signoff/pending`: slack passes in every mode
-and corner (setup +7.6 ps, hold +3.3 ps), port register skew passes in
-every mode (21.2 ps in func, 0.7 ps at `scan_frame` in shift), gate-level
-simulation passes all 24 items. Still open at the top: the clock pin slew
-of one gated leaf in `u_egress` (71.9 ps against 60 at two pins), the DRC
-'tool:' row and the size. Our own checks pass the register spread
-(73.5 ps), the scan shift from all twelve starts with no unknown capture
-bit, the four-state reset and IR at 1.25 times; flat timing misses setup
-by 3.7 ps at one `edge_tdata` input and the skew through the hierarchy is
-108.2 ps against 100.
+synthesis (run L), with three ECO changes on its routed database (run N).
+The global route stage now takes out hold buffers that paths short of
+setup no longer need and repairs setup once more (run I had stopped there
+at -128.7 ps through three such buffers), the root gate enable copies sit
+on the scan enable register's ungated leaf, the ECO reads its SDC again on
+the extracted wires, keys its cells by their database names, moves late
+partition clock pins and moves a clock driver only when that brings its
+pins under the slew limit. Against the partition of
+`runs/partition_route_7.rst` (SIGNOFF PASS), the top's sign-off is
+SIGNOFF OPEN on run N with nothing failing outside `signoff/pending`:
+slack passes in every mode and corner (setup +7.6 ps, hold +3.3 ps), port
+register skew passes in every mode (21.2 ps in func, 0.7 ps at
+`scan_frame` in shift), gate-level simulation passes all 24 items. Still
+open at the top: the clock pin slew of one gated leaf in `u_egress`
+(71.9 ps against 60 at two pins), the DRC 'tool:' row and the size.
+Our own checks pass on run N: flat timing in every mode and corner, the
+register spread (73.5 ps), the skew through the hierarchy (84.1 ps), the
+scan shift from all twelve starts with no unknown capture bit, the
+four-state reset and IR at 1.25 times; the views' test-output arcs stay
+listed.
 
 ![Routed top: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
@@ -55,29 +59,29 @@ by 3.7 ps at one `edge_tdata` input and the skew through the hierarchy is
 
 Each row names the run record or table under `runs/` that it comes from.
 Figures are from the release run at commit 26b338a (`runs/release_1_0.rst`)
-unless a row names run L (`runs/top_fixes_5.rst`), the latest top build and
-not a release; the picture above is run L's. `runs/signoff.csv` holds
+unless a row names run N (`runs/top_fixes_5.rst`), the latest top build and
+not a release; the picture above is run N's. `runs/signoff.csv` holds
 sign-off's latest records: the partition of `runs/partition_route_7.rst`
-and the top of run L.
+and the top of run N.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | pull throughput at least 5,000 edges per kilocycle at depth 8 | 5,148 (depths 4 to 16) | `runs/depth_sweep.csv`, bench `test=workload` |
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
 | partition about 22,000 cells | 22,582 logic cells (25,276 cells) | `runs/release_1_0.rst` |
-| top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells (release), 48,424 (run L), listed | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
+| top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells (release), 48,424 (run N), listed | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS, also under the release bars: setup +2.9 ps (shift, slow), hold +10.8 ps (fast) | `runs/release_1_0.rst` |
-| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS, 1 endpoint), shift hold -1.1 ps (FF, 1 endpoint); run L: SIGNOFF OPEN, slack passes in every mode and corner (setup +7.6 ps, hold +3.3 ps), open on one leaf's clock pin slew, the DRC tool row and size | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
+| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS, 1 endpoint), shift hold -1.1 ps (FF, 1 endpoint); run N: SIGNOFF OPEN, slack passes in every mode and corner (setup +7.6 ps, hold +3.3 ps), open on one leaf's clock pin slew, the DRC tool row and size | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
 | partition utilisation 53% plus or minus 2 | 56.4% at the outline's 10,050 um2 die, listed | `runs/release_1_0.rst` |
-| register spread within a group 80 ps | partition 67.9 ps; top 109.1 ps (release), 73.5 ps (run L) | `make targets-partition`, `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| skew through the hierarchy 100 ps | 147.0 ps (release), 108.2 ps (run L) in func and capture, listed | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| hold buffers under 8% of cell area | partition 5.27%; top 4.91% (6,105 buffers; run L 3.68%, 4,474) | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
-| SLVT at most 32% of cells | partition 7.0%; top 3.2% (run L 3.7%) | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
-| scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, top segments of 1,239 flops; no unknown bit at either level on the final netlists; run L passes from all twelve starts | `make scan-shift-partition`, `make scan-activity-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| four-state reset: no unknown control output | both levels pass (release and run L) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | release: partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift); run L: partition 0.241%, 0.047%; top 1.470%, 0.665% | `make ir-125` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run L: setup -3.7 ps (slow, func and capture, one input path), shift +36.0 ps, hold passes (+3.3 ps fast), listed | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| register spread within a group 80 ps | partition 67.9 ps; top 109.1 ps (release), 73.5 ps (run N) | `make targets-partition`, `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| skew through the hierarchy 100 ps | 147.0 ps (release), 84.1 ps (run N) in func and capture | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| hold buffers under 8% of cell area | partition 5.27%; top 4.91% (6,105 buffers; run N 3.68%, 4,474) | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
+| SLVT at most 32% of cells | partition 7.0%; top 3.2% (run N 3.8%) | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
+| scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, top segments of 1,239 flops; no unknown bit at either level on the final netlists; run N passes from all twelve starts | `make scan-shift-partition`, `make scan-activity-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| four-state reset: no unknown control output | both levels pass (release and run N) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | release: partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift); run N: partition 0.241% (pull), 0.047% (shift); top 1.470% (pull), 0.665% (shift) | `make ir-125` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run N: passes in every mode and corner (setup +3.3 ps slow, hold +3.3 ps fast) | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
 
 ## What is closed and what is open
 
@@ -87,24 +91,18 @@ the RTL of both levels and the self-checking bench with coverage and
 mutants in CI; the partition from RTL to GDS and its hand-off views, with
 a read-back check of the views (`make views-check-partition`).
 
-Open, each with its figure in `signoff/pending` (run L unless named):
+Open, each with its figure in `signoff/pending` (run N unless named):
 
-- Top timing: closed at sign-off on run L and run J (the release missed
-  setup by 5.7 ps and shift hold by 1.1 ps). Flat timing misses setup by
-  3.7 ps at one `edge_tdata` input path whose register sits on an early
-  clock branch.
 - Clock tree: the clock pin slew of one gated leaf in `u_egress` (71.9 ps
-  at two pins against 60, the only failing item of sign-off's clocks
-  check) and the skew through the hierarchy (108.2 ps, partition 0's clock
-  pin late). The ECO's clock step skips cells whose database names hold an
-  escaped slash, this leaf's driver among them; the fix alone leaves
-  67.6 ps (probe M of `runs/top_fixes_5.rst`) and is not in the flow.
+  at two pins against 60, 67.6 ps at the driver's fastest flavour), the
+  only failing item of sign-off's clocks check. The leaf needs splitting
+  at the tree or global route stage.
 - Top hand-off views: 54 clock-to-output arcs of the test outputs, whose
   buffers drive 125 um of wire that `write_timing_model` does not model
   under load (`views_engine`, `runs/top_fixes_2.rst`).
 - DRC: a 'tool:' row; sign-off draws the partitions' register files empty
   at the top, and `make nested-drc-engine` stands in.
-- Top size: 48,424 logic cells on run L against the 45,000 that sign-off
+- Top size: 48,424 logic cells on run N against the 45,000 that sign-off
   allows. No function is cut to meet it.
 - Partition utilisation (56.4%) and the outline goal cannot both hold.
 - ECOs on the routed top are threshold swaps only (flow/eco.tcl), because
