@@ -12,9 +12,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from spmv_model import (  # noqa: E402
     AUTOMATIC, DIRECTION, EDGE_BASE, EDGE_BEATS, FETCH_ID, LOAD_FRONTIER, LOAD_VECTOR, MASK,
     MIN_PLUS, OR_AND, PLUS_TIMES, PULL, PUSH, RECORDS_PER_BEAT, RESTART, ROWPTR_BASE, SEMIRING,
-    START_STEP, STREAMED_PULL, THRESHOLD, VECTOR_BEATS, VERTICES, VISITED_CLEAR, WRITE_REGISTER,
-    EDGE, Engine, Tile, beat, beats_from_records, config_record, edge_fields, edge_record, kind,
-    records_of, step_end_record, zero,
+    START_STEP, STEP_END, STREAMED_PULL, THRESHOLD, VECTOR_BEATS, VERTICES, VISITED_CLEAR,
+    WRITE_REGISTER, EDGE, Engine, Tile, beat, beats_from_records, config_record, edge_fields,
+    edge_record, kind, records_of, step_end_record, zero,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -106,6 +106,17 @@ PAIR_REPEATS = 8
 FIRST_FETCH_EDGES = 5
 EMPTY_SUMMARY_EDGES = 151
 
+# The edge port opens on edge 135 after the release. With nothing to drain,
+# the first restart is taken there and the second, which ends the discard
+# state, on the edge after it.
+PORT_OPEN_EDGE = 135
+
+# PACKET FRAMING AFTER A RESET
+# Record 0 of a restart header with other fields set, and the payload beat
+# of a vector load that a power-up reset interrupts.
+RESTART_LOOKALIKE = 0x3ABC_0000_0000_4D05
+INTERRUPT_BEAT = 20
+
 # Row-pointer beats read as a pull step's edge array from EDGE_BASE 0
 POINTER_PULL_BEATS = 64
 
@@ -152,9 +163,15 @@ class Run:
 
     # EDGE STREAM
 
-    def send(self, beats, wait=True):
-        self.stream.extend(beats)
+    def send(self, beats, wait=True, lasts=None):
+        """lasts gives edge_tlast for each beat; by default every beat is a one-beat packet."""
+        lasts = lasts or [1] * len(beats)
+        assert len(lasts) == len(beats)
+        self.stream.extend((last << 512) | beat_value for beat_value, last in zip(beats, lasts))
         self.op(OP_SEND if wait else OP_QUEUE, len(beats))
+
+    def send_packet(self, beats, wait=True):
+        self.send(beats, wait, [0] * (len(beats) - 1) + [1])
 
     def header(self, opcode, register=0, value=0):
         filler = []
@@ -163,7 +180,9 @@ class Run:
         return beat([config_record(opcode, register, value)] + filler)
 
     def restart(self, wait=True):
-        self.send([self.header(RESTART)], wait)
+        """Two restart packets. The first is taken as a whole one-beat packet only when the beat
+        before it had edge_tlast high, and the second one always is."""
+        self.send([self.header(RESTART), self.header(RESTART)], wait)
         self.engine.restart()
 
     def write(self, register, value, wait=True, applied=True):
@@ -187,22 +206,15 @@ class Run:
         payload = []
         for start in range(0, len(entries), 32):
             payload.append(sum(entry << (16 * lane) for lane, entry in enumerate(entries[start:start + 32])))
-        self.send([self.header(LOAD_FRONTIER, 0, len(vertices))] + payload, wait)
+        self.send_packet([self.header(LOAD_FRONTIER, 0, len(vertices))] + payload, wait)
         if applied and not self.engine.discarding:
             self.engine.load_frontier(vertices)
 
     def load_vector(self, values, wait=True, applied=True):
         values = list(values)
-
-        # A payload beat is scanned for a restart header while the ingress discards,
-        # so no payload beat may look like one.
-        for index in range(VECTOR_BEATS):
-            if values[32 * index + 3] >> 12 == 3 and values[32 * index] & 0xFF == RESTART:
-                values[32 * index] ^= 1
-
         payload = [sum(values[32 * index + lane] << (16 * lane) for lane in range(32))
                    for index in range(VECTOR_BEATS)]
-        self.send([self.header(LOAD_VECTOR)] + payload, wait)
+        self.send_packet([self.header(LOAD_VECTOR)] + payload, wait)
         if applied and not self.engine.discarding:
             self.engine.load_vector(values)
 
@@ -238,12 +250,14 @@ class Run:
         beats = [self.header(START_STEP)]
         if clear_visited:
             beats.insert(0, self.header(WRITE_REGISTER, VISITED_CLEAR, 0))
+        lasts = [1] * len(beats)
         if direction == STREAMED_PULL:
             if take_cycles:
                 skip = len(beats)
                 self.op(OP_TAKE_SPAN, (take_cycles << 24) | (len(streamed) << 8) | skip)
             beats.extend(streamed)
-        self.send(beats)
+            lasts.extend(int(STEP_END in map(kind, records_of(beat_value))) for beat_value in streamed)
+        self.send(beats, lasts=lasts)
         if wait_fetch and direction != STREAMED_PULL:
             self.op(OP_WAIT_FETCH)
 
@@ -263,9 +277,13 @@ class Run:
     def hold(self, ports, cycles):
         self.op(OP_HOLD, (cycles << 8) | ports)
 
-    def reset(self, cycles, abandon=False, withdraw=False):
-        """With withdraw, the packet beat on offer is taken back as rst_n falls."""
-        self.op(OP_RESET, (int(withdraw) << 17) | (int(abandon) << 16) | cycles)
+    def reset(self, cycles, abandon=False, withdraw=False, ahead=None):
+        """With withdraw, the packet beat on offer is taken back as rst_n falls. A one-beat packet
+        given as ahead is put on the stream in front of everything still owed, while rst_n is low."""
+        flags = (int(ahead is not None) << 2) | (int(withdraw) << 1) | int(abandon)
+        self.op(OP_RESET, (flags << 16) | cycles)
+        if ahead is not None:
+            self.stream.append((1 << 512) | ahead)
         self.engine.reset()
 
     def test_mode(self, cycles, reset_inside=False, leave_scanning=False):
@@ -273,10 +291,11 @@ class Run:
         if reset_inside:
             self.engine.reset()
 
-    def first_access(self, fetch=0, result=0):
+    def first_access(self, fetch=0, result=0, restart=0):
         """Edges after the restart's own edge at which the first request and the first result beat
-        must be taken."""
-        self.op(OP_FIRST_ACCESS, (result << 16) | fetch)
+        must be taken, and the edge after the release that must take the restart ending the discard
+        state. 0 leaves a check out."""
+        self.op(OP_FIRST_ACCESS, (restart << 32) | (result << 16) | fetch)
 
     def end(self):
         self.wait_results()
@@ -292,7 +311,7 @@ class Run:
         region_words = []
         for number, base, count, offset in self.regions:
             region_words.extend([(number << 56) | base, (count << 32) | offset])
-        files = {"script.hex": (self.script, 16), "stream.hex": (self.stream, 128),
+        files = {"script.hex": (self.script, 16), "stream.hex": (self.stream, 129),
                  "regions.hex": (region_words, 16),
                  "expect.hex": (self.expect, 16), "results.hex": (self.results, 8)}
         for name, (words, digits) in files.items():
@@ -466,6 +485,28 @@ def paired_beats(rng, values, pairs, count):
                     slots[lane] = edge_record(rng.choice(sources[lane]), destination, rng.randrange(256))
             records.extend(slots)
     return beats_from_records(records) + [beat([step_end_record()])]
+
+
+def headed_vector(rng, heads):
+    """Vector payload whose beats have an edge record in record 0, except the beats keyed in
+    heads, whose record 0 is the record given."""
+    values = [rng.randrange(0x10000) for _ in range(VERTICES)]
+    for index in range(VECTOR_BEATS):
+        if index in heads:
+            for lane in range(4):
+                values[32 * index + lane] = (heads[index] >> (16 * lane)) & 0xFFFF
+        else:
+            values[32 * index + 3] = (EDGE << 12) | (values[32 * index + 3] & 0x0FFF)
+    return values
+
+
+def pointer_decoy():
+    """The row-pointer beat of vertices 0 to 7, all of degree 0, with a restart header in record 0."""
+    tile = Tile([], {})
+    rows = records_of(tile.rowptr_beats[0])
+    rows[0] = RESTART_LOOKALIKE
+    tile.rowptr_beats = [beat(rows)]
+    return tile
 
 
 def random_values(rng, semiring, low=0, high=0x7FFF):
@@ -715,8 +756,8 @@ def packet_wait_run(tile, edges):
     return run
 
 
-def reset_run(name, seed, tile, low_cycles, crowded, swept):
-    run = Run(name, seed, watchdog_cycles=120000)
+def reset_run(name, seed, tile, low_cycles, crowded, swept, decoy):
+    run = Run(name, seed, watchdog_cycles=150000)
     run.tile = tile
     edge_base, rowptr_base = 0x00100000, 0x00200000
     run.place_tile(tile, edge_base, rowptr_base)
@@ -741,10 +782,9 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
     swept_tile, swept_sources = swept
     swept_values = random_values(run.rng, MIN_PLUS, 0, 0x7FFF)
 
-    def swept_step(span):
+    def swept_step(span, registers):
         run.use_tile(swept_tile)
-        run.configure(semiring=MIN_PLUS, mask=0, direction=PULL, edge_base=swept_base,
-                      edge_beats=len(swept_tile.edge_beats))
+        run.configure(**registers, edge_base=swept_base, edge_beats=len(swept_tile.edge_beats))
         run.load_frontier(swept_sources)
         run.load_vector(swept_values)
         run.op(OP_SWEEP_SPAN, span)
@@ -752,10 +792,39 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
         run.wait_results()
         run.use_tile(tile)
 
+    # A start packet and a step end sent ahead of the restarts, which the
+    # discard state must swallow. A step started on them would show on the
+    # result port with no step expected. With nothing owed and no restart
+    # before the port opens, the first of the two restarts behind them ends
+    # the discard state.
+    def drained_step():
+        run.send([run.header(START_STEP), beat([step_end_record()])], wait=False)
+
+    def drained_restart_edge(drained):
+        return PORT_OPEN_EDGE + drained + 2
+
+    # Power-up, then a vector load cut by a 3-cycle reset with payload beat
+    # 20 on offer. Record 0 of every payload beat reads as an edge record
+    # except in beat 150, a restart header, and beat 151, a write of 3 to
+    # DIRECTION. Beats 20 to 255 drain after the release with the start
+    # packet and the step end behind them. The reference sweep that follows
+    # writes only EDGE_BASE and EDGE_BEATS, so it is an automatic pull under
+    # min-plus only with every register at its reset value.
     run.reset(6)
     run.place_tile(swept_tile, swept_base)
     run.restart()
-    swept_step(SPAN_RECORD)
+    run.load_frontier(range(VERTICES))
+    heads = {150: RESTART_LOOKALIKE, 151: config_record(WRITE_REGISTER, DIRECTION, 3)}
+    run.load_vector(headed_vector(run.rng, heads), wait=False, applied=False)
+
+    # The reset op acts one cycle after the wait ends, and a payload beat is
+    # taken in that cycle.
+    run.op(OP_WAIT_FIFO, VECTOR_BEATS - INTERRUPT_BEAT + 1)
+    run.reset(3)
+    drained_step()
+    run.restart(wait=False)
+    run.first_access(restart=drained_restart_edge(VECTOR_BEATS - INTERRUPT_BEAT))
+    swept_step(SPAN_RECORD, {})
 
     # A restart outside the discard state changes nothing
     fresh_start(MIN_PLUS, PULL, run.rng.sample(range(VERTICES), 2000))
@@ -791,7 +860,7 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
     run.op(OP_WAIT_CYCLES, 10)
     run.reset(low_cycles, abandon=True)
 
-    # Reset state. The restart, a frontier load and the start are queued
+    # Reset state. The restarts, a frontier load and the start are queued
     # before the port opens, so each beat follows the one before it in the
     # next cycle. With registers at their reset values the step is an
     # automatic pull (THRESHOLD 0) of no beats, numbered 0, whose summary
@@ -817,7 +886,7 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
     assert outcomes[0] == outcomes[1]
 
     # The reference sweep again, to the cycle
-    swept_step(SPAN_REPEAT)
+    swept_step(SPAN_REPEAT, dict(semiring=MIN_PLUS, mask=0, direction=PULL))
     run.configure(**config)
 
     # Fetch phase of a pull step, whole bursts still owed
@@ -833,10 +902,15 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
     run.start_step()
     run.wait_results()
 
-    # Halfway through a vector load
-    run.load_vector(random_values(run.rng, MIN_PLUS), wait=False, applied=False)
+    # Halfway through a vector load whose last payload beat reads as a
+    # restart header. That beat drains with edge_tlast high behind beats with
+    # it low, so it is no whole packet.
+    heads = {VECTOR_BEATS - 1: RESTART_LOOKALIKE}
+    run.load_vector(headed_vector(run.rng, heads), wait=False, applied=False)
     run.op(OP_WAIT_FIFO, 150)
     run.reset(low_cycles)
+    drained_step()
+    run.first_access(restart=drained_restart_edge(149))
     fresh_start(PLUS_TIMES, PULL, run.rng.sample(range(VERTICES), 700))
     run.start_step()
     run.wait_results()
@@ -905,7 +979,7 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
 
     # Reset in a push step's stream phase, requests and responses moving in
     # nearly every cycle and no port held. Once the stale responses have
-    # been taken, the restart, two register writes and the start follow one
+    # been taken, the restarts, two register writes and the start follow one
     # another, and the first request must be taken five edges after the
     # start. The step pulls row-pointer beats from EDGE_BASE 0, which hold no
     # edge record, so its outcome does not rest on the vector kept through
@@ -925,13 +999,56 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
     assert not results
     run.wait_results()
 
+    # Reset between steps just after a one-beat packet was taken, then a lone
+    # restart as the first beat after the release with a start packet and a
+    # step end behind it. The reset clears the flags of the beat before it,
+    # so that restart is no whole packet and the start must be discarded.
+    # The step end before the next two restarts had edge_tlast high, so the
+    # first of them, on edge 138, ends the discard state, and the second
+    # takes an edge with no effect.
+    run.write(THRESHOLD, 5)
+    run.reset(low_cycles)
+    run.send([run.header(RESTART)], wait=False)
+    drained_step()
+    run.restart(wait=False)
+    run.write(DIRECTION, PULL, wait=False)
+    run.write(EDGE_BEATS, len(pointers.edge_beats), wait=False)
+    run.first_access(fetch=4 + FIRST_FETCH_EDGES, restart=drained_restart_edge(1))
+    _, results = run.start_step(pointers)
+    assert not results
+    run.wait_results()
+
+    # Row-pointer data owed at a reset. A push step from vertex 3 requests
+    # the row-pointer beat of vertices 0 to 7, whose record 0 reads as a
+    # restart header, with the edge port held, so the response drains after
+    # the release with edge_tlast low. The second time, the controller offers
+    # a one-beat packet in front of it, so the owed beat follows a beat with
+    # edge_tlast high.
+    decoy_base = 0x00700000
+    run.regions.append((decoy.number, decoy_base, len(decoy.rowptr_beats), 0))
+    for ahead in (None, run.header(WRITE_REGISTER, DIRECTION, STREAMED_PULL)):
+        run.use_tile(decoy)
+        run.configure(direction=PUSH, rowptr_base=decoy_base)
+        run.load_frontier([3])
+        run.start_step(decoy, wait_fetch=False)
+        run.hold(HOLD_EDGE, 100000)
+        run.op(OP_WAIT_CYCLES, 20)
+        run.reset(low_cycles, abandon=True, ahead=ahead)
+        drained_step()
+        run.use_tile(tile)
+        run.first_access(restart=drained_restart_edge(1 + int(ahead is not None)))
+        fresh_start(MIN_PLUS, PULL, run.rng.sample(range(VERTICES), 100))
+        run.start_step()
+        run.wait_results()
+
     # Resets in a sweep with result beats taken in every cycle and a register
     # write on offer at the edge port, which the controller withdraws as
-    # rst_n falls, so that the restart is taken on edge 135. After the first,
-    # two register writes and the start follow at once, and the first
-    # request must be taken on edge 143. After the second, a DIRECTION write
-    # and the start follow, and the summary of the empty pull step must be
-    # taken on edge 288.
+    # rst_n falls, so that the restarts are taken on edges 135 and 136 and
+    # the second ends the discard state. After the first reset, two register
+    # writes and the start follow at once, and the first request must be
+    # taken on edge 144. After the second, a DIRECTION write and the start
+    # follow, and the summary of the empty pull step must be taken on edge
+    # 289.
     for semiring, first in ((PLUS_TIMES, "fetch"), (MIN_PLUS, "result")):
         run.configure(semiring=semiring, **config)
         run.load_frontier(run.rng.sample(range(VERTICES), 1500))
@@ -944,10 +1061,10 @@ def reset_run(name, seed, tile, low_cycles, crowded, swept):
         run.write(DIRECTION, PULL, wait=False)
         if first == "fetch":
             run.write(EDGE_BEATS, len(pointers.edge_beats), wait=False)
-            run.first_access(fetch=3 + FIRST_FETCH_EDGES)
+            run.first_access(fetch=3 + FIRST_FETCH_EDGES, restart=PORT_OPEN_EDGE + 1)
             _, results = run.start_step(pointers)
         else:
-            run.first_access(result=2 + EMPTY_SUMMARY_EDGES)
+            run.first_access(result=2 + EMPTY_SUMMARY_EDGES, restart=PORT_OPEN_EDGE + 1)
             _, results = run.start_step(Tile([]))
         assert not results
         run.wait_results()
@@ -1016,14 +1133,15 @@ def main():
     dense_list, dense_sources = dense_edges(random.Random(14), 64)
     dense = pull_only(Tile.grouped(dense_list))
     barrier, barrier_vertex, follower = barrier_tile(random.Random(9))
+    decoy = pointer_decoy()
 
     # Other folders under tests/cases hold other checks' inputs and stay
     tiles = CASES / "tiles"
     if tiles.exists():
         shutil.rmtree(tiles)
     tiles.mkdir(parents=True)
-    for number, tile in enumerate([grouped, shuffled, sparse, medium, mixed, barrier, crowded, swept, dense],
-                                  start=1):
+    for number, tile in enumerate([grouped, shuffled, sparse, medium, mixed, barrier, crowded, swept, dense,
+                                   decoy], start=1):
         tile.number = number
         write_tile(tiles / f"tile{number}.hex", tile.edge_beats + (tile.rowptr_beats or []))
 
@@ -1036,8 +1154,8 @@ def main():
         barrier_run(barrier, barrier_vertex, follower),
         semiring_run(mixed),
         bfs_run(sparse, sparse_edges),
-        reset_run("reset_short", 6, mixed, 1, crowded, (dense, dense_sources)),
-        reset_run("reset_long", 7, mixed, 4, crowded, (dense, dense_sources)),
+        reset_run("reset_short", 6, mixed, 1, crowded, (dense, dense_sources), decoy),
+        reset_run("reset_long", 7, mixed, 4, crowded, (dense, dense_sources), decoy),
         packet_wait_run(mixed, tile_edges(mixed)),
         test_mode_run(mixed),
     ]

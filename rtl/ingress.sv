@@ -5,6 +5,7 @@ module ingress (
 
   input  logic         edge_tvalid,
   input  logic [511:0] edge_tdata,
+  input  logic         edge_tlast,
   output logic         edge_ready,              // edge_tready before the port's reset gate
   input  logic         port_open_next,
 
@@ -119,6 +120,27 @@ module ingress (
   always_ff @(posedge clk) begin
     if (handshake) begin
       beat <= edge_tdata;
+    end
+  end
+
+  // PACKET FRAMING
+  // Only a whole one-beat packet ends the discard state: a beat with
+  // edge_tlast high that directly follows another beat taken with edge_tlast
+  // high. Both flags are cleared by the reset, so the first beat taken after
+  // a release never counts as the start of a packet. Fetch data carries
+  // edge_tlast low, and the rest of an interrupted packet has it high on its
+  // last beat only, so nothing that drains after a reset is a whole one-beat
+  // packet.
+  logic beat_last;                              // edge_tlast of the beat held
+  logic beat_first;                             // the beat taken before it had edge_tlast high
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_last <= 1'b0;
+      beat_first <= 1'b0;
+    end else if (handshake) begin
+      beat_last <= edge_tlast;
+      beat_first <= beat_last;
     end
   end
 
@@ -334,7 +356,7 @@ module ingress (
         end
       end
       MODE_DISCARD: begin
-        if (beat_valid && header && (opcode == OP_RESTART)) begin
+        if (beat_valid && beat_first && beat_last && header && (opcode == OP_RESTART)) begin
           mode_next = MODE_CONFIG;
         end
       end

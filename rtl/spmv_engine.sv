@@ -6,9 +6,7 @@ module spmv_engine (
   input  logic         edge_tvalid,
   output logic         edge_tready,
   input  logic [511:0] edge_tdata,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         edge_tlast,              // the controller's framing only
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         edge_tlast,              // packet framing, read in the discard state
 
   output logic         result_tvalid,
   input  logic         result_tready,
@@ -121,6 +119,7 @@ module spmv_engine (
     .rst_n            (reset_sync),
     .edge_tvalid      (edge_valid),
     .edge_tdata       (edge_tdata),
+    .edge_tlast       (edge_tlast),
     .edge_ready       (edge_ready),
     .port_open_next   (port_open_next),
     .semiring         (semiring),

@@ -45,6 +45,7 @@ module spmv_tb;
   localparam logic [3:0] KIND_PADDING = 4'd0;
   localparam logic [3:0] KIND_EDGE = 4'd1;
   localparam logic [3:0] KIND_CONFIG = 4'd3;
+  localparam logic [3:0] KIND_STEP_END = 4'd4;
   localparam logic [3:0] KIND_RESULT = 4'd5;
   localparam logic [3:0] KIND_SUMMARY = 4'd6;
 
@@ -117,7 +118,7 @@ module spmv_tb;
   // CASE DATA
   string        test_name;
   logic [63:0]  script_mem  [SCRIPT_WORDS];
-  logic [511:0] stream_mem  [STREAM_BEATS];
+  logic [512:0] stream_mem  [STREAM_BEATS];    // edge_tlast above the data
   logic [63:0]  memory_mem  [MEMORY_RECORDS];  // kind in the low four bits
   logic [63:0]  region_mem  [REGION_WORDS];
   logic [63:0]  expect_mem  [EXPECT_WORDS];
@@ -126,7 +127,8 @@ module spmv_tb;
   // BENCH STATE
   typedef struct packed {
     logic [511:0] data;
-    logic         last;
+    logic         tlast;
+    logic         burst_end;         // last response beat of a request
     logic [1:0]   source;
     logic         timed;             // counts toward the armed take span
     logic [31:0]  due;               // first cycle it may be presented
@@ -154,6 +156,8 @@ module spmv_tb;
 
   // Controller's view of the engine, from the beats taken
   logic         discarding;
+  logic         tlast_before;      // edge_tlast of the last beat taken since the reset
+  logic         streamed_open;     // a streamed step takes beats up to its step end
   int unsigned  payload_left;
   logic [29:0]  edge_base;
   logic [23:0]  edge_beats;
@@ -164,7 +168,8 @@ module spmv_tb;
   int unsigned  release_cycle;
   logic         release_seen;
   int unsigned  top_pulses;          // since the release, counting only edges that sample rst_n high
-  int unsigned  restart_edge;        // edge after the release that took the restart
+  int unsigned  restart_edge;        // edge after the release that took the restart ending the discard
+  int unsigned  restart_due;         // 0 when not checked
   int unsigned  first_fetch_due;     // edges after restart_edge, 0 when not checked
   int unsigned  first_result_due;
 
@@ -313,7 +318,8 @@ module spmv_tb;
     for (int beat = 0; beat < beats; beat++) begin
       edge_beat_t response;
       response.data = memory_beat(address + beat);
-      response.last = beat == beats - 1;
+      response.tlast = 1'b0;
+      response.burst_end = beat == beats - 1;
       response.source = FROM_MEMORY;
       response.timed = 1'b0;
       response.due = cycle + response_delay + 1;
@@ -324,16 +330,47 @@ module spmv_tb;
   endfunction
 
   // EDGE STREAM ACCOUNTING
-  function automatic void take_controller_beat(logic [511:0] data);
+  // After a reset every beat is discarded until a restart taken as a whole
+  // one-beat packet: edge_tlast high on its own beat and on the beat taken
+  // just before it since the reset.
+  function automatic void take_discarded_beat(edge_beat_t beat);
+    logic [63:0] head = beat.data[63:0];
+    if (beat.source == FROM_CONTROLLER) controller_taken++;
+    if (beat.tlast && tlast_before && head[63:60] == KIND_CONFIG && head[7:0] == 8'h05) begin
+      discarding = 1'b0;
+      restart_edge = cycle - release_cycle;
+      $display("edge stream: discard state ended by the restart taken on edge %0d after reset release",
+               restart_edge);
+      if (restart_due != 0 && restart_edge != restart_due)
+        fail($sformatf("discard state ended on edge %0d after the release, expected %0d", restart_edge,
+                       restart_due));
+      restart_due = 0;
+    end
+  endfunction
+
+  // The controller frames its own packets. A wrong edge_tlast outside the
+  // discard state changes nothing in the engine, so the case is checked here.
+  function automatic void check_framing(logic [511:0] data, logic tlast);
+    logic [63:0] head = data[63:0];
+    logic expected;
+    logic step_end = 1'b0;
+    for (int slot = 0; slot < 8; slot++)
+      if (data[64 * slot + 60 +: 4] == KIND_STEP_END) step_end = 1'b1;
+    if (payload_left != 0) expected = payload_left == 1;
+    else if (streamed_open) expected = step_end;
+    else if (head[63:60] != KIND_CONFIG) return;
+    else if (head[7:0] == 8'h02) expected = 1'b0;
+    else if (head[7:0] == 8'h03) expected = head[29:16] == 0;
+    else expected = 1'b1;
+    if (streamed_open && step_end) streamed_open = 1'b0;
+    if (tlast != expected)
+      fail($sformatf("controller beat %h with edge_tlast %0d, its packet gives %0d", head, tlast, expected));
+  endfunction
+
+  function automatic void take_controller_beat(logic [511:0] data, logic tlast);
     logic [63:0] head = data[63:0];
     controller_taken++;
-    if (discarding) begin
-      if (head[63:60] == KIND_CONFIG && head[7:0] == 8'h05) begin
-        discarding = 1'b0;
-        restart_edge = cycle - release_cycle;
-      end
-      return;
-    end
+    check_framing(data, tlast);
     if (payload_left != 0) begin
       payload_left--;
       return;
@@ -355,6 +392,7 @@ module spmv_tb;
       8'h04: begin
         if (step_running) fail("start packet taken while a step is running");
         step_running = 1'b1;
+        streamed_open = step_direction == DIRECTION_STREAMED;
         start_cycle = cycle;
         start_timed = !clear_pending && !test_mode;
         clear_pending = 1'b0;
@@ -377,7 +415,7 @@ module spmv_tb;
     last_edge_time = $realtime;
     responses_taken++;
     edges_taken += edges;
-    if (beat.last) outstanding--;
+    if (beat.burst_end) outstanding--;
   endfunction
 
   // RESULT CHECKING
@@ -583,11 +621,15 @@ module spmv_tb;
         $display("edge stream: first beat taken %0d cycles after reset release", cycle - release_cycle);
       end
       if (taken_beat.timed) take_timed_beat();
-      case (taken_beat.source)
-        FROM_CONTROLLER: take_controller_beat(taken_beat.data);
-        FROM_MEMORY: take_response_beat(taken_beat);
-        default: ;
-      endcase
+      if (discarding) take_discarded_beat(taken_beat);
+      else begin
+        case (taken_beat.source)
+          FROM_CONTROLLER: take_controller_beat(taken_beat.data, taken_beat.tlast);
+          FROM_MEMORY: take_response_beat(taken_beat);
+          default: ;
+        endcase
+      end
+      tlast_before = taken_beat.tlast;
     end
 
     // First handshakes of a step. Nothing may leave on the fetch or result
@@ -707,7 +749,7 @@ module spmv_tb;
       edge_tvalid <= edge_present;
       if (edge_present) begin
         edge_tdata <= edge_fifo[0].data;
-        edge_tlast <= edge_fifo[0].last;
+        edge_tlast <= edge_fifo[0].tlast;
       end
     end
 
@@ -733,17 +775,25 @@ module spmv_tb;
   end
 
   // SCRIPT
+  function automatic edge_beat_t stream_beat();
+    edge_beat_t beat;
+    if (stream_next >= STREAM_BEATS) stop_run("stream file too short");
+    beat.data = stream_mem[stream_next][511:0];
+    beat.tlast = stream_mem[stream_next][512];
+    beat.burst_end = 1'b0;
+    beat.source = FROM_CONTROLLER;
+    beat.timed = 1'b0;
+    beat.due = 0;
+    stream_next++;
+    return beat;
+  endfunction
+
   task automatic queue_beats(int unsigned count);
     for (int unsigned index = 0; index < count; index++) begin
       edge_beat_t beat;
-      if (stream_next >= STREAM_BEATS) stop_run("stream file too short");
-      beat.data = stream_mem[stream_next];
-      beat.last = index == count - 1;
-      beat.source = FROM_CONTROLLER;
+      beat = stream_beat();
       beat.timed = take_armed && index >= take_skip && index < take_skip + take_beats;
-      beat.due = 0;
       edge_fifo.push_back(beat);
-      stream_next++;
     end
     controller_queued += count;
     take_armed = 1'b0;
@@ -767,6 +817,8 @@ module spmv_tb;
     fetch_open = 1'b0;
     step_direction = DIRECTION_NONE;
     discarding = 1'b1;
+    tlast_before = 1'b0;
+    streamed_open = 1'b0;
     payload_left = 0;
     edge_base = '0;
     edge_beats = '0;
@@ -787,14 +839,20 @@ module spmv_tb;
 
   // With withdraw, the controller takes back the packet beat on offer when
   // rst_n falls, which the interface allows, so that nothing is owed ahead
-  // of the restart.
-  task automatic apply_reset(int unsigned low_cycles, logic abandon, logic withdraw);
+  // of the restart. With ahead, it offers the next packet of its stream in
+  // place of whatever was on offer, in front of the data still owed.
+  task automatic apply_reset(int unsigned low_cycles, logic abandon, logic withdraw, logic ahead);
     assert_reset(abandon);
     if (withdraw) begin
       if (!edge_tvalid || edge_fifo.size() == 0 || edge_fifo[0].source != FROM_CONTROLLER)
         stop_run("no packet beat on offer to withdraw at the reset");
       void'(edge_fifo.pop_front());
       controller_queued--;
+      edge_tvalid = 1'b0;
+    end
+    if (ahead) begin
+      edge_fifo.push_front(stream_beat());
+      controller_queued++;
       edge_tvalid = 1'b0;
     end
     wait_cycles(low_cycles);
@@ -920,6 +978,8 @@ module spmv_tb;
     result_hold = 0;
     fetch_hold = 0;
     discarding = 1'b1;
+    tlast_before = 1'b0;
+    streamed_open = 1'b0;
     payload_left = 0;
     edge_base = '0;
     edge_beats = '0;
@@ -978,6 +1038,7 @@ module spmv_tb;
     test_top_pulses = 0;
     top_pulses = 0;
     restart_edge = 0;
+    restart_due = 0;
     first_fetch_due = 0;
     first_result_due = 0;
     figure_floor = 0;
@@ -1020,7 +1081,8 @@ module spmv_tb;
           if (edge_fifo.size() != 0) fail($sformatf("%0d edge beats never taken", edge_fifo.size()));
           if (received.size() != 0) fail("results after the last step");
           if (take_seen != take_beats) fail($sformatf("%0d of %0d timed edge beats taken", take_seen, take_beats));
-          if (first_fetch_due != 0 || first_result_due != 0) fail("a first access after a reset never came");
+          if (first_fetch_due != 0 || first_result_due != 0 || restart_due != 0)
+            fail("a first access after a reset never came");
           if (steps_done == 0 || steps_done != steps_expected)
             fail($sformatf("%0d steps checked, the case has %0d", steps_done, steps_expected));
           $display("FIGURE cycles %0d", cycle);
@@ -1066,7 +1128,7 @@ module spmv_tb;
         OP_WAIT_RESPONSES: while (responses_taken < argument[31:0]) @(negedge clk);
         OP_WAIT_RESULT_BEATS: while (step_result_beats < argument[31:0]) @(negedge clk);
         OP_WAIT_CYCLES: wait_cycles(argument[31:0]);
-        OP_RESET: apply_reset(argument[15:0], argument[16], argument[17]);
+        OP_RESET: apply_reset(argument[15:0], argument[16], argument[17], argument[18]);
         OP_SCAN: run_test_mode(argument[31:0], argument[32], argument[33]);
         OP_SEED: begin
           edge_random = xorshift(32'h9E3779B9 ^ argument[31:0]);
@@ -1093,6 +1155,7 @@ module spmv_tb;
         OP_FIRST_ACCESS: begin
           first_fetch_due = argument[15:0];
           first_result_due = argument[31:16];
+          restart_due = argument[47:32];
         end
         default: stop_run($sformatf("unknown script word %h", word));
       endcase
