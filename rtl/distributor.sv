@@ -1,6 +1,6 @@
 // Lane buffers, partition arbitration and the update queue occupancy copy.
 module distributor #(
-  parameter int UPDATE_QUEUE_DEPTH = 14,      // equal to spmv_partition's default
+  parameter int UPDATE_QUEUE_DEPTH = 8,       // equal to spmv_partition's default
   parameter int LANE_DEPTH = 5
 ) (
   input  logic         clk,

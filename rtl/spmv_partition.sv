@@ -1,6 +1,6 @@
 // Hardened partition that accumulates and sweeps 2,048 destinations.
 module spmv_partition #(
-  parameter int UPDATE_QUEUE_DEPTH = 14
+  parameter int UPDATE_QUEUE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

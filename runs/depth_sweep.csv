@@ -1,4 +1,4 @@
-# made by scripts/depth_sweep.sh from rtl at commit 26e1174
+# made by scripts/depth_sweep.sh from rtl at commit aefaafd
 update_queue_depth,pull_edges_per_kcycle,crowded_edges_per_kcycle,bench
 4,5148,2009,PASS
 8,5148,2074,PASS
