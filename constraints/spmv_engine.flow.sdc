@@ -96,8 +96,9 @@ set_false_path -to [get_pins {u_part0/scan_in[*] u_part1/scan_in[*] u_part2/scan
 set_false_path -setup -through [get_pins {u_part0/scan_out[*]}]
 
 # RESET
-# The controller drives rst_n from a register, like the stream ports, but it
-# asserts asynchronously to the engine.
+# rst_n is a synchronous input: the controller drives it from a register on
+# clk, like the stream ports, and every path from it is timed under its
+# input delay.
 # In shift its earliest arrival counts from the core clock's own registers
 # in clock_control, whose leaf the tree builds ahead of the top's registers
 # that sample rst_n (790.8 against 819.5 ps at global route in run E of
@@ -114,12 +115,12 @@ set_input_delay -clock clk -reference_pin [get_pins {u_clock_control/scan_enable
     -min 0 [get_ports rst_n]
 
 # The raw reset gates the three handshakes through one AND2 at each pin. The
-# specification asks only that they are low in every cycle in which rst_n is
-# low, and a cycle counts as such when rst_n is low at the edge that starts
-# it, as for any input. The gate therefore gets one period from the pin
-# change, less the port's own output delay. The bound is 1400 ps because the
-# 400 ps input delay is counted in, which leaves 600 ps inside for edge_tready
-# and result_tvalid and 500 ps for fetch_arvalid.
+# interface has each of them low in every cycle in which rst_n is low, from
+# the first, and a unit counts a handshake up to the first edge that samples
+# rst_n low, so each pin must be low within its port budget at that edge.
+# The bound is one period with the 400 ps input delay counted in, which
+# leaves 200 ps inside for edge_tready and result_tvalid and 100 ps for
+# fetch_arvalid.
 #
 # The input delay starts at the registers' mean clock arrival, which
 # -ignore_clock_latency does not take out, so both bounds add that arrival.
@@ -127,13 +128,11 @@ set_input_delay -clock clk -reference_pin [get_pins {u_clock_control/scan_enable
 if {[catch {mean_clock_arrival clk} reset_reference]} {
     set reset_reference [mean_clock_arrival clk slow]
 }
-set_max_delay [expr {1400 + $reset_reference}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {edge_tready result_tvalid fetch_arvalid}]
-set_false_path -hold -from [get_ports rst_n] -to [get_ports {edge_tready result_tvalid fetch_arvalid}]    ;# asynchronous, no hold check
+set_max_delay [expr {1000 + $reset_reference}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {edge_tready result_tvalid fetch_arvalid}]
 
-# The reset synchroniser takes rst_n at any time. Its first stage is bounded
-# to one cycle and has no hold check.
+# The reset synchroniser's first stage samples rst_n like any register, in
+# one cycle from the same reference.
 set_max_delay [expr {1000 + $reset_reference}] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_clock_control/u_reset_sync/first*/D}]
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_clock_control/u_reset_sync/first*/D}]    ;# asynchronous, no hold check
 
 # SCAN ENABLE
 # clock_control loads scan_en only once every five core cycles. The

@@ -89,16 +89,15 @@ module clock_control (
   // GATE ENABLE REGISTERS
   // Copies of the phase counter, the scan enable register and the withheld
   // frame flag that feed only the root gates' enables. The flow clocks them
-  // from a root gate's own clock net, about 700 ps ahead of the register
-  // tree, so that the enables have the whole cycle. The originals stay on the
-  // tree with the registers that they feed, since the scan enable's
-  // multicycle hold counts from the same edge as the flops' SE pins.
-  // Each copy loads the next state of its original, computed from the
-  // original, so that it equals the original from the first edge on, from
-  // any power-up state. Copies that counted on their own kept any difference
-  // they started with while test_mode_q stayed high. The path from the
-  // original on the tree to its copy ahead of the tree has the cycle less
-  // that lead, which a few gates of next-state logic fit.
+  // on the ungated leaf of the scan enable register, beside it, so that each
+  // enable is launched after the root gates' clock pins and has half a cycle
+  // or more before their next edge. The originals stay on the tree with the
+  // registers that they feed, since the scan enable's multicycle hold counts
+  // from the same edge as the flops' SE pins. Each copy loads the next state
+  // of its original, computed from the original, so that it equals the
+  // original from the first edge on, from any power-up state. Copies that
+  // counted on their own kept any difference they started with while
+  // test_mode_q stayed high.
   (* keep *) logic [2:0] gate_phase;
   (* keep *) logic       gate_scan_enable;
   (* keep *) logic       gate_withheld;

@@ -68,11 +68,6 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# REGISTERS CLOCKED APART
-[[timing.offset]]
-name = ["u_clock_control/gate_*"]
-reason = "copies of the phase counter, scan enable register and withheld-frame flag that feed only the root clock gates' enables; the flow clocks them from a root gate's clock net, about 700 ps ahead of the register tree, so that the enables have the whole cycle. gate_scan_enable samples scan_en, whose paths are multicycles of five cycles in shift and held by case analysis in func and capture; the assertion gate_copies in clock_control holds them equal to the originals"
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
@@ -181,18 +176,13 @@ names = [
 ]
 reason = "unused record fields are written as 0, record slots 1 to 7 hold only result or padding records, and egress gives each pair of slots one partition, so the partition bits [12:11] of their vertex are fixed; these are the bits that stay 0"
 
-[[allow]]
-what = "unread_input"
-names = ["edge_tlast"]
-reason = "edge_tlast is carried for the controller's framing and not used by the engine"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_clock_control.u_reset_sync.first"]
 stages = 2
-reason = "rst_n is asynchronous to clk, and clock_control takes it through a two-register synchroniser before any functional register sees it"
+reason = "rst_n is a synchronous input from a register on clk with a 400 ps input delay; the paths from it (the synchroniser's first stage, reset_seen in clock_control and, through port_open_next, the handshake registers of ingress, fetch and egress, and the gates of edge_tready, result_tvalid and fetch_arvalid) are timed under that input delay, and the units take their reset from the two-register synchroniser"
 
 # BUMP FEED POINTS
 # The power stage writes the feed points under each bump; the committed copy
