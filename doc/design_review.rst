@@ -29,9 +29,8 @@ Findings on the plan
        because a bank drains one entry a cycle and never stalls, so no credit
        travels back. Each queue asserts that it never overflows.
      - model/queue_model.py (runs/queue_model.csv), then ``test=workload`` at
-       depths 4, 8, 14 and 16 (runs/depth_sweep.csv, 5,148 edges per kilocycle
-       at every depth). The further spine register is modelled only, not run
-       in RTL.
+       depths from 4 to 16 (runs/depth_sweep.csv). The further spine register
+       is modelled only, not run in RTL.
    * - R2
      - A beat of a tile grouped by source puts eight reads on one source bank,
        giving about 1.1 edges a cycle, and a beat with more requests for one
@@ -141,8 +140,8 @@ Findings on the plan
        cycle, and the first fetch request or result beat after these resets
        is held to its edge (runs/mutants_4.rst). No single reset meets traffic on all three
        ports, because each port carries beats in its own phase of the step.
-       The four-state reset simulation passes on both levels' synthesis of
-       the current RTL (``make reset-x``, runs/top_fixes_1.rst), since
+       The four-state reset simulation passes on the release netlists of
+       both levels (``make reset-x``, runs/release_1_0.rst), since
        ``result_tlast`` is masked with the beat's valid
    * - R9
      - The scan flop keeps its scan input checks with the enable low, so scan
@@ -218,7 +217,11 @@ the test named with it passes on the current RTL unless it says otherwise.
      - Edges fetched before a reset arrived after it and were accumulated into
        the next step.
      - Fixed. After reset the ingress discards every beat until a restart
-       packet, which the controller sends after draining.
+       taken as a whole one-beat packet, with ``edge_tlast`` high on its
+       beat and on the beat before it. Owed fetch data carries
+       ``edge_tlast`` low and an interrupted packet has it high on its last
+       beat only, so neither can end the discard state, and the controller
+       sends the restart twice after draining.
      - ``test=reset_short`` and ``test=reset_long`` with stale beats. In
        ``test=reset_short`` a reset in a push step's stream phase follows a
        fetch request and response taken on the edge before it, and once the

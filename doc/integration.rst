@@ -351,10 +351,14 @@ the partitions'. The tree balances ``clock_control``'s registers on the
 ungated ``clk`` with the top's registers, while the five root gates whose
 enables they drive see the clock at about 100 ps (runs/top_fixes_1.rst).
 This costs the port skew at ``scan_frame`` (see Open items). Since the
-release, the root gates take their enables from copies clocked from the
-latest root gate's net, ``scan_frame``'s register is hung between the port
-registers' means, and the tree places its buffers at most 50 um apart
-(runs/top_fixes_2.rst, judged at the tree stage and global route only).
+release, ``scan_frame``'s register is hung between the port registers'
+means and the tree places its buffers at most 50 um apart
+(runs/top_fixes_2.rst, judged at the tree stage and global route only). The
+root gates take their enables from copies clocked on the ungated leaf of the
+scan enable register, beside it, so each enable is launched after the root
+gates' clock pins and has half a cycle or more before their next edge
+(runs/top_fixes_5.rst). The copies take no exemption from the port register
+skew check.
 
 The partition's mean insertion is written to each timing view's clock file
 (``spmv_partition_slow_clock.txt``) from a session with that corner alone.
@@ -413,26 +417,28 @@ without counting from the rise of ``test_mode``.
 Reset
 -----
 
-``rst_n`` is active low and asserts asynchronously. The controller must
-drive it from a register on ``clk``, like the stream ports, because its
-constraints give it a 400 ps input delay in every mode. The clock must run
-while ``rst_n`` is low, since every functional register has a synchronous
-reset.
+``rst_n`` is active low and a synchronous input. The controller must drive
+it from a register on ``clk``, like the stream ports, because its
+constraints give it a 400 ps input delay in every mode and time every path
+from it under that delay, hold included. The clock must run while ``rst_n``
+is low, since every functional register has a synchronous reset.
 
 - Raw gating. ``rst_n`` gates ``edge_tready``, ``result_tvalid`` and
   ``fetch_arvalid`` through one AND2 at each pin, so those outputs are low in
-  every cycle that starts with ``rst_n`` low, from the first. Inside the
-  block only ``port_open`` closes ``edge_tvalid``, ``result_tready`` and
-  ``fetch_arready``. A unit can therefore count a handshake that the pin
-  withheld in the first cycle of the reset, and the reset clears it when it
-  arrives, so ``rst_n`` has no path into any unit's state
-  (rtl/spmv_engine.sv). The path from ``rst_n`` to the three outputs has
-  a 1,400 ps maximum delay with the 400 ps input delay counted in, which
-  leaves 600 ps inside for ``edge_tready`` and ``result_tvalid`` and 500 ps
-  for ``fetch_arvalid``, and no hold check (constraints/spmv_engine.*.sdc).
-  Flat timing of the first top routed by make read +226.6 ps on it in func
-  (runs/top_eco_1.rst). No record gives a figure for this path on the top
-  on record.
+  every cycle in which ``rst_n`` is low, from the first. Each must already
+  be low within its port budget at the first edge that samples ``rst_n``
+  low. Inside the block only ``port_open`` closes ``edge_tvalid``,
+  ``result_tready`` and ``fetch_arready``. A unit can therefore count a
+  handshake that the pin withheld in the first cycle of the reset, and the
+  reset clears it when it arrives, so ``rst_n`` reaches no unit's state but
+  the three handshake output registers (rtl/spmv_engine.sv). No transfer of such a handshake completes at
+  the ports, but ``result_tlast`` and ``fetch_arid`` can change until the
+  reset arrives. The path from ``rst_n`` to the three outputs is bounded to
+  1,000 ps, one period, with the 400 ps input delay counted in, which leaves
+  200 ps inside for ``edge_tready`` and ``result_tvalid`` and 100 ps for
+  ``fetch_arvalid``, and its hold is timed like any other path
+  (constraints/spmv_engine.*.sdc). No run on record times a layout against
+  this bound.
 - Internal reset. ``clock_control`` takes ``rst_n`` through a two-register
   synchroniser on ``top_clk`` and one copy register in each unit and each
   partition link, so every unit takes its reset on the third edge after the
@@ -442,29 +448,36 @@ reset.
   risen again.
 - Power-up. The registers are unknown until the reset has reached them, so
   ``rst_n`` must stay low for at least eight ``clk`` cycles at power-up. The
-  four-state reset simulation holds it low for eight and finds no unknown
-  control output on either level's synthesis of the release RTL
-  (runs/release_1_0.rst, and runs/reset_x_1.rst for earlier netlists). The
   synchroniser moves only on ``top_clk``, and at power-up the root gates
   can hold the clock back until the ``test_mode`` synchroniser and the scan
-  enable register have cleared, which takes one edge longer since the
-  change to ``clock_control``. The simulation on record includes that
-  change. A later reset may be one cycle long.
+  enable register have cleared. The four-state reset simulation
+  (``make reset-x``) holds ``rst_n`` low for eight cycles and passes on the
+  release netlists of both levels, with no unknown control output after
+  release (runs/release_1_0.rst). A later reset may be one cycle long,
+  except after a scan test (see below).
 - After release. The partitions clear their accumulators and visited stores,
   and in the four-state simulation ``ctl_ready`` is first high in cycle 128
   (runs/top_repair_1.rst, and again in the release run) and
   ``edge_tready`` in cycle 134 after release (runs/release_1_0.rst).
   The bench holds ``edge_tready`` to edge 135 of doc/interface.rst,
-  "Reset", in every reset run. The ingress then takes and discards every
-  beat until a restart packet (opcode 0x05), so the controller must drain
-  the fetch data owed from before the reset first.
+  "Reset", in every reset run. The ingress then holds ``edge_tready`` high
+  and discards every beat until a restart (opcode 0x05) taken as a whole
+  one-beat packet, with ``edge_tlast`` high on its beat and on the beat
+  before it. The controller must drive ``edge_tlast`` high on the last
+  beat of every packet and low on every other beat, fetch data included,
+  drain the fetch data owed from before the reset and any interrupted
+  packet, and then send the restart packet twice (doc/interface.rst,
+  "Configuration packets").
 - In mid-traffic. A reset abandons the step, the packet and the fetches
   under way, and sends no summary for that step. doc/interface.rst, "Reset",
   gives what each port does during the reset, the first cycle in which each
   may be used again, and what the controller sends again.
 
 The reset synchroniser is clocked by ``top_clk``, so in test mode it moves
-only on the top group's pulses. The phase counter, the ``test_mode``
+only on the top group's pulses, and a reset acts only on an edge that
+carries one. After a scan test ``rst_n`` must therefore be low on at least
+one edge from the fourth that samples ``test_mode`` low, or functional use
+can start from scan data. The phase counter, the ``test_mode``
 synchroniser, the scan enable register and ``scan_frame`` take no functional
 reset.
 
@@ -540,7 +553,8 @@ Protocol
    and never shifts the groups together. Every group takes every edge from
    the fourth edge that samples ``test_mode`` low (the third after a
    capture). A scan test leaves shifted data in every register, so
-   ``rst_n`` must be asserted before functional use.
+   ``rst_n`` must then be low on at least one edge from the fourth that
+   samples ``test_mode`` low (see Reset).
 
 Before commit 5224e75 the root gates opened one edge before the scan enable
 register cleared, so every group shifted at once when test mode was left

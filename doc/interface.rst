@@ -10,11 +10,11 @@ Top-level ports
 ---------------
 
 The reset column gives an output's value from the first cycle in which
-``rst_n`` is low. An output that is 0 after unit reset keeps its value until
-the reset has reached the units, on the third edge after the pin is first
-sampled low (see Reset). An output that is not reset has no meaning while
-its valid is low. The functional inputs are ignored while ``rst_n`` is low,
-and ``rst_n`` does not act on the test ports.
+``rst_n`` is low. An output that is 0 after unit reset can change until the
+reset has reached the units, on the third edge after the pin is first
+sampled low, and is 0 from then (see Reset). An output that is not reset
+has no meaning while its valid is low. The functional inputs are ignored
+while ``rst_n`` is low, and ``rst_n`` does not act on the test ports.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +34,10 @@ and ``rst_n`` does not act on the test ports.
    * - ``rst_n``
      - in
      - 1
-     - ``clk``, asserts asynchronously
+     - ``clk``
      -
-     - reset, active low, released through a two-register synchroniser;
-       driven from a register on ``clk``
+     - reset, active low, a synchronous input driven from a register on
+       ``clk``; the units take it through a two-register synchroniser
    * - ``edge_tvalid``
      - in
      - 1
@@ -61,7 +61,9 @@ and ``rst_n`` does not act on the test ports.
      - 1
      - ``clk``
      -
-     - carried for the controller's framing and not used by the engine
+     - high on the last beat of a packet and low on every other beat, fetch
+       data included (see Configuration packets); read only in the discard
+       state after a reset
    * - ``result_tvalid``
      - out
      - 1
@@ -255,6 +257,11 @@ A configuration header occupies record 0 of its beat, and the other seven
 records of that beat are ignored. Load packets are followed by raw payload
 beats, which are never decoded as records.
 
+The controller drives ``edge_tlast`` high on the last beat of every packet
+that it sends and low on every other beat, fetch data included. A header
+without payload is a packet of one beat, a load ends with its last payload
+beat, and a streamed step ends with the beat that carries its step end.
+
 .. list-table::
    :header-rows: 1
 
@@ -276,7 +283,11 @@ beats, which are never decoded as records.
      - 1 + ``ceil(n/32)``
      - ``value[13:0]`` = n vertices, in ascending order and distinct; entry
        ``j`` of a payload beat holds a vertex number in bits ``[16j+12:16j]``,
-       and entries past the n-th are ignored
+       and entries past the n-th are ignored. The engine takes one listed
+       vertex a cycle, so a payload beat waits until the one before it has
+       been used. After the last payload beat ``edge_tready`` stays low
+       until the frontier swap that ends the load has finished (138 to 169
+       cycles in simulation).
    * - 0x04
      - start step
      - 1
@@ -284,7 +295,8 @@ beats, which are never decoded as records.
    * - 0x05
      - restart
      - 1
-     - ends the discard state that follows a reset
+     - ends the discard state that follows a reset, when taken as a whole
+       one-beat packet
 
 A loaded vector entry whose vertex is not in the current frontier is stored as
 the semiring's zero, so the stored vector is non-zero only on the frontier, and
@@ -297,6 +309,16 @@ A frontier load replaces the current frontier (bitmap, queue and count) with
 the listed vertices. A load of 0 vertices leaves an empty frontier, and a load
 of more than 1,024 sets the queue overflow, as a step's results do. After reset
 the current frontier is empty.
+
+A restart ends the discard state only when it is taken as a whole one-beat
+packet, with ``edge_tlast`` high on its beat and on the beat taken directly
+before it. The first beat taken after a release never counts. Owed fetch data
+carries ``edge_tlast`` low and the rest of an interrupted packet has it high
+on its last beat only, so nothing that drains after a reset can end the
+discard state or be applied. The controller therefore sends the restart
+packet twice after the drain. With nothing drained the first only closes a
+packet and the second ends the discard state. Where the last drained beat
+had ``edge_tlast`` high, the first ends it and the second has no effect.
 
 A header with an unknown opcode, and a register write to an unknown address,
 are ignored. A restart packet outside the discard state has no effect. Between
@@ -391,8 +413,8 @@ A step runs configure, stream or fetch, barrier, sweep and frontier swap.
   is taken as the row pointer of ``v`` whatever its kind and vertex fields. An
   edge list is requested in bursts that stop at every 4 KiB boundary, and a
   vertex of degree 0 gets no edge request. The queue holds the previous step's
-  results in the order in which they left the partitions, so the order of the
-  push requests is free.
+  results with each partition's in ascending order and the partitions
+  interleaved freely, so the order of the push requests is free.
 - Streamed pull: the engine issues no request and the controller streams the
   tile, ending it with a step-end record. Every edge record of the beat that
   carries the step end is applied, and no beat is taken after it until the
@@ -418,21 +440,20 @@ every unit takes its reset values on the third rising edge of ``clk`` after
 the first one that samples the pin low, and all units leave reset on the
 same edge. The pin itself gates ``edge_tready``, ``result_tvalid`` and
 ``fetch_arvalid`` low in every cycle in which ``rst_n`` is low, from the
-first, and the three stay low until the reset has reached the units, so a
-pulse of one cycle completes no handshake after ``rst_n`` has risen again.
-After the release the partitions clear their accumulators and visited bits
-(128 cycles), and the ingress then takes and discards every beat until a
-restart packet. The controller sends the restart packet only once all fetch
-data owed from before the reset, and any interrupted packet, have drained.
+first, so each is already low within its port budget at the first
+edge that samples ``rst_n`` low. The three stay low until the reset has
+reached the units, so a pulse of one cycle completes no handshake after
+``rst_n`` has risen again. After the release the partitions clear their
+accumulators and visited bits (128 cycles), and the ingress then holds
+``edge_tready`` high and takes and discards every beat until a restart
+packet ends this discard state. The controller sends the restart packets
+only once all fetch data owed from before the reset, and any interrupted
+packet, have drained (see Configuration packets).
 
 At power-up the registers hold unknown values until the reset has reached
 them, so ``rst_n`` must then stay low for at least eight ``clk`` cycles. A
-later reset may be as short as one cycle. The four-state reset simulation
-(scripts/reset_x.py) holds the pin low for eight cycles and finds no unknown
-control output after release, on netlists synthesised before
-``clock_control`` held its gates closed while the scan enable register is
-set outside test mode (see Test mode). That change can withhold one more
-edge from every group at power-up, and the simulation has not been run on it.
+later reset may be as short as one cycle, except after a scan test (see Test
+mode).
 
 A reset in mid-traffic abandons whatever is under way:
 
@@ -449,14 +470,20 @@ A reset in mid-traffic abandons whatever is under way:
   partition's 16 result credits are home.
 
 In the first cycle in which ``rst_n`` is low, a unit can still count a
-handshake that the pin withheld. The reset clears it when it reaches the
-unit, so nothing of it is seen at the ports.
+handshake that the pin withheld, so ``result_tlast`` and ``fetch_arid`` can
+change until the reset reaches the units. No transfer of a withheld
+handshake completes at the ports.
 
 Each port behaves as below, for a reset of any length. Edge 1 is the first
 rising edge of ``clk`` that samples ``rst_n`` high, and S is the edge on
-which a step's start packet is taken. In test mode the synchroniser and the
-units move only on their group's pulses, so the edges are counted in top
-group pulses there.
+which a step's start packet is taken. S+5 and S+151 hold for every step
+whose start packet finds no visited clear under way and no beat of an
+earlier step waiting on the result port. After a visited clear the step
+waits until the clear has finished (an empty pull's summary then came on
+S+214 to S+216 in simulation). In test mode the synchroniser and the units move only on
+their group's pulses. The edges are then counted in top group pulses in
+capture frames, where the pulses are aligned, and the table does not apply
+in shift frames, where the scan registers shift scan data.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +495,9 @@ group pulses there.
      - low from the first cycle; a beat on offer is not taken, and the
        controller may keep or withdraw it
      - high in the cycle that ends with edge 135, so the first beat is taken
-       on edge 135. Beats are discarded up to the restart packet, and the
-       beat after it is decoded as a packet, at the earliest on edge 136.
+       on edge 135, and high while beats are discarded. With nothing
+       drained the restarts are taken on edges 135 and 136, and the next
+       beat is decoded as a packet, at the earliest on edge 137.
    * - ``result_tvalid``
      - low from the first cycle, even while ``result_tready`` is low; the
        beat on offer is dropped
@@ -477,22 +505,21 @@ group pulses there.
        ``EDGE_BEATS`` of 0 the summary beat is first valid in the cycle that
        ends with edge S+151.
    * - ``result_tdata``, ``result_tlast``
-     - ``result_tlast`` keeps its value until the reset reaches the units and
-       is 0 from then. Neither has a meaning while ``result_tvalid`` is low.
+     - ``result_tlast`` can change until the reset reaches the units and is 0
+       from then. Neither has a meaning while ``result_tvalid`` is low.
      - with ``result_tvalid``
    * - ``fetch_arvalid``
      - low from the first cycle; a request on offer is withdrawn without a
        handshake
      - valid in the cycle that ends with edge S+5 of a pull or push step
-       that has a request to make. The earliest is edge 143, with the
-       restart on edge 135, ``DIRECTION`` (pull) and ``EDGE_BEATS`` written
-       on edges 136 and 137 and the start packet on 138, because at their
-       reset values an automatic step pushes the empty frontier and
-       ``EDGE_BEATS`` is 0.
+       that has a request to make. The earliest is edge 144, with the
+       restarts on edges 135 and 136, ``DIRECTION`` (pull) and
+       ``EDGE_BEATS`` written on edges 137 and 138 and the start packet on
+       139, because at their reset values an automatic step pushes the
+       empty frontier and ``EDGE_BEATS`` is 0.
    * - ``fetch_araddr``, ``fetch_arlen``, ``fetch_arid``
-     - ``fetch_arid`` keeps its value until the reset reaches the units and
-       is 0 from then. The others have no meaning while ``fetch_arvalid`` is
-       low.
+     - ``fetch_arid`` can change until the reset reaches the units and is 0
+       from then. None has a meaning while ``fetch_arvalid`` is low.
      - with ``fetch_arvalid``
    * - ``edge_tvalid``, ``result_tready``, ``fetch_arready``
      - ignored
@@ -541,11 +568,17 @@ accept any order.
        from the end of the stream phase until the frontier swap has
        finished, so a waiting packet is applied after the step's results,
        its summary beat and the swap, even while ``result_tready`` holds the
-       sweep; the first beat taken after the swap is decoded as a packet
+       sweep; the first beat taken after the swap is decoded as a packet.
+       The summary enters the result beat registers before the swap, so it
+       and at most one result beat before it can still be waiting for
+       ``result_tready`` when the packet is taken, and both leave before
+       any beat of a later step
    * - a packet sent during the stream phase of a pull or push step
      - taken as a fetch response: its edge records count as the response's
        records and its header is not applied; the controller must not send
-       one
+       one. It sends the next packet after the last of the ``EDGE_BEATS``
+       responses of a pull step, and after the summary beat of a push step,
+       whose end only the engine knows
    * - a packet sent during the stream phase of a streamed step
      - its beat is decoded as records, so the header is not applied and any
        edge records in the beat are; a step-end record in the beat ends the
@@ -567,10 +600,12 @@ accept any order.
        stored vector is zero off the frontier, and only the summary's
        direction bit differs
    * - more than 1,024 results in a step
-     - the next bitmap and count hold every result and the next queue the
-       first 1,024 in order of arrival; the summary's queue overflow is set,
-       automatic direction then picks pull, and a forced push fetches the
-       first 1,024 queued vertices
+     - the next bitmap and count hold every result. The next queue holds an
+       ascending prefix of each partition's results, 1,024 in all, which
+       need not be the first 1,024 result records of the stream, and the
+       split among the partitions is free. The summary's queue overflow is
+       set, automatic direction then picks pull, and a forced push fetches
+       the first 1,024 queued vertices
    * - results of several partitions in one beat
      - each partition's results leave in ascending vertex order; the
        interleaving of partitions and the slot of a result are free, and the
@@ -621,10 +656,12 @@ test mode with ``scan_en`` high therefore shifts no group outside its slot,
 and the groups never shift together. At power-up the register may start at
 1, and the same rule holds every gate closed until it has cleared.
 
-A scan shift leaves every register holding shifted data. After a scan test,
-``rst_n`` must be asserted before functional use, and until that reset the
-outputs, ``fetch_arvalid`` and ``result_tvalid`` among them, may take any
-value.
+A scan shift leaves every register holding shifted data. In test mode a
+reset acts only on an edge that carries a top group pulse, so after a scan
+test ``rst_n`` must be low on at least one edge from the fourth that samples
+``test_mode`` low. An earlier reset can be lost, and functional use then
+starts from scan data. Until that reset the outputs, ``fetch_arvalid`` and
+``result_tvalid`` among them, may take any value.
 
 Partition ports
 ---------------

@@ -30,8 +30,18 @@ from the frontier.
 Masking is the distance step of section 2.2. A vertex is newly reached in step
 ``t`` when it was not visited before and its result is non-zero. With ``MASK``
 set, the sweep emits a result only for a destination with a non-zero sum and
-a clear visited bit, and sets that bit. The emitted vertices then form the next frontier, and
-the controller assigns them the step number as their distance.
+a clear visited bit, and sets that bit. The emitted vertices then form the
+next frontier.
+
+In the reference ``x_0`` holds the root, so the root is visited from the
+start with distance 0. The engine sets a visited bit only for an emitted
+vertex, and a root loaded as the first frontier is never emitted, so on an
+undirected graph its neighbours would emit it in the second step, at
+distance 2. A search therefore starts with one extra step, a masked or-and
+streamed step whose only edge is a self-loop on the root, from a frontier
+and a vector that hold only the root. That step emits the root and sets its
+visited bit. Each vertex's distance is its step number less the number of
+that first step.
 
 The two ways of reading the matrix are the two variants of sections 2.3 and
 2.4:
@@ -392,8 +402,7 @@ queue held more than four entries at any depth, and the distributor never held
 an update for want of room. On a uniform tile the limit is the two updates a
 partition a cycle and blocking at the lane buffers' heads, not the queue depth.
 Depth matters only where destinations crowd onto one bank, which this model
-does not cover, so the chosen depth is left to the workload runs and the
-partition's area. The further spine register costs one cycle of latency and
+does not cover. The further spine register costs one cycle of latency and
 nothing in throughput.
 
 Results and the next frontier
@@ -668,10 +677,12 @@ cover them in every bench run.
 
 The five root gates decode their enables from copies of the phase counter,
 the scan enable register and the withheld-frame flag, which the back end
-clocks ahead of the register tree so that the enables have the whole
-cycle. Each copy loads its original's next state on every ``clk`` edge,
-computed from the original, so the copies equal the originals from the
-first edge after power-up, whatever state either started in, also with
+clocks on the ungated leaf of the scan enable register, beside it. Each
+enable is then launched after the root gates' clock pins and has half a
+cycle or more before their next edge, and the copies take no exemption from
+the port register skew check. Each copy loads its original's next state on
+every ``clk`` edge, computed from the original, so the copies equal the
+originals from the first edge after power-up, whatever state either started in, also with
 ``test_mode`` high from the start. The assertion ``gate_copies`` in
 ``clock_control`` checks this from the first edge in every bench run, and
 the scan shift simulation of the top starts from states inside test mode.
@@ -799,24 +810,35 @@ of the top with these changes are pending.
 Reset
 -----
 
-``rst_n`` is asynchronous at the port. ``clock_control`` synchronises it with
-two registers and sends registered copies of equal depth to each partition and
-each top unit, so every functional register has a synchronous reset and every
-unit leaves reset in the same cycle. The raw ``rst_n`` also gates
-``edge_tready``, ``result_tvalid`` and ``fetch_arvalid`` at the ports, so they
-are low in every cycle in which ``rst_n`` is low, from the first (design review
-R8). That gating path has a maximum-delay bound and no hold check. Inside,
-only ``port_open`` gates the incoming side of each handshake, because a
-transfer that a unit counts while the pin is closed is cleared by the reset
-two cycles later, and the raw ``rst_n`` then reaches no unit's state (it read
--106 ps into the fetch's count at placement before this).
+``rst_n`` is a synchronous input, driven from a register on ``clk``.
+``clock_control`` takes it through two registers and sends registered copies
+of equal depth to each partition and each top unit, so every functional
+register has a synchronous reset and every unit leaves reset in the same
+cycle. The raw ``rst_n`` also gates ``edge_tready``, ``result_tvalid`` and
+``fetch_arvalid`` at the ports, so they are low in every cycle in which
+``rst_n`` is low, from the first (design review R8). Each pin must therefore
+be low within its port budget at the first edge that samples ``rst_n`` low.
+The gating path is bounded to one period with the 400 ps input delay counted
+in, which leaves 200 ps inside the block for ``edge_tready`` and
+``result_tvalid`` and 100 ps for ``fetch_arvalid``, and its hold is timed like
+any other path. Inside, only ``port_open`` gates the incoming side of each
+handshake, because a transfer that a unit counts while the pin is closed is
+cleared by the reset two cycles later, and the raw ``rst_n`` then reaches
+only the handshake output registers of ``ingress``, ``fetch`` and
+``egress``, through ``port_open_next`` (it read -106 ps into the fetch's
+count at placement before this).
 
 After release the partitions clear their accumulators and visited store
 (128 cycles) before ``edge_tready`` rises. The ingress then accepts and
-discards every beat until a restart packet, because fetch responses issued
-before the reset may still arrive and would otherwise be taken as edges (plan
-review P3). The controller sends the restart packet once that data and any
-interrupted packet have drained.
+discards every beat, with ``edge_tready`` high, until a restart taken as a
+whole one-beat packet, because fetch responses issued before the reset may
+still arrive and would otherwise be taken as edges (plan review P3). A
+restart counts only when its beat and the beat taken directly before it both
+have ``edge_tlast`` high, and the first beat after a release never counts.
+Fetch data carries ``edge_tlast`` low and an interrupted packet has it high
+on its last beat only, so nothing that drains can end the discard state.
+Once that data and any interrupted packet have drained, the controller sends
+the restart packet twice.
 
 There is one clock domain, so a reset always resets the whole engine. The
 phase counter and the ``test_mode`` synchroniser take no functional reset, and
@@ -862,12 +884,13 @@ gave these figures. Logic cells leave out buffers and ties.
      - 5,904
      - 7,745 (10 x 702.2 + 2 x 361.2)
 
-``UPDATE_QUEUE_DEPTH`` sizes the partition and nothing else. Its first
-synthesis at depths 4, 8, 12, 14 and 16 gave 17,131, 19,103, 21,140, 22,103
-and 22,951 logic cells, so we set the default to 14, the depth that comes
-nearest 22,000. Throughput does not decide it: the workload gives 5,148 edges
-per kilocycle at every depth from 4 to 16 (runs/depth_sweep.csv), and only the
-crowded tile gains (2,009 at depth 4, 2,178 at 14).
+``UPDATE_QUEUE_DEPTH`` sizes the partition and nothing else. Its default is
+8, because the specification asks that pull mode sustain 5 edges a cycle on a
+uniform random tile with 8 update-queue entries per bank (4 to 16 accepted,
+with 4.5 edges a cycle at 4). runs/depth_sweep.csv gives the workload's and
+the crowded tile's throughput at each depth, and
+runs/partition_depth_synthesis.csv the partition's size (19,103 logic cells
+at depth 8).
 
 The top's own logic is almost three times its estimate. The gather's source
 crossbar (eight lanes, each choosing one of 32 entries), the distributor's
@@ -1088,10 +1111,12 @@ Bench runs
        a streamed pull step and ``VISITED_CLEAR``
    * - ``test=reset_short``
      - 1-cycle resets in mid-traffic (see Resets below), each followed by a
-       transfer in the first legal cycle on each port and a checked step
+       transfer in the first legal cycle on each port and a checked step,
+       and the packet framing cases after a reset
    * - ``test=reset_long``
      - the same sequence with 4-cycle resets, so stale fetch beats arrive
-       after the release and are discarded until the restart packet
+       after the release and are discarded until a restart taken as a whole
+       one-beat packet
    * - ``test=packet_wait``
      - a waiting packet that changes ``SEMIRING`` while ``result_tready`` holds
        the sweep
@@ -1121,9 +1146,11 @@ alone with traffic running:
   start right behind it in consecutive beats, and once more with the start
   in the next beat. The loads must be applied, the step must wait for the
   clear, and each step must give the results of the step before the clear.
-* The restart packet, which ends the discard state. The beat after it
-  arrives in the next cycle and must be decoded as a packet. A restart
-  outside the discard state must change nothing.
+* The restart packet, which ends the discard state when it is taken as a
+  whole one-beat packet. The controller sends it twice, and the beat after
+  the one that ends the discard state arrives in the next cycle and must be
+  decoded as a packet. A restart outside the discard state must change
+  nothing.
 
 The partitions' resets are registered copies of the synchronised ``rst_n``,
 so they cannot be asserted alone from the ports. They are covered by every
@@ -1131,9 +1158,11 @@ so they cannot be asserted alone from the ports. They are covered by every
 
 After a reset the bench checks the reset state and the first accesses:
 
-* ``edge_tready`` rises in the cycle that ends with edge 135, and the
-  restart queued before it is taken on that edge.
-* The restart, a frontier load and a start packet follow one another with
+* ``edge_tready`` rises in the cycle that ends with edge 135, and the two
+  restarts queued before it are taken on edges 135 and 136. The second
+  ends the discard state, because the first beat after a release never
+  counts.
+* The restarts, a frontier load and a start packet follow one another with
   no register write, so the step is an automatic pull (``THRESHOLD`` 0) of
   no beats (``EDGE_BEATS`` 0). Its summary must be step 0, with no result,
   and must be first valid on edge S+151 of its start packet.
@@ -1152,9 +1181,37 @@ After a reset the bench checks the reset state and the first accesses:
 Both reset runs also assert ``rst_n`` with a request and a response taken
 on the edge before it in a push stream, and twice in a sweep with a result
 beat taken every cycle and a register write on offer, which the controller
-withdraws as ``rst_n`` falls. The first request after the restart must be
-valid on its edge plus 8, the first fetch of the next step on edge 143 and
-its first result on edge 288 after the release.
+withdraws as ``rst_n`` falls. After the reset in the push stream, the first
+request must be valid 8 edges after the restart that ends the discard state.
+After the withdrawn write, that restart must come on edge 136, the first
+fetch of the next step on edge 144 and its first result on edge 289 after
+the release.
+
+Both reset runs check the packet framing after a reset with a start packet
+and a beat with a step end sent behind the drained beats and ahead of the
+restarts. Both must be discarded, so no request and no summary beat may
+follow, and the restart that ends the discard state must come on the edge
+that the drained beats give:
+
+* At power-up, a vector load cut by a 3-cycle reset with payload beat 20 on
+  offer. Record 0 of every payload beat reads as an edge record, except in
+  beat 150, a restart header, and beat 151, a write of 3 to ``DIRECTION``.
+  The discard state must end on edge 373. The reference sweep that follows
+  writes only ``EDGE_BASE`` and ``EDGE_BEATS``, so it runs as an automatic
+  pull under min-plus only with every register at its reset value.
+* Halfway through a vector load whose last payload beat reads as a restart
+  header. It drains with ``edge_tlast`` high behind a beat with it low.
+* Between steps, right after a one-beat packet, with a lone restart as the
+  first beat after the release. The first of the two restarts behind the
+  step end then ends the discard state on edge 138, the second has no
+  effect, and the first request comes on edge 147.
+* A push step from one vertex whose row-pointer beat is owed, with a
+  restart header in record 0 of that beat. It drains with ``edge_tlast``
+  low, once as the first beat after the release and once behind a one-beat
+  packet that the controller offers ahead of it while ``rst_n`` is low.
+
+The bench also checks the ``edge_tlast`` of every packet beat that the
+controller sends outside the discard state against the packet's length.
 
 In every run, no step may be numbered other than by the steps since reset,
 ``fetch_arvalid`` and ``result_tvalid`` may not rise unless a start packet
