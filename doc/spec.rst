@@ -1124,7 +1124,10 @@ Bench runs
      - rise of ``test_mode``, ``scan_frame`` phase, ``scan_en`` sampling and
        the withheld frame, return to ``func``, and a second return with
        ``scan_en`` still high, after which ``edge_tready`` must rise on exactly
-       the 135th top group edge since the reset release
+       the 135th top group edge since the reset release. Test mode is then
+       entered once more with ``rst_n`` low only on its first two edges, so
+       the capture pulse on edge 3 counts toward that edge and must not be
+       withheld after the exit inside a withheld frame
 
 The runs together stay under 40 seconds. ``UPDATE_QUEUE_DEPTH`` is set only by
 its default, so the workload at depths 4 and 16 is a bench build on a copy of

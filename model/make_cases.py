@@ -125,6 +125,10 @@ POINTER_PULL_BEATS = 64
 # sample holds the edge at which the synchronised test_mode falls.
 TEST_MODE_LEAVE_CYCLES = 61
 
+# Test mode entered again after that exit, with the reset released on entry
+# so that the edge port counts every capture pulse of frame 0
+TEST_MODE_ENTRY_CYCLES = 400
+
 
 class Run:
     """One bench run: what the controller sends, what memory holds and what must come back."""
@@ -286,8 +290,9 @@ class Run:
             self.stream.append((1 << 512) | ahead)
         self.engine.reset()
 
-    def test_mode(self, cycles, reset_inside=False, leave_scanning=False):
-        self.op(OP_SCAN, (int(leave_scanning) << 33) | (int(reset_inside) << 32) | cycles)
+    def test_mode(self, cycles, reset_inside=False, leave_scanning=False, release_at_entry=False):
+        self.op(OP_SCAN, (int(release_at_entry) << 34) | (int(leave_scanning) << 33) | (int(reset_inside) << 32)
+                | cycles)
         if reset_inside:
             self.engine.reset()
 
@@ -1116,6 +1121,17 @@ def test_mode_run(tile):
         run.load_frontier(run.rng.sample(range(VERTICES), size))
         run.load_vector(random_values(run.rng, PLUS_TIMES, 1, 500))
         run.start_step()
+    run.wait_results()
+
+    # Test mode entered again after that exit. Frame 0 is a capture frame
+    # whatever the last frame before the exit was, so its pulse on edge 3
+    # must reach every group and count toward the edge port.
+    run.test_mode(TEST_MODE_ENTRY_CYCLES, reset_inside=True, release_at_entry=True)
+    run.restart()
+    run.configure(**config)
+    run.load_frontier(run.rng.sample(range(VERTICES), 150))
+    run.load_vector(random_values(run.rng, PLUS_TIMES, 1, 500))
+    run.start_step()
     run.end()
     return run
 

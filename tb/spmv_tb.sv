@@ -875,17 +875,27 @@ module spmv_tb;
   // the withheld frame with its scan enable register set. The edge port then
   // opens in functional mode, and one group pulse too many on the way out
   // opens it an edge early.
+  //
+  // With release_at_entry, the reset covers only the two edges that every
+  // group takes on entry, so the capture pulse on edge 3 is the first top
+  // group edge after the release. Entered after a leave_scanning exit, it
+  // shows whether frame 0 is withheld, because a missing pulse opens the edge
+  // port a capture pulse late.
   localparam int INSIDE_RELEASE_CYCLE = 20;
+  localparam int ENTRY_RELEASE_CYCLE = 1;
   localparam int INSIDE_SCAN_EDGE = 36;
   localparam int LEAVE_SCAN_CYCLES = 10;
 
-  task automatic run_test_mode(int unsigned length, logic reset_inside, logic leave_scanning);
+  task automatic run_test_mode(int unsigned length, logic reset_inside, logic leave_scanning,
+                               logic release_at_entry);
     logic [31:0] random = edge_random;
     int unsigned changes_before = frame_changes;
     int unsigned pulses_before = test_top_pulses;
     if (edge_fifo.size() != 0) stop_run("test mode entered with beats still queued");
     if (leave_scanning && (!reset_inside || length <= INSIDE_RELEASE_CYCLE + 5 || length % 5 != 1))
       stop_run($sformatf("test mode of %0d cycles cannot end in a withheld frame", length));
+    if (release_at_entry && (!reset_inside || leave_scanning))
+      stop_run("a release at test mode entry needs a reset inside and no scanning exit");
     result_hold = length + 20;
     fetch_hold = length + 20;
     test_mode = 1'b1;
@@ -895,7 +905,8 @@ module spmv_tb;
 
     for (int unsigned index = 0; index < length; index++) begin
       @(negedge clk);
-      if (reset_inside && index == INSIDE_RELEASE_CYCLE) release_reset();
+      if (reset_inside && index == (release_at_entry ? ENTRY_RELEASE_CYCLE : INSIDE_RELEASE_CYCLE))
+        release_reset();
       if (test_cycles >= 6 && (test_cycles - 6) % 5 == 0) begin
         if (leave_scanning && test_cycles >= length - 5) begin
           scan_en = 1'b1;
@@ -1129,7 +1140,7 @@ module spmv_tb;
         OP_WAIT_RESULT_BEATS: while (step_result_beats < argument[31:0]) @(negedge clk);
         OP_WAIT_CYCLES: wait_cycles(argument[31:0]);
         OP_RESET: apply_reset(argument[15:0], argument[16], argument[17], argument[18]);
-        OP_SCAN: run_test_mode(argument[31:0], argument[32], argument[33]);
+        OP_SCAN: run_test_mode(argument[31:0], argument[32], argument[33], argument[34]);
         OP_SEED: begin
           edge_random = xorshift(32'h9E3779B9 ^ argument[31:0]);
           result_random = xorshift(edge_random ^ 32'h85EBCA6B);
