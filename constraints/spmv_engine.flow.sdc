@@ -129,6 +129,11 @@ if {[catch {mean_clock_arrival clk} reset_reference]} {
     set reset_reference [mean_clock_arrival clk slow]
 }
 set_max_delay [expr {1000 + $reset_reference}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {edge_tready result_tvalid fetch_arvalid}]
+# Here the earliest arrival counts from scan_enable_q's leaf, ahead of the
+# registers' mean that the output budgets count from, so hold repair would
+# put delay into the gates. The mode constraints time this hold from the
+# mean on both ends.
+set_false_path -hold -from [get_ports rst_n] -to [get_ports {edge_tready result_tvalid fetch_arvalid}]
 
 # The reset synchroniser's first stage samples rst_n like any register, in
 # one cycle from the same reference.

@@ -62,7 +62,8 @@ $(PARTITION_DIR)/views_cts/spmv_partition_%.lib: $(PARTITION_DIR)/cts.odb flow/v
 $(ENGINE_DIR)/scan.odb: $(ENGINE_DIR)/pdn.odb flow/scan.tcl flow/lib/scan.tcl
 	$(call run_openroad,spmv_engine,flow/scan.tcl,scan)
 
-$(ENGINE_DIR)/place_global.odb: $(ENGINE_DIR)/scan.odb flow/spmv_engine/place_global.tcl flow/lib/scan.tcl $(PARTITION_TIMING)
+$(ENGINE_DIR)/place_global.odb: $(ENGINE_DIR)/scan.odb flow/spmv_engine/place_global.tcl flow/spmv_engine/reset_gates.tcl \
+		flow/lib/scan.tcl flow/lib/ports.tcl $(PARTITION_TIMING)
 	$(call run_engine,flow/spmv_engine/place_global.tcl,place_global)
 
 $(ENGINE_DIR)/place.odb: $(ENGINE_DIR)/place_global.odb flow/place.tcl

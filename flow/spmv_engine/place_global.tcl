@@ -2,6 +2,7 @@ source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/ports.tcl
+source flow/spmv_engine/reset_gates.tcl
 source flow/spmv_engine/setup.tcl
 suppress_message STA 1212
 
@@ -33,6 +34,8 @@ global_placement -timing_driven -routability_driven -density $place_density \
 
 # PORT BUFFERS
 ports::buffer_all $port_buffer $unbuffered_ports
+reset_gates::place {*}$reset_gate_cells {edge_tready result_tvalid fetch_arvalid}
+global_connect
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -35,6 +35,8 @@ set place_padding 1
 # Every port but the clock gets a buffer of its own, the constant outputs too.
 set port_buffer BUFx2_ASAP7_75t_R
 set unbuffered_ports {clk}
+# rst_n's port buffer, the three gates, their port buffers, and the buffer for rst_n's other loads
+set reset_gate_cells {BUFx6f_ASAP7_75t_SL AND2x4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
 
 # ROUTING EFFORT
 # Over the partitions the top routes on M7 only. M2 and M3 keep more tracks
