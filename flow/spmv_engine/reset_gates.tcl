@@ -46,9 +46,21 @@ proc reset_gates::place {input_buffer gate output_buffer fanout_buffer outputs} 
             stage_failed "$name has no driver"
         }
         set port_buffer [$driver getInst]
+        # Timing-driven placement may have left repeaters between the gate
+        # and the port buffer. They go.
         set and [[ports::driver [[$port_buffer findITerm A] getNet]] getInst]
         while {[ports::is_repeater $and]} {
-            set and [[ports::driver [[$and findITerm A] getNet]] getInst]
+            set repeater $and
+            set and [[ports::driver [[$repeater findITerm A] getNet]] getInst]
+            set inner_net [[$repeater findITerm Y] getNet]
+            [$port_buffer findITerm A] disconnect
+            [$port_buffer findITerm A] connect [[$repeater findITerm A] getNet]
+            if {[llength [$inner_net getITerms]] == 1} {
+                odb::dbInst_destroy $repeater
+                odb::dbNet_destroy $inner_net
+            } else {
+                stage_failed "repeater [$repeater getName] before $name has other loads"
+            }
         }
         if {![string match AND2* [[$and getMaster] getName]]} {
             stage_failed "$name is driven through [[$and getMaster] getName], expected an AND2"
