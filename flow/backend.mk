@@ -18,8 +18,22 @@ $(PARTITION_DIR)/global_route.odb: $(PARTITION_DIR)/cts.odb flow/global_route.tc
 $(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/global_route.odb flow/route.tcl $(PARTITION_BACKEND)
 	$(call run_openroad,spmv_partition,flow/route.tcl,route)
 
-$(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.spef &: $(PARTITION_DIR)/route.odb flow/finish.tcl $(PARTITION_BACKEND)
-	$(call run_openroad,spmv_partition,flow/finish.tcl,finish)
+# ECO
+# Threshold swaps on the routed database (flow/eco.tcl): setup and data slew
+# in func, then in shift, which writes the database. Sign-off read two pins
+# 1.7 ps over the slew limit on the first routed block at depth 8
+# (runs/partition_route_8.rst).
+run_partition_eco = ECO_MODE=$(1) ECO_WRITE=$(2) $(call run_openroad,spmv_partition,flow/eco.tcl,eco_$(1)); \
+	grep '^ECO' $(PARTITION_DIR)/logs/eco_$(1).log
+
+$(PARTITION_DIR)/route_eco.odb: $(PARTITION_DIR)/route.odb flow/eco.tcl $(PARTITION_BACKEND) \
+		constraints/spmv_partition.func.sdc
+	rm -f $(PARTITION_DIR)/eco_swaps.tcl $(PARTITION_DIR)/eco.spef $@
+	$(call run_partition_eco,func,0)
+	$(call run_partition_eco,shift,1)
+
+$(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.spef &: $(PARTITION_DIR)/route_eco.odb flow/finish.tcl $(PARTITION_BACKEND)
+	ROUTE_DB=$(PARTITION_DIR)/route_eco.odb $(call run_openroad,spmv_partition,flow/finish.tcl,finish)
 
 # STREAM OUT
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def flow/gds.py

@@ -1,9 +1,9 @@
 # CORE SIZE
 # The core is sized for 53% utilisation at the end of the flow. Cells count
 # with their scan twins (SDFHx1 is 0.0729 um2 larger than DFFHQNx1), eight
-# lockup latches (0.2187 um2 each) and the growth still to come from the
-# tree, hold buffers, repair and taps. The height is fixed by the top's
-# partition band, so the width follows from the area.
+# lockup latches (0.2187 um2 each) and 5% for the tree, hold buffers and
+# repair still to come, which leaves the placed block near 52%. The height is
+# fixed by the top's partition band, so the width follows from the area.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0

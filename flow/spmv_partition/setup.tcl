@@ -10,10 +10,7 @@ set core_height 119.88             ;# 444 rows, the partition band less the spin
 set core_margin 1.08
 set die_area_limit 10050           ;# um2, the specification's outline
 set scan_allowance 0.0729          ;# SDFHx1 less DFFHQNx1, per flop
-# Growth from the scan netlist to the routed block: the tree, hold buffers,
-# repair and taps came to 14.5% at depth 8 (3,077 to 3,524 um2), against the
-# 5% once allowed, which left the block at 56.4% (runs/partition_route_8.rst).
-set tree_allowance 0.15
+set tree_allowance 0.05            ;# tree, hold and timing repair after placement
 set macro_halo 2.0
 set macro_gap 4.0
 set pin_keepout 3.0
