@@ -41,7 +41,8 @@ off as a whole.
   every mode, and one gated leaf's clock pin slew (71.9 ps against 60 at
   two pins), the DRC 'tool:' row and the size stay open; on run N flat
   timing and the clock targets pass as well. The figures below stay those of the
-  release.
+  release, except the outline, the pin positions and the bump sites, which
+  are the current build's at ``UPDATE_QUEUE_DEPTH`` 8.
 
 The release run is "on record" below: the partition on record and the top
 on record are the two levels that it built.
@@ -55,11 +56,10 @@ The die is an L polygon, which flow/spmv_engine/floorplan.tcl derives from
 the partition's outline and the SRAM sizes. The bottom band is four
 partitions and three channels wide, and a partition plus the 19.98 um spine
 high. The arm above it is three tiers of SRAMs high, and the notch takes a
-quarter of the bounding rectangle. The partition's outline has stayed at
-82.35 x 122.04 um (runs/partition_fixes_1.rst, and the goal on
-``die_area_um2`` in signoff/spmv_partition.toml), and sign-off's record of
-the top on record gives the bounding rectangle of
-runs/engine_floorplan_2.rst:
+quarter of the bounding rectangle. The current partition outline is
+74.41 x 122.04 um (build A of runs/partition_route_8.rst), under the goal of
+at most 10,050 um2 on ``die_area_um2`` in signoff/spmv_partition.limits.toml.
+The current top's floorplan (runs/top_fixes_6.rst) gives:
 
 .. list-table::
    :header-rows: 1
@@ -67,18 +67,24 @@ runs/engine_floorplan_2.rst:
    * - item
      - size
    * - bounding rectangle
-     - 361.638 x 280.260 um (101,353 um2, the die area in sign-off's record of
-       the top on record, runs/signoff.csv)
+     - 329.940 x 280.260 um (92,469 um2)
    * - notch, top right
-     - 186.246 x 136.080 um, 25.0% of the rectangle
+     - 169.884 x 136.080 um, 25.0% of the rectangle
    * - inner corner (notch origin)
-     - x = 175.392 um, y = 144.180 um
+     - x = 160.056 um, y = 144.180 um
    * - L area
-     - 76,008 um2
+     - 69,351 um2
    * - core margin, every edge of the L
      - 1.08 um
    * - partition outline
-     - 82.35 x 122.04 um, placed R0
+     - 74.41 x 122.04 um, placed R0
+   * - partition pitch, channel
+     - 84.432 um, 10.02 um
+
+The release was built at depth 14 on a wider outline, with partitions of
+82.35 x 122.04 um, a 361.638 x 280.260 um rectangle (101,353 um2 in
+sign-off's record, runs/signoff.csv), the inner corner at x = 175.392 um and
+an L of 76,008 um2 (runs/engine_floorplan_2.rst).
 
 The notch holds nothing of ours. The floorplan puts a placement blockage
 over it, because the placer works on the die's bounding box, and an
@@ -113,15 +119,15 @@ edge.
      - ports, in order
      - count
      - layer
-   * - notch, vertical inner edge (x = 175.392 um), from 2 um above the inner corner upwards
+   * - notch, vertical inner edge (x = 160.056 um, 136.08 um long), from 2 um above the inner corner upwards
      - ``clk``, ``rst_n``, ``fetch_arvalid``, ``fetch_arready``, ``fetch_arid``,
        ``fetch_arlen``, ``fetch_araddr``, ``edge_tready``, ``edge_tvalid``,
        ``edge_tlast``, ``edge_tdata``
      - 567, about 0.233 um apart
      - M4
-   * - notch, horizontal inner edge (y = 144.180 um), from 2 um right of the inner corner
+   * - notch, horizontal inner edge (y = 144.180 um, 169.884 um long), from 2 um right of the inner corner
      - ``result_tvalid``, ``result_tready``, ``result_tlast``, ``result_tdata``
-     - 515, about 0.355 um apart
+     - 515, about 0.323 um apart
      - M5 and M7, alternating
    * - bottom edge, mouth of the channel between ``u_part0`` and ``u_part1``
      - ``scan_out[7:0]``
@@ -136,7 +142,7 @@ edge.
      - 8, 0.192 um apart
      - M5 and M7, alternating
 
-The counts are the floorplan's own report (runs/engine_floorplan_2.rst), and
+The counts are the floorplan's own report (runs/top_fixes_6.rst), and
 the spacings follow from the outline above. ``clk`` and ``rst_n`` come first
 on the vertical edge, next to ``clock_control``, and the fetch request comes
 next, because the raw ``rst_n`` gates ``fetch_arvalid`` with the least time
@@ -203,10 +209,11 @@ and the feed points that sign-off reads. signoff/spmv_engine.bumps.toml is
 the committed copy of the feed points, and sign-off holds it equal to the
 built one.
 
-The L holds 15 VDD and 15 VSS bumps, which feed the M9 straps at 250 and 260
-points (runs/engine_floorplan_2.rst). The array moves only with the die, so
-the committed copy also serves the top on record, whose sign-off IR check
-passed with it (runs/release_1_0.rst). The package's own drop is in none of
+The L holds 15 VDD and 15 VSS bumps (runs/top_fixes_6.rst), which feed the
+M9 straps at 260 points a rail in the committed copy. The array moves only
+with the die, so the committed copy follows the current outline. The top on
+record passed its sign-off IR check with the copy of its own, wider die
+(runs/release_1_0.rst). The package's own drop is in none of
 the figures below.
 
 IR drop
@@ -731,7 +738,12 @@ otherwise.
        balance pass
    * - ``targets_partition``
      - utilisation 56.4% against 53% plus or minus 2 points, because the
-       outline goal holds the die at 10,050 um2 on the grown netlist
+       outline goal held the release's die at 10,050 um2 on the grown
+       netlist. The current partition is also at 56.4%, on a 9,081.2 um2 die
+       under the goal, because its cells and taps grow 14.5% from the scan
+       netlist against the outline's 5% allowance, and the wider outline
+       that meets 53% splits the top's egress across the spine at placement
+       (runs/partition_route_8.rst)
    * - ``views_engine``
      - the read-back of the top's views fails 54 clock-to-output arcs of
        ``scan_frame`` and ``scan_out`` (see Hand-off views)

@@ -857,10 +857,10 @@ Areas
 ~~~~~
 
 The plan started from estimates of 22,000 cells and 3,200 um2 for the
-partition and 15,000 cells and 3,000 um2 for the top. The first synthesis of
-each level (flow/synth.tcl, runs/partition_depth_synthesis.csv, and for the
-top ``make synth-engine`` after the timing passes of runs/top_timing_2.rst)
-gave these figures. Logic cells leave out buffers and ties.
+partition and 15,000 cells and 3,000 um2 for the top. The current synthesis
+of each level (flow/synth.tcl) gives these figures, for the partition at
+depth 8 in build A of runs/partition_route_8.rst and for the top in
+runs/top_fixes_6.rst. Logic cells leave out buffers and ties.
 
 .. list-table::
    :header-rows: 1
@@ -871,59 +871,64 @@ gave these figures. Logic cells leave out buffers and ties.
      - flops
      - cell area (um2)
      - macro area (um2)
-   * - partition, depth 14
-     - 24,826
-     - 22,103
-     - 4,195
-     - 3,224
-     - 1,358 (4 x 280.9 + 234.1)
+   * - partition, depth 8
+     - 21,663
+     - 19,614
+     - 3,553
+     - 2,788.9
+     - 1,357.7 (4 x 280.9 + 234.1)
    * - top, own logic
-     - 45,678
-     - 41,011
-     - 9,120
-     - 5,904
-     - 7,745 (10 x 702.2 + 2 x 361.2)
+     - 54,062
+     - 48,527
+     - 9,941
+     - 6,855.8
+     - 7,744.7 (10 x 702.2 + 2 x 361.2)
 
 ``UPDATE_QUEUE_DEPTH`` sizes the partition and nothing else. Its default is
 8, because the specification asks that pull mode sustain 5 edges a cycle on a
 uniform random tile with 8 update-queue entries per bank (4 to 16 accepted,
 with 4.5 edges a cycle at 4). runs/depth_sweep.csv gives the workload's and
 the crowded tile's throughput at each depth, and
-runs/partition_depth_synthesis.csv the partition's size (19,103 logic cells
-at depth 8).
+runs/partition_depth_synthesis.csv the partition's size at each depth on the
+RTL of commit 26e1174 (19,103 logic cells at depth 8).
 
-The top's own logic is almost three times its estimate. The gather's source
+The top's own logic is more than three times its estimate. The gather's source
 crossbar (eight lanes, each choosing one of 32 entries), the distributor's
-lane buffers and the egress result buffers take most of it. We have neither
-padded nor cut function to reach the estimate, so the top stood at 41,011
-logic cells in that run against the specification's ceiling of 45,000 (1.5
-times 30,000).
+lane buffers and the egress result buffers take most of it, and the timing
+changes of commits 2195826 to 3b2043f (see RTL freeze) add the transfer
+stage, the frontier's offer queues and the registered flags. We have neither
+padded nor cut function to reach the estimate, so the top's 48,527 logic
+cells are over the specification's ceiling of 45,000 (1.5 times 30,000), and
+sign-off's size check stays listed.
 
-The top's figures above predate the timing changes of commits 2195826 to
-3b2043f (see RTL freeze), which add the transfer stage, the frontier's offer
-queues and the registered flags and remove the gather's 32 entry flags, and
-no later synthesis of the top is on record.
+Partition outline. After scan the partition has 3,077.3 um2 of cells. With
+5% for the clock tree, hold buffers and repair, the macros' 1,357.7 um2 and
+53% utilisation, a core 119.88 um high is 72.25 um wide, and the die with its
+1.08 um margin is 74.41 x 122.04 um (9,081.2 um2). That is under the outline
+goal, a die of at most 10,050 um2. The routed partition comes to 56.4%
+(4,882 um2 of cells, taps and macros over an 8,662 um2 core), because its
+cells and taps grow 14.5% from the scan netlist, not 5%. An outline derived
+with 15% (79.27 x 122.04 um) comes to 52.4%, but the top's placement on it
+splits the egress across the spine (-599 ps). The outline therefore stays at
+74.41 um and the utilisation target stays listed (runs/partition_route_8.rst).
 
-Partition outline. After scan the partition has 3,559 um2 of cells. With 5%
-for the clock tree, hold buffers and repair, the macros' 1,358 um2 and 53%
-utilisation, a core 119.88 um high is 80.19 um wide.
-
-Top outline. The partition's placed outline is 73.5 x 122.0 um at depth 8 and
-grows by about 9 um in width at depth 14. Four partitions on an 83.52 um pitch
-with 10 um channels, a 20 um spine and three 42 um macro tiers in the arm set
-the L. At depth 14 the rectangle is 361.6 x 280.3 um and the notch 186.2 x
-136.1 um (25.0%), an L of 76,008 um2 (runs/engine_floorplan_2.rst). The
-top's own cells plan to 7,085 um2 on 19,797 um2 of rows (36%).
+Top outline. Four partitions on an 84.432 um pitch (the partition width plus
+10 um, rounded up to the 48 nm M5 pitch, which leaves 10.02 um channels), a
+20 um spine and three 42 um macro tiers in the arm set the L. The rectangle
+is 329.940 x 280.260 um (92,469 um2) and the notch 169.884 x 136.080 um
+(25.0%), with its inner corner at x = 160.056 um, y = 144.180 um, which
+leaves an L of 69,351 um2 (runs/top_fixes_6.rst). The top's own cells plan
+to 8,147.2 um2 on 17,144.9 um2 of rows (47.5%).
 
 Placement
 ~~~~~~~~~
 
-* Bottom band (y from 0 to 140 um). The four partitions stand in a row,
-  ``u_part0`` on the left under the inner corner, with routing-only channels of
+* Bottom band (y from 0 to 144 um). The four partitions stand in a row,
+  ``u_part0`` on the left under the arm, with routing-only channels of
   10 um between them. The spine above them carries the distributor's last
   stage, the result path to the egress with its credits, and the group clock
   trunks.
-* Vertical arm (x from 0 to 150 um, y from 140 to 266 um). It holds the twelve
+* Vertical arm (x from 0 to 160 um, y from 144 to 280 um). It holds the twelve
   top macros, the source banks in two rows of four (67 x 84 um) with the queue
   banks and bitmaps beside them, and the ingress, gather, frontier, fetch and
   direction logic. The ingress is placed next to the notch.
@@ -964,7 +969,7 @@ Pins
      - count
      - layer
    * - ``edge_``, ``fetch_``
-     - notch, vertical inner edge (126 um)
+     - notch, vertical inner edge (136 um)
      - 565
      - M4
    * - ``result_``
@@ -984,7 +989,7 @@ Pins
      - 160
      - M5
 
-At four tracks a pin the edge and fetch ports take 108 um of their 126 um edge,
+At four tracks a pin the edge and fetch ports take 108 um of their 136 um edge,
 the result ports 99 um of 170 um, and the partition ports 31 um of 72 um.
 
 Layers and power grid
@@ -998,8 +1003,8 @@ Layers and power grid
   partitions' M6 straps, and M8 and M9 straps fed from bumps.
 * Bumps sit on a 50 um array, with VDD and VSS alternating in a checkerboard.
   Each rail's bumps are therefore 50 x 1.414 = 70.7 um apart and each serves
-  about 2 x 50 x 50 = 5,000 um2. The L holds about 25 bump sites, about 12 a
-  rail.
+  about 2 x 50 x 50 = 5,000 um2. The L holds 15 VDD and 15 VSS bumps
+  (runs/top_fixes_6.rst).
 * M8 and M9 are dense, each rail about a third of each layer, and each bump
   feeds the straps over its whole pad (design review R10).
 
@@ -1310,8 +1315,10 @@ top's from its synthesis and its first routed pass (runs/engine_backend_1.rst).
      - not built at the freeze
      - 76,008 (L)
 
-The partition's outline, 82.35 x 122.04 um at 53.5% utilisation, is the goal
-on ``die_area_um2`` in signoff/spmv_partition.toml.
+The partition's die at the freeze, 82.35 x 122.04 um at depth 14, set the
+outline goal, a ``die_area_um2`` of at most 10,050 um2 in
+signoff/spmv_partition.limits.toml. The table above records the freeze. The
+current outline is given under Partition outline and Top outline.
 
 After the freeze, six commits changed the top's own RTL for timing, on the
 reasons in runs/top_timing_3.rst. They leave the partition, the ports and the
@@ -1347,13 +1354,16 @@ per kilocycle after each of them, and the bench passes on their merge.
        cycle
 
 The top's figures in the table above come from before these commits. The
-release's figures with them are under Final sizes and margins.
+release's figures with them are under Final sizes and margins of the release.
 
-Final sizes and margins
------------------------
+Final sizes and margins of the release
+--------------------------------------
 
 The release run (runs/release_1_0.rst, commit 26b338a, built from a clean
-checkout) gives the final figures below. Sizes come from sign-off's record
+checkout) gives the final figures below, at depth 14 on the freeze's
+outline. The figures of the current depth-8 build are in
+runs/partition_route_8.rst for the partition and runs/top_fixes_6.rst for
+the top. Sizes come from sign-off's record
 (runs/signoff.csv) and from ``make targets-partition`` and
 ``make targets-engine`` on the final databases; cell counts there leave out
 fill, decap, taps, end caps and macros.
@@ -1382,9 +1392,9 @@ fill, decap, taps, end caps and macros.
 
 From synthesis to the final database the partition's cells grew by 30% and
 the top's by 36% over their logic cells, in scan, the clock trees, hold
-buffers and repair. The partition's cells, taps and macros take 5,422 um2 of
-its 9,613 um2 core, 56.4%, against the 53% that sized its outline: the
-outline goal is kept and the utilisation target stays listed.
+buffers and repair. The release partition's cells, taps and macros take
+5,422 um2 of its 9,613 um2 core, 56.4%, against the 53% that sized its
+outline, because the outline goal held its die at 10,050 um2.
 
 Margins against the specification's limits, from the same run:
 

@@ -23,26 +23,26 @@ spmv_engine,setup_slack_ns,0.007649
 spmv_engine,synth_cells,53929
 spmv_engine,timed_endpoints,74707
 spmv_engine,wire_length_um,712700
-spmv_partition,bench_cycles,35674
-spmv_partition,bench_pull_crowded_edges_per_kcycle,2178
+spmv_partition,bench_cycles,35675
+spmv_partition,bench_pull_crowded_edges_per_kcycle,2074
 spmv_partition,bench_pull_degree4_edges_per_kcycle,5321
 spmv_partition,bench_pull_degree8_edges_per_kcycle,5305
 spmv_partition,bench_pull_edges_per_kcycle,5148
-spmv_partition,bench_pull_end_ns,34451
+spmv_partition,bench_pull_end_ns,34452
 spmv_partition,bench_pull_random_order_edges_per_kcycle,3081
-spmv_partition,bench_pull_start_ns,9019
+spmv_partition,bench_pull_start_ns,9020
 spmv_partition,bench_push_edges_per_kcycle,5762
 spmv_partition,bench_sweep_results_per_kcycle,5805
-spmv_partition,cell_area_um2,4028.37
-spmv_partition,core_area_um2,9613.18
-spmv_partition,die_area_um2,10050
-spmv_partition,excepted_endpoints,8488
+spmv_partition,cell_area_um2,3485.14
+spmv_partition,core_area_um2,8661.57
+spmv_partition,die_area_um2,9081.24
+spmv_partition,excepted_endpoints,7216
 spmv_partition,exceptions,9
-spmv_partition,hold_slack_ns,0.005958
+spmv_partition,hold_slack_ns,0.008536
 spmv_partition,multicycles,3
 spmv_partition,period_ns,1
-spmv_partition,power_mw,43.2972
-spmv_partition,setup_slack_ns,0.012889
-spmv_partition,synth_cells,25363
-spmv_partition,timed_endpoints,30744
-spmv_partition,wire_length_um,164317
+spmv_partition,power_mw,42.9724
+spmv_partition,setup_slack_ns,0.006154
+spmv_partition,synth_cells,21663
+spmv_partition,timed_endpoints,26364
+spmv_partition,wire_length_um,141604
