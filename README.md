@@ -30,55 +30,49 @@ spread (109.1 ps against 80), skew through the hierarchy (147.0 against
 test outputs in its views. Later commits carry fixes judged at global route
 and not yet built to GDS (`runs/top_fixes_2.rst`, `runs/partition_route_7.rst`).
 
-**Latest top build (run N, `runs/top_fixes_5.rst`, not a release):** the
-first routed top on the current RTL (commit 0510672 and later), from
-synthesis (run L), with three ECO changes on its routed database (run N).
-The global route stage now takes out hold buffers that paths short of
-setup no longer need and repairs setup once more (run I had stopped there
-at -128.7 ps through three such buffers), the root gate enable copies sit
-on the scan enable register's ungated leaf, the ECO reads its SDC again on
-the extracted wires, keys its cells by their database names, moves late
-partition clock pins and moves a clock driver only when that brings its
-pins under the slew limit. Against the partition of
-`runs/partition_route_7.rst` (SIGNOFF PASS), the top's sign-off is
-SIGNOFF OPEN on run N with nothing failing outside `signoff/pending`:
-slack passes in every mode and corner (setup +7.6 ps, hold +3.3 ps), port
-register skew passes in every mode (21.2 ps in func, 0.7 ps at
-`scan_frame` in shift), gate-level simulation passes all 24 items. Still
-open at the top: the clock pin slew of one gated leaf in `u_egress`
-(71.9 ps against 60 at two pins), the DRC 'tool:' row and the size.
-Our own checks pass on run N: flat timing in every mode and corner, the
-register spread (73.5 ps), the skew through the hierarchy (84.1 ps), the
-scan shift from all twelve starts with no unknown capture bit, the
-four-state reset and IR at 1.25 times; the views' test-output arcs stay
-listed.
+**Current RTL and build.** Commits e66144f to 491e370 change the design
+after run N: the ingress ends its discard state after a reset only on a
+restart taken as a whole one-beat packet framed by `edge_tlast`, so that
+nothing drained after a reset can end it (new bench cases in both reset
+runs fail on the previous RTL); `UPDATE_QUEUE_DEPTH` defaults to 8, the
+depth the specification names; the constraints bound `rst_n` to
+`edge_tready`, `result_tvalid` and `fetch_arvalid` at 1,000 ps with the
+400 ps input delay counted in and time its hold; and the root gate enable
+copies lose their port-skew exemption. Both levels are rebuilt from an
+empty build folder on this RTL. The partition (`runs/partition_route_8.rst`)
+gives SIGNOFF PASS (setup +6.2 ps, hold +8.5 ps) on a 74.41 x 122.04 um
+outline, with its utilisation (56.4%) listed. The top on it is run P of
+`runs/top_fixes_6.rst`; until its sign-off is on record, run N
+(`runs/top_fixes_5.rst`, depth 14, previous RTL) is the latest top with a
+sign-off: SIGNOFF OPEN, slack passing in every mode and corner, open on one
+leaf's clock pin slew, the DRC 'tool:' row and size.
 
-![Routed top: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
+![Routed top of run N: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
 ## Targets and results
 
 Each row names the run record or table under `runs/` that it comes from.
 Figures are from the release run at commit 26b338a (`runs/release_1_0.rst`)
-unless a row names run N (`runs/top_fixes_5.rst`), the latest top build and
-not a release; the picture above is run N's. `runs/signoff.csv` holds
-sign-off's latest records: the partition of `runs/partition_route_7.rst`
-and the top of run N.
+unless a row names run N (`runs/top_fixes_5.rst`, the latest top with a
+sign-off, not a release) or the partition's build A at depth 8
+(`runs/partition_route_8.rst`, the current partition). `runs/signoff.csv`
+holds sign-off's latest records: the current partition and the top of run N.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | pull throughput at least 5,000 edges per kilocycle at depth 8 | 5,148 (depths 4 to 16) | `runs/depth_sweep.csv`, bench `test=workload` |
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
-| partition about 22,000 cells | 22,582 logic cells (25,276 cells) | `runs/release_1_0.rst` |
+| partition about 22,000 cells | 19,614 logic cells (21,663 cells) at depth 8; release 22,582 at depth 14 | `runs/partition_route_8.rst`, `runs/release_1_0.rst` |
 | top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells (release), 48,424 (run N), listed | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
-| partition at 1 GHz in func, shift and capture | SIGNOFF PASS, also under the release bars: setup +2.9 ps (shift, slow), hold +10.8 ps (fast) | `runs/release_1_0.rst` |
+| partition at 1 GHz in func, shift and capture | SIGNOFF PASS at depth 8: setup +6.2 ps, hold +8.5 ps (fast); release: also under the release bars, setup +2.9 ps, hold +10.8 ps | `runs/partition_route_8.rst`, `runs/release_1_0.rst` |
 | top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS, 1 endpoint), shift hold -1.1 ps (FF, 1 endpoint); run N: SIGNOFF OPEN, slack passes in every mode and corner (setup +7.6 ps, hold +3.3 ps), open on one leaf's clock pin slew, the DRC tool row and size | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
-| partition utilisation 53% plus or minus 2 | 56.4% at the outline's 10,050 um2 die, listed | `runs/release_1_0.rst` |
-| register spread within a group 80 ps | partition 67.9 ps; top 109.1 ps (release), 73.5 ps (run N) | `make targets-partition`, `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| partition utilisation 53% plus or minus 2 | 56.4% on the 9,081 um2 die of build A, listed (52.4% on build B, whose wider top failed placement) | `runs/partition_route_8.rst` |
+| register spread within a group 80 ps | partition 71.0 ps (build A); top 109.1 ps (release), 73.5 ps (run N) | `make targets-partition`, `make targets-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
 | skew through the hierarchy 100 ps | 147.0 ps (release), 84.1 ps (run N) in func and capture | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| hold buffers under 8% of cell area | partition 5.27%; top 4.91% (6,105 buffers; run N 3.68%, 4,474) | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
-| SLVT at most 32% of cells | partition 7.0%; top 3.2% (run N 3.8%) | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
-| scan: 8 chains per level within 10%, no unknown capture bit | partition 520 to 521 flops, top segments of 1,239 flops; no unknown bit at either level on the final netlists; run N passes from all twelve starts | `make scan-shift-partition`, `make scan-activity-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| hold buffers under 8% of cell area | partition 5.56% (build A); top 4.91% (release, 6,105 buffers), 3.68% (run N, 4,474) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
+| SLVT at most 32% of cells | partition 8.0% (build A); top 3.2% (release), 3.8% (run N) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
+| scan: 8 chains per level within 10%, no unknown capture bit | partition 444 to 445 flops a chain, no unknown capture bit (build A); top segments of 1,239 flops, no unknown bit (release), all twelve starts pass (run N) | `make scan-shift-partition`, `make scan-activity-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
 | four-state reset: no unknown control output | both levels pass (release and run N) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
 | static IR 0.5% in the partition, 2.5% top share, at 1.25 times | release: partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift); run N: partition 0.241% (pull), 0.047% (shift); top 1.470% (pull), 0.665% (shift) | `make ir-125` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
 | flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run N: passes in every mode and corner (setup +3.3 ps slow, hold +3.3 ps fast) | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
@@ -104,7 +98,10 @@ Open, each with its figure in `signoff/pending` (run N unless named):
   at the top, and `make nested-drc-engine` stands in.
 - Top size: 48,424 logic cells on run N against the 45,000 that sign-off
   allows. No function is cut to meet it.
-- Partition utilisation (56.4%) and the outline goal cannot both hold.
+- Partition utilisation: 56.4% on build A of `runs/partition_route_8.rst`.
+  The floorplan script's 5% growth allowance is below the 14.5% that the
+  block grows; an outline derived with 15% gives 52.4% but makes the top
+  wide enough that its placement splits the egress (-599 ps).
 - ECOs on the routed top are threshold swaps only (flow/eco.tcl), because
   the installed router has not yet taken a routed database back
   incrementally here (`runs/partition_route_5.rst`).
@@ -121,15 +118,21 @@ re-arms those checks after two reset edges and holds every root gate closed
 while the scan enable register reads 1 outside test mode
 (`runs/mutants_4.rst`). Commit 0510672 makes the root gates' enable copies
 in `clock_control` load their originals' next state, because the scan
-shift check failed from starts inside test mode (`runs/top_fixes_4.rst`). At freeze:
+shift check failed from starts inside test mode (`runs/top_fixes_4.rst`).
+Commit e66144f makes the ingress recognise a restart only as a whole
+one-beat packet framed by `edge_tlast`, because drained payload or fetch
+data could end the discard state (design review P3), and commit e27de89
+sets `UPDATE_QUEUE_DEPTH` to 8, the depth of the specification's pull-rate
+requirement, in place of 14. At freeze:
 
 | level | cells at synthesis | logic cells | cell area at synthesis | final cells | final cell area | macros | die |
 |---|---|---|---|---|---|---|---|
 | `spmv_partition` | 24,826 | 22,103 | 3,224 um2 | 25,814 placed | 3,748 um2 | 5, 1,358 um2 | 82.35 x 122.04 um, 10,050 um2 |
 | `spmv_engine` (own logic) | 45,673 | 41,006 | 5,903 um2 | 48,765 placed | 7,259 um2 | 12, 7,745 um2 | L of 76,008 um2 in 361.64 x 280.26 um |
 
-The partition's outline (53% utilisation) stands as a goal on
-`die_area_um2` in `signoff/spmv_partition.toml`.
+The freeze's partition die (10,050 um2) stands as a goal of at most that
+area on `die_area_um2` in `signoff/spmv_partition.limits.toml`; at depth 8
+the partition is 74.41 x 122.04 um (9,081.2 um2).
 
 ## Building and testing
 
