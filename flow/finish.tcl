@@ -35,6 +35,21 @@ if {![design_is_routed -verbose]} {
     stage_failed "some nets are not routed"
 }
 
+# PORT NET NAMES
+# A net that kept a port's name after a port buffer took the port's net is
+# renamed, or the netlist writer makes it the port. On run P of
+# runs/top_fixes_6.rst the register net fetch_arlen[2] then drove its own
+# port buffer from the port, a loop that failed equivalence and gatesim.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    set net [$block findNet [$term getName]]
+    if {$net ne "NULL" && $net ne [$term getNet]} {
+        set name [string map {[ _ ] _} [$term getName]]_core
+        $net rename $name
+        puts "NETS [$term getName] inside the block renamed $name"
+    }
+}
+
 # FINAL DATABASE
 # The database and DEF are written before extraction, which drops the
 # router's patches.
