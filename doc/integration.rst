@@ -444,8 +444,10 @@ is low, since every functional register has a synchronous reset.
   1,000 ps, one period, with the 400 ps input delay counted in, which leaves
   200 ps inside for ``edge_tready`` and ``result_tvalid`` and 100 ps for
   ``fetch_arvalid``, and its hold is timed like any other path
-  (constraints/spmv_engine.*.sdc). No run on record times a layout against
-  this bound.
+  (constraints/spmv_engine.*.sdc). On run P of runs/top_fixes_6.rst sign-off reads
+  the path inside the block at 65.2 ps and the bound 16.4 ps short at
+  ``fetch_arvalid``, because the bound counts from the clock's mean arrival
+  and the input delay from a register 51 ps later (signoff/pending).
 - Internal reset. ``clock_control`` takes ``rst_n`` through a two-register
   synchroniser on ``top_clk`` and one copy register in each unit and each
   partition link, so every unit takes its reset on the third edge after the

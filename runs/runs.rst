@@ -467,6 +467,42 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 0 router violations; 1,180 M4.W.3 markers on register-file bars
      - spread 73.5 ps; skew through the hierarchy 84.1 ps; hold buffers 3.68%; clock pin slew 71.9 ps at 2 pins
+   * - partition_route_8, build A
+     - partition, depth 8, 5% growth allowance, whole sign-off run, SIGNOFF PASS
+     - GDS
+     - +6.2 (sign-off)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3,485.1 um2; utilisation 56.4%, listed
+   * - partition_route_8, build B
+     - partition, depth 8, 15% growth allowance, whole sign-off run, FAIL on two slew pins
+     - GDS
+     - +8.1 (sign-off)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,449.4 um2; utilisation 52.4%
+   * - top_fixes_6, run O
+     - top on partition build B
+     - placement
+     - -599.0
+     - -131,851
+     - 
+     - 
+     - 
+     - egress split across the spine
+   * - top_fixes_6, run P
+     - top on partition build A, whole sign-off run, SIGNOFF OPEN
+     - GDS
+     - -16.4 at rst_n to fetch_arvalid (sign-off)
+     - -16.4 (one endpoint)
+     - -1.2 fast, -1.4 slow (sign-off)
+     - 0
+     - 0 router violations
+     - spread 114.0 ps; skew through the hierarchy 116.3 ps; hold buffers 4.51%; one clock buffer input at 361 ps of slew
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and

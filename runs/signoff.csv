@@ -1,28 +1,28 @@
 name,figure,value
-spmv_engine,bench_cycles,35674
-spmv_engine,bench_pull_crowded_edges_per_kcycle,2178
+spmv_engine,bench_cycles,35675
+spmv_engine,bench_pull_crowded_edges_per_kcycle,2074
 spmv_engine,bench_pull_degree4_edges_per_kcycle,5321
 spmv_engine,bench_pull_degree8_edges_per_kcycle,5305
 spmv_engine,bench_pull_edges_per_kcycle,5148
-spmv_engine,bench_pull_end_ns,34451
+spmv_engine,bench_pull_end_ns,34452
 spmv_engine,bench_pull_random_order_edges_per_kcycle,3081
-spmv_engine,bench_pull_start_ns,9019
+spmv_engine,bench_pull_start_ns,9020
 spmv_engine,bench_push_edges_per_kcycle,5762
 spmv_engine,bench_sweep_results_per_kcycle,5805
-spmv_engine,cell_area_um2,8862.47
-spmv_engine,core_area_um2,99970.8
-spmv_engine,die_area_um2,101353
-spmv_engine,excepted_endpoints,20292
-spmv_engine,exceptions,34
-spmv_engine,hold_slack_ns,0.003316
-spmv_engine,max_delays_ns,7.734
+spmv_engine,cell_area_um2,8980.99
+spmv_engine,core_area_um2,91155.6
+spmv_engine,die_area_um2,92469
+spmv_engine,excepted_endpoints,20284
+spmv_engine,exceptions,28
+spmv_engine,hold_slack_ns,-0.001376
+spmv_engine,max_delays_ns,3.47108
 spmv_engine,multicycles,12
 spmv_engine,period_ns,1
-spmv_engine,power_mw,249.936
-spmv_engine,setup_slack_ns,0.007649
-spmv_engine,synth_cells,53929
-spmv_engine,timed_endpoints,74707
-spmv_engine,wire_length_um,712700
+spmv_engine,power_mw,248.662
+spmv_engine,setup_slack_ns,-0.016358
+spmv_engine,synth_cells,54062
+spmv_engine,timed_endpoints,74721
+spmv_engine,wire_length_um,705164
 spmv_partition,bench_cycles,35675
 spmv_partition,bench_pull_crowded_edges_per_kcycle,2074
 spmv_partition,bench_pull_degree4_edges_per_kcycle,5321

@@ -38,44 +38,48 @@ runs fail on the previous RTL); `UPDATE_QUEUE_DEPTH` defaults to 8, the
 depth the specification names; the constraints bound `rst_n` to
 `edge_tready`, `result_tvalid` and `fetch_arvalid` at 1,000 ps with the
 400 ps input delay counted in and time its hold; and the root gate enable
-copies lose their port-skew exemption. Both levels are rebuilt from an
+copies lose their port-skew exemption. Both levels were rebuilt from an
 empty build folder on this RTL. The partition (`runs/partition_route_8.rst`)
 gives SIGNOFF PASS (setup +6.2 ps, hold +8.5 ps) on a 74.41 x 122.04 um
 outline, with its utilisation (56.4%) listed. The top on it is run P of
-`runs/top_fixes_6.rst`; until its sign-off is on record, run N
-(`runs/top_fixes_5.rst`, depth 14, previous RTL) is the latest top with a
-sign-off: SIGNOFF OPEN, slack passing in every mode and corner, open on one
-leaf's clock pin slew, the DRC 'tool:' row and size.
+`runs/top_fixes_6.rst`, not a release: SIGNOFF OPEN with nothing failing
+outside `signoff/pending`. Structure, equivalence, gate-level simulation,
+LVS, routing, power, IR and clocks (port register skew included) pass. Open:
+the raw reset gate's bound at `fetch_arvalid` (-16.4 ps, from the bound's
+reference; the path itself is 65.2 ps of its 100), two hold misses of 1.4
+and 1.2 ps, one clock buffer input at 361 ps of slew behind a leaf that
+global routing made 103 ps long, the DRC 'tool:' row and size.
 
-![Routed top of run N: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
+![Routed top of run P: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
 ## Targets and results
 
 Each row names the run record or table under `runs/` that it comes from.
 Figures are from the release run at commit 26b338a (`runs/release_1_0.rst`)
-unless a row names run N (`runs/top_fixes_5.rst`, the latest top with a
-sign-off, not a release) or the partition's build A at depth 8
-(`runs/partition_route_8.rst`, the current partition). `runs/signoff.csv`
-holds sign-off's latest records: the current partition and the top of run N.
+unless a row names the partition's build A at depth 8
+(`runs/partition_route_8.rst`) or the top's run P (`runs/top_fixes_6.rst`),
+the current build and not a release, or run N (`runs/top_fixes_5.rst`), the
+previous top. The picture above is run P's. `runs/signoff.csv` holds
+sign-off's latest records: the partition of build A and the top of run P.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | pull throughput at least 5,000 edges per kilocycle at depth 8 | 5,148 (depths 4 to 16) | `runs/depth_sweep.csv`, bench `test=workload` |
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
 | partition about 22,000 cells | 19,614 logic cells (21,663 cells) at depth 8; release 22,582 at depth 14 | `runs/partition_route_8.rst`, `runs/release_1_0.rst` |
-| top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells (release), 48,424 (run N), listed | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
+| top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells (release), 48,527 (run P), listed | `runs/release_1_0.rst`, `runs/top_fixes_6.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS at depth 8: setup +6.2 ps, hold +8.5 ps (fast); release: also under the release bars, setup +2.9 ps, hold +10.8 ps | `runs/partition_route_8.rst`, `runs/release_1_0.rst` |
-| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS, 1 endpoint), shift hold -1.1 ps (FF, 1 endpoint); run N: SIGNOFF OPEN, slack passes in every mode and corner (setup +7.6 ps, hold +3.3 ps), open on one leaf's clock pin slew, the DRC tool row and size | `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
+| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS), shift hold -1.1 ps (FF); run P: SIGNOFF OPEN, setup -16.4 ps (one endpoint, `rst_n` to `fetch_arvalid`), hold -1.4 ps (SS) and -1.2 ps (FF), one slew pin, DRC tool row and size listed | `runs/release_1_0.rst`, `runs/top_fixes_6.rst` |
 | partition utilisation 53% plus or minus 2 | 56.4% on the 9,081 um2 die of build A, listed (52.4% on build B, whose wider top failed placement) | `runs/partition_route_8.rst` |
-| register spread within a group 80 ps | partition 71.0 ps (build A); top 109.1 ps (release), 73.5 ps (run N) | `make targets-partition`, `make targets-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| skew through the hierarchy 100 ps | 147.0 ps (release), 84.1 ps (run N) in func and capture | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| hold buffers under 8% of cell area | partition 5.56% (build A); top 4.91% (release, 6,105 buffers), 3.68% (run N, 4,474) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
-| SLVT at most 32% of cells | partition 8.0% (build A); top 3.2% (release), 3.8% (run N) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_5.rst` |
+| register spread within a group 80 ps | partition 71.0 ps (build A); top 109.1 ps (release), 114.0 ps (run P), listed | `make targets-partition`, `make targets-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_6.rst`) |
+| skew through the hierarchy 100 ps | 147.0 ps (release), 116.3 ps (run P) in func and capture, listed | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_6.rst`) |
+| hold buffers under 8% of cell area | partition 5.56% (build A); top 4.91% (release, 6,105 buffers), 4.51% (run P, 5,560) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_6.rst` |
+| SLVT at most 32% of cells | partition 8.0% (build A); top 3.2% (release), 4.6% (run P) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_6.rst` |
 | scan: 8 chains per level within 10%, no unknown capture bit | partition 444 to 445 flops a chain, no unknown capture bit (build A); top segments of 1,239 flops, no unknown bit (release), all twelve starts pass (run N) | `make scan-shift-partition`, `make scan-activity-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| four-state reset: no unknown control output | both levels pass (release and run N) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| four-state reset: no unknown control output | both levels pass (release, and on the current RTL's synthesis) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_6.rst`) |
 | static IR 0.5% in the partition, 2.5% top share, at 1.25 times | release: partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift); run N: partition 0.241% (pull), 0.047% (shift); top 1.470% (pull), 0.665% (shift) | `make ir-125` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run N: passes in every mode and corner (setup +3.3 ps slow, hold +3.3 ps fast) | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
+| flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run P: setup -16.5 ps (func and capture) and -8.7 ps (shift), all at `rst_n` to `fetch_arvalid`, hold -1.2 ps (fast), listed | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_6.rst`) |
 
 ## What is closed and what is open
 
@@ -85,26 +89,33 @@ the RTL of both levels and the self-checking bench with coverage and
 mutants in CI; the partition from RTL to GDS and its hand-off views, with
 a read-back check of the views (`make views-check-partition`).
 
-Open, each with its figure in `signoff/pending` (run N unless named):
+Open, each with its figure in `signoff/pending` (run P unless named):
 
-- Clock tree: the clock pin slew of one gated leaf in `u_egress` (71.9 ps
-  at two pins against 60, 67.6 ps at the driver's fastest flavour), the
-  only failing item of sign-off's clocks check. The leaf needs splitting
-  at the tree or global route stage.
+- Slack: the raw reset gate's bound misses by 16.4 ps at `fetch_arvalid`
+  (func and capture, 8.7 ps in shift) although the path inside the block is
+  65.2 ps of its 100 ps, because the bound counts from the clock's mean
+  arrival and the input delay from the register that sign-off's helper
+  picks, 51 ps later; two hold misses of 1.4 and 1.2 ps. Flat timing reads
+  the same paths.
+- Clock tree: global routing made one leaf 103 ps of wire, so one clock
+  buffer input reads 361 ps of slew against 320, the register spread is
+  114.0 ps against 80 and the skew through the hierarchy 116.3 ps against
+  100. Splitting that leaf was not tried.
 - Top hand-off views: 54 clock-to-output arcs of the test outputs, whose
   buffers drive 125 um of wire that `write_timing_model` does not model
-  under load (`views_engine`, `runs/top_fixes_2.rst`).
+  under load (`views_engine`, `runs/top_fixes_2.rst`; not run on run P).
 - DRC: a 'tool:' row; sign-off draws the partitions' register files empty
   at the top, and `make nested-drc-engine` stands in.
-- Top size: 48,424 logic cells on run N against the 45,000 that sign-off
-  allows. No function is cut to meet it.
+- Top size: 48,527 logic cells against the 45,000 that sign-off allows. No
+  function is cut to meet it.
 - Partition utilisation: 56.4% on build A of `runs/partition_route_8.rst`.
   The floorplan script's 5% growth allowance is below the 14.5% that the
   block grows; an outline derived with 15% gives 52.4% but makes the top
   wide enough that its placement splits the egress (-599 ps).
-- ECOs on the routed top are threshold swaps only (flow/eco.tcl), because
-  the installed router has not yet taken a routed database back
-  incrementally here (`runs/partition_route_5.rst`).
+- ECOs on the routed databases are threshold swaps only (flow/eco.tcl),
+  because the installed router has not yet taken a routed database back
+  incrementally here (`runs/partition_route_5.rst`). No ECO script of an
+  earlier layout is out of use: both levels run their ECO stage in make.
 
 ## RTL freeze
 
