@@ -98,21 +98,10 @@ set_false_path -setup -through [get_pins {u_part0/scan_out[*]}]
 # RESET
 # rst_n is a synchronous input: the controller drives it from a register on
 # clk, like the stream ports, and every path from it is timed under its
-# input delay.
-# In shift its earliest arrival counts from the core clock's own registers
-# in clock_control, whose leaf the tree builds ahead of the top's registers
-# that sample rst_n (790.8 against 819.5 ps at global route in run E of
-# runs/top_fixes_3.rst, where shift hold missed by 41.7 ps slow at
-# reset_seen). Here it counts from that leaf too. OpenSTA keeps one
-# reference pin for a port's input delays on one clock edge, so the latest
-# arrival counts from the same leaf, and 100 ps more covers the distance to
-# the registers' mean that func counts it from (96 ps in run F, where 400 ps
-# from the leaf let hold repair put three buffers ahead of the raw reset
-# gates and func then missed by 86.7 ps at fetch_arvalid).
-set_input_delay -clock clk -reference_pin [get_pins {u_clock_control/scan_enable_q*/CLK}] \
-    -max 500 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_clock_control/scan_enable_q*/CLK}] \
-    -min 0 [get_ports rst_n]
+# input delay, counted from the same register as in the mode constraints,
+# so that the flow repairs the reset synchroniser's hold as sign-off reads it.
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # The raw reset gates the three handshakes through one AND2 at each pin. The
 # interface has each of them low in every cycle in which rst_n is low, from
@@ -129,11 +118,6 @@ if {[catch {mean_clock_arrival clk} reset_reference]} {
     set reset_reference [mean_clock_arrival clk slow]
 }
 set_max_delay [expr {1000 + $reset_reference}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {edge_tready result_tvalid fetch_arvalid}]
-# Here the earliest arrival counts from scan_enable_q's leaf, ahead of the
-# registers' mean that the output budgets count from, so hold repair would
-# put delay into the gates. The mode constraints time this hold from the
-# mean on both ends.
-set_false_path -hold -from [get_ports rst_n] -to [get_ports {edge_tready result_tvalid fetch_arvalid}]
 
 # The reset synchroniser's first stage samples rst_n like any register, in
 # one cycle from the same reference.

@@ -186,6 +186,26 @@ proc swap_paths {margin passes} {
 # only if hold (worst and total, at both corners) and the total setup miss
 # at the slow corner get no worse; the wires stay as routed.
 set spread_window 30.0             ;# ps after the mean, slow corner
+# The guard above reads the worst and total hold of the flow's constraints,
+# which let a path that still passes there go short in a mode. A swap
+# therefore also stays only if the registers below it keep
+# spread_hold_margin ps of hold at their outputs, or what they had before
+# where that was less.
+set spread_hold_margin 5.0        ;# ps, worst of both corners
+
+# The worst hold slack of the outputs of the given registers, in ps.
+proc output_hold_slack {instances} {
+    set worst 1e9
+    foreach inst $instances {
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack]} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+    }
+    return $worst
+}
 
 proc clock_buffers_above {iterm} {
     set found {}
@@ -225,18 +245,20 @@ proc timing_guard {} {
 }
 
 proc reduce_spread {window passes} {
-    global mode
+    global mode spread_hold_margin
     set block [ord::get_db_block]
     lassign [timing_guard] hold_floor hold_tns_floor setup_tns_floor
     set hold_floor [expr {min(0.0, $hold_floor)}]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set mean [mean_register_arrival]
         set below [dict create]
+        set below_registers [dict create]
         foreach pin [all_registers -clock_pins] {
             if {[is_macro_pin $pin] || [is_ungated_register_pin $pin]} continue
             set arrival [get_property $pin arrival_max_rise]
             foreach inst [clock_buffers_above [sta::sta_to_db_pin $pin]] {
                 dict lappend below [$inst getName] $arrival
+                dict lappend below_registers [$inst getName] [$pin instance]
             }
         }
         set late {}
@@ -259,9 +281,12 @@ proc reduce_spread {window passes} {
             set was [[$inst getMaster] getName]
             set faster [faster_master $was]
             if {$covered || $faster eq ""} continue
+            set registers [dict get $below_registers $name]
+            set local_floor [expr {min($spread_hold_margin, [output_hold_slack $registers])}]
             swap_master $name $faster
             lassign [timing_guard] hold hold_tns setup_tns
-            if {$hold < $hold_floor || $hold_tns < $hold_tns_floor - 0.1 || $setup_tns < $setup_tns_floor - 0.1} {
+            if {$hold < $hold_floor || $hold_tns < $hold_tns_floor - 0.1 || $setup_tns < $setup_tns_floor - 0.1
+                || [output_hold_slack $registers] < $local_floor} {
                 swap_master $name $was
                 incr kept
                 continue

@@ -9,6 +9,9 @@ set clock_insertion_balance 1
 # Buffers every 50 um along the tree's long nets took the spread at the
 # tree stage from 82.2 to 55.7 ps (run D1 of runs/top_fixes_2.rst).
 set clock_tree_options {-distance_between_buffers 50}
+# Sinks farther than this from their driver get repeaters (cts.tcl).
+set clock_reach 60                 ;# um
+set clock_reach_group 30           ;# um across, sinks that share repeaters
 
 # GATED BRANCHES
 # Functional clock gates behind the top group's gate are balanced as in the

@@ -162,6 +162,138 @@ foreach {name gate} $partition_gates {
         [get_property [get_pins $name/$partition_clock_pin] slew_max]]
 }
 
+# CLOCK REACH
+# Routing can make a clock wire far slower than the placement estimate that
+# the tree is balanced on, most of all where a sink lies far from its
+# driver. Every clock net's sinks farther than clock_reach um from its
+# driver are therefore taken in groups of at most clock_reach_group um
+# across, and each group gets repeaters on the straight line from the driver
+# to its centre, one for each clock_reach um after the first. The nets to
+# the partitions' clock pins have their own repeaters (above) and are left
+# alone.
+proc repeat_far_clock_sinks {reach group_size buffer_cell tag} {
+    global partition_master
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set limit [ord::microns_to_dbu $reach]
+    set group_limit [ord::microns_to_dbu $group_size]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    set added 0
+    set groups 0
+    foreach net $nets {
+        set driver ""
+        set sinks {}
+        set skip 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+                if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+                    set skip 1
+                }
+            }
+        }
+        if {$driver eq "" || $skip || [string match *repeater* [[$driver getInst] getName]]} continue
+        lassign [$driver getAvgXY] found x0 y0
+        set far {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$distance > $limit} {
+                lappend far [list $distance $x $y $iterm]
+            }
+        }
+        set far [lsort -integer -decreasing -index 0 $far]
+        set index 0
+        while {[llength $far]} {
+            lassign [lindex $far 0] distance seed_x seed_y
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry distance x y iterm
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_limit} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+            set sx 0
+            set sy 0
+            foreach entry $group {
+                incr sx [lindex $entry 1]
+                incr sy [lindex $entry 2]
+            }
+            set cx [expr {$sx / [llength $group]}]
+            set cy [expr {$sy / [llength $group]}]
+            set length [ord::dbu_to_microns [expr {abs($cx - $x0) + abs($cy - $y0)}]]
+            set count [expr {max(1, int(ceil($length / $reach)) - 1)}]
+            set current $net
+            for {set step 1} {$step <= $count} {incr step} {
+                set name [string map {\\ {} [ _ ] _ / _ . _} [$net getName]]_${tag}_${index}_$step
+                set buffer [odb::dbInst_create $block $master $name]
+                $buffer setLocation [expr {$x0 + ($cx - $x0) * $step / ($count + 1)}] \
+                    [expr {$y0 + ($cy - $y0) * $step / ($count + 1)}]
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $current
+                set current [odb::dbNet_create $block ${name}_net]
+                $current setSigType CLOCK
+                [$buffer findITerm Y] connect $current
+                incr added
+            }
+            foreach entry $group {
+                set iterm [lindex $entry 3]
+                $iterm disconnect
+                $iterm connect $current
+            }
+            puts [format "CLOCK reach %s: %d sinks %.1f um from %s, %d repeaters" $tag [llength $group] $length \
+                [[$driver getInst] getName] $count]
+            incr index
+            incr groups
+        }
+    }
+    puts "CLOCK reach $tag: $groups groups of far sinks, $added repeaters"
+    return $added
+}
+
+# The sinks that remain farther than reach um from their driver, for the log.
+proc report_far_clock_sinks {reach} {
+    set limit [ord::microns_to_dbu $reach]
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found x0 y0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+            if {$distance > $reach} {
+                puts [format "CLOCK far sink %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName] [$net getName] $distance]
+                incr count
+            }
+        }
+    }
+    puts "CLOCK $count clock sinks farther than $reach um from their driver"
+}
+
+repeat_far_clock_sinks $clock_reach $clock_reach_group $clock_buffer reach
+detailed_placement
+estimate_parasitics -placement
+
 # The partitions lie at different distances from their root gates, so their
 # clock pins are evened out first: an early partition's gate gets a buffer
 # on its clock input while that brings the pin nearer the latest one. The
@@ -214,6 +346,12 @@ set leaf_mean [expr {[register_arrival_quantile $leaf_quantile] - $leaf_window /
 set sram_lead [expr {$macro_clock_lead - ($leaf_mean - [mean_register_arrival])}]
 attach_macro_clocks $detached $macro_clock_root $sram_lead $macro_clock_buffer $macro_clock_tries $macro_clock_distance_weight \
     $macro_clock_keep_by_distance
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock buffers hung on since the first pass are brought within reach
+# before the leaves are balanced.
+repeat_far_clock_sinks $clock_reach $clock_reach_group $clock_buffer reach_sram
 detailed_placement
 estimate_parasitics -placement
 
@@ -382,6 +520,7 @@ puts [format "CLOCK %s on %s at %.1f ps (%.1f um away), aim %.1f ps between the 
 
 detailed_placement
 estimate_parasitics -placement
+report_far_clock_sinks $clock_reach
 report_stage cts_tree
 
 # TIMING REPAIR
