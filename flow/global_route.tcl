@@ -13,6 +13,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set reports $::env(OUT)/reports
 file mkdir $reports
 
+# CLOCK TREE MASTERS
+# A port's input delay counts from a register's clock arrival, so setup
+# repair sees the tree's cells ahead of that register on the paths from the
+# port and moves them to a faster flavour, which moves every register behind
+# them away from the partitions' registers. Where hold_clock_masters is set
+# the drivers of the clock nets keep their masters through this stage; the
+# ECO's clock steps may still swap them on the routed database.
+set clock_drivers {}
+if {[info exists hold_clock_masters] && $hold_clock_masters} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+                [$iterm getInst] setDoNotTouch 1
+                lappend clock_drivers [$iterm getInst]
+            }
+        }
+    }
+    puts "CLOCK [llength $clock_drivers] clock net drivers keep their masters through the repairs"
+}
+
 # GLOBAL ROUTE
 # Global routing stops on any overflow (GRT-0116), so a congested block never
 # reaches the detailed router. The lower layers keep more of their tracks in
@@ -181,6 +202,9 @@ estimate_parasitics -global_routing
 refresh_port_budgets constraints/$design.flow.sdc
 check_constraints
 report_stage global_route
+foreach inst $clock_drivers {
+    $inst setDoNotTouch 0
+}
 write_db $::env(OUT)/global_route.odb
 
 # Setup must be within route_setup_floor ps here (5% of the period on the

@@ -47,6 +47,7 @@ set reset_gate_cells {BUFx6f_ASAP7_75t_SL AND2x4_ASAP7_75t_SL BUFx6f_ASAP7_75t_S
 set layer_adjustments {M2 0.55 M3 0.45 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_end_iteration 12
 set hold_clock_cells 1             ;# through the repair at global route
+set hold_clock_masters 1           ;# the clock net drivers keep their masters there
 # TIMING REPAIR
 # Setup repair after the tree stalled at -436 ps on the first pass's RTL
 # (runs/engine_backend_1.rst). On the current RTL it takes the tree from
