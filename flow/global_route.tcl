@@ -18,20 +18,38 @@ file mkdir $reports
 # repair sees the tree's cells ahead of that register on the paths from the
 # port and moves them to a faster flavour, which moves every register behind
 # them away from the partitions' registers. Where hold_clock_masters is set
-# the drivers of the clock nets keep their masters through this stage; the
-# ECO's clock steps may still swap them on the routed database.
-set clock_drivers {}
+# each setup repair of this stage is followed by a swap of every clock net
+# driver back to the master it came with; the ECO's clock steps may still
+# swap them on the routed database. (Marking them do-not-touch instead stops
+# repair_design from buffering the enable nets of the clock gates.)
+set clock_driver_masters [dict create]
 if {[info exists hold_clock_masters] && $hold_clock_masters} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-                [$iterm getInst] setDoNotTouch 1
-                lappend clock_drivers [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                dict set clock_driver_masters [[$iterm getInst] getName] [[$iterm getInst] getMaster]
             }
         }
     }
-    puts "CLOCK [llength $clock_drivers] clock net drivers keep their masters through the repairs"
+    puts "CLOCK [dict size $clock_driver_masters] clock net drivers keep their masters through the repairs"
+}
+
+proc restore_clock_masters {} {
+    global clock_driver_masters
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name master} $clock_driver_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            stage_failed "clock net driver $name was removed"
+        }
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+            incr restored
+        }
+    }
+    puts "CLOCK $restored clock net drivers swapped back to their masters"
 }
 
 # GLOBAL ROUTE
@@ -78,6 +96,7 @@ proc repair_and_reroute {} {
                 repair_mode_setup constraints/$design.$mode.sdc constraints/$design.flow.sdc $mode_setup_margin
             }
         }
+        restore_clock_masters
         repair_timing -hold -hold_margin $hold_margin
     }
 
@@ -159,6 +178,7 @@ if {$::env(LEVEL) eq "spmv_engine" && $timing_repair} {
     refresh_port_budgets constraints/$design.flow.sdc
     report_stage global_route_trim
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+    restore_clock_masters
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_trim_setup.rpt
@@ -191,6 +211,9 @@ if {$::env(LEVEL) eq "spmv_engine" && $timing_repair} {
         global_route -end_incremental -congestion_report_file $reports/congestion_hold_$pass.rpt
     }
 }
+if {[dict size $clock_driver_masters]} {
+    restore_clock_masters
+}
 check_legal_placement
 global_connect
 check_supply_pins
@@ -202,9 +225,6 @@ estimate_parasitics -global_routing
 refresh_port_budgets constraints/$design.flow.sdc
 check_constraints
 report_stage global_route
-foreach inst $clock_drivers {
-    $inst setDoNotTouch 0
-}
 write_db $::env(OUT)/global_route.odb
 
 # Setup must be within route_setup_floor ps here (5% of the period on the
