@@ -158,6 +158,15 @@ proc swap_paths {margin passes} {
                     lappend cells $inst
                 }
             }
+            # At the top a clock gate at the end of the path moves too: a
+            # faster flavour has a shorter setup time on its enable.
+            set endpoint [get_property $path endpoint]
+            if {$::env(LEVEL) eq "spmv_engine" && ![get_property $endpoint is_port]} {
+                set inst [database_name [get_cells -of_objects $endpoint]]
+                if {[dict exists $masters $inst] && [string match ICG* [dict get $masters $inst]]} {
+                    lappend cells $inst
+                }
+            }
         }
         set swapped 0
         foreach inst [lsort -unique $cells] {
@@ -486,8 +495,107 @@ foreach pass [expr {$mode in {spread clock} ? {} : {1 2}}] {
 eco_figures "after slew repair"
 
 # HOLD
-# The swaps make paths faster, so hold is read again. A miss here is
-# reported and left for sign-off.
+# The swaps make paths faster. Each path that then keeps less than
+# eco_hold_margin ps of hold, at either corner, has its logic cells moved
+# one flavour slower, from the endpoint back, until it passes; a move stays
+# only if every path through the cell keeps eco_setup_margin ps of setup, or
+# what it had before where that was less. Registers, SRAMs and clock cells
+# are left as they are, but for the clock buffers of an SRAM endpoint
+# (below).
+set eco_hold_margin 2.0            ;# ps
+
+proc slower_master {master} {
+    if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} {
+        return $slower
+    }
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+        return $slower
+    }
+    return ""
+}
+
+proc swap_hold_paths {hold_margin setup_margin} {
+    global mode
+    set block [ord::get_db_block]
+    # The timer's path objects do not outlive a swap, so the pins and cells
+    # of the paths are read out first.
+    set records {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            set inst [$block findInst [database_name [get_cells -of_objects $pin]]]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $net eq "NULL"
+                || [$net getSigType] eq "CLOCK"} continue
+            lappend cells [list [$inst getName] $pin]
+        }
+        lappend records [list [get_property $path endpoint] $cells]
+    }
+    set fixed 0
+    set short 0
+    set moved 0
+    foreach record $records {
+        lassign $record endpoint cells
+        foreach entry [lreverse $cells] {
+            lassign $entry name pin
+            while {[get_property $endpoint slack_min] < $hold_margin} {
+                set was [[[$block findInst $name] getMaster] getName]
+                set slower [slower_master $was]
+                if {$slower eq ""} break
+                set setup_before [get_property $pin slack_max]
+                set hold_before [get_property $endpoint slack_min]
+                swap_master $name $slower
+                if {[get_property $pin slack_max] < min($setup_margin, $setup_before)
+                    || [get_property $endpoint slack_min] <= $hold_before} {
+                    swap_master $name $was
+                    break
+                }
+                incr moved
+            }
+        }
+        # At an SRAM whose path has no slower cell left, the buffers that
+        # clock that SRAM alone move one flavour faster, from the SRAM up,
+        # while the setup and hold totals get no worse.
+        set macro [[sta::sta_to_db_pin $endpoint] getInst]
+        if {[get_property $endpoint slack_min] < $hold_margin && [string match fakeram* [[$macro getMaster] getName]]
+            && [$macro findITerm clk] ne "NULL"} {
+            foreach buffer [clock_buffers_above [$macro findITerm clk]] {
+                if {[llength [[[$buffer findITerm Y] getNet] getITerms]] != 2} break
+                while {[get_property $endpoint slack_min] < $hold_margin} {
+                    set was [[$buffer getMaster] getName]
+                    set faster [faster_master $was]
+                    if {$faster eq ""} break
+                    lassign [timing_guard] hold hold_tns setup_tns
+                    set hold_before [get_property $endpoint slack_min]
+                    swap_master [$buffer getName] $faster
+                    lassign [timing_guard] hold_after hold_tns_after setup_tns_after
+                    if {[get_property $endpoint slack_min] <= $hold_before || $hold_tns_after < $hold_tns - 0.1
+                        || $setup_tns_after < $setup_tns - 0.1} {
+                        swap_master [$buffer getName] $was
+                        break
+                    }
+                    incr moved
+                }
+            }
+        }
+        if {[get_property $endpoint slack_min] >= $hold_margin} {
+            incr fixed
+        } else {
+            incr short
+        }
+    }
+    puts "ECO $mode hold: [llength $records] endpoints within $hold_margin ps, $moved moves, $fixed now pass, $short still short"
+}
+
+# At the top only; the partition signs off without this step.
+if {$::env(LEVEL) eq "spmv_engine" && $mode ni {clock spread}} {
+    swap_hold_paths $eco_hold_margin $eco_setup_margin
+    eco_figures "after hold repair"
+}
+
+# What is still short is reported and left for sign-off.
 if {$mode ni {clock spread}} {
     report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_${mode}_hold.rpt
     report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_${mode}_setup.rpt
