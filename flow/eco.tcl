@@ -558,9 +558,10 @@ proc swap_hold_paths {hold_margin setup_margin} {
         # At an SRAM whose path has no slower cell left, the buffers that
         # clock that SRAM alone move one flavour faster, from the SRAM up,
         # while the setup and hold totals get no worse.
-        set macro [[sta::sta_to_db_pin $endpoint] getInst]
-        if {[get_property $endpoint slack_min] < $hold_margin && [string match fakeram* [[$macro getMaster] getName]]
-            && [$macro findITerm clk] ne "NULL"} {
+        set macro_pin [sta::sta_to_db_pin $endpoint]
+        set macro [expr {$macro_pin eq "NULL" ? "NULL" : [$macro_pin getInst]}]
+        if {[get_property $endpoint slack_min] < $hold_margin && $macro ne "NULL"
+            && [string match fakeram* [[$macro getMaster] getName]] && [$macro findITerm clk] ne "NULL"} {
             foreach buffer [clock_buffers_above [$macro findITerm clk]] {
                 if {[llength [[[$buffer findITerm Y] getNet] getITerms]] != 2} break
                 while {[get_property $endpoint slack_min] < $hold_margin} {
