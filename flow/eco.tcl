@@ -590,8 +590,11 @@ proc swap_hold_paths {hold_margin setup_margin} {
     puts "ECO $mode hold: [llength $records] endpoints within $hold_margin ps, $moved moves, $fixed now pass, $short still short"
 }
 
-# At the top only; the partition signs off without this step.
-if {$::env(LEVEL) eq "spmv_engine" && $mode ni {clock spread}} {
+# At the top only, and not in shift: the partition signs off without this
+# step, and in shift the step read 451 endpoints within the margin on
+# scan-in paths that sign-off does not find short, and its moves left setup
+# at -1,408 ps.
+if {$::env(LEVEL) eq "spmv_engine" && $mode in {flow capture}} {
     swap_hold_paths $eco_hold_margin $eco_setup_margin
     eco_figures "after hold repair"
 }
