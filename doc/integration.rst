@@ -40,7 +40,10 @@ off as a whole.
   failing outside the pending list: slack and port register skew pass in
   every mode, and one gated leaf's clock pin slew (71.9 ps against 60 at
   two pins), the DRC 'tool:' row and the size stay open; on run N flat
-  timing and the clock targets pass as well. The figures below stay those of the
+  timing and the clock targets pass as well. Run Q of runs/top_fixes_7.rst,
+  the latest top, is SIGNOFF OPEN with only the raw reset gate's bound at
+  ``fetch_arvalid`` open in slack; its register spread is 63.6 ps and its
+  skew through the hierarchy 102.0 ps. The figures below stay those of the
   release, except the outline, the pin positions and the bump sites, which
   are the current build's at ``UPDATE_QUEUE_DEPTH`` 8.
 
@@ -295,7 +298,9 @@ at power-up (see Protocol). Only the phase counter, the
 ``test_mode`` synchroniser, the scan enable register, the withheld-frame flag
 and ``scan_frame`` run on the ungated ``clk``.
 
-The tree is built from ``BUFx12`` cells (flow/spmv_engine/clock.tcl). Each
+The tree is built from ``BUFx12`` cells (flow/spmv_engine/clock.tcl), and
+every clock sink lies within 60 um of its driver, with repeaters where the
+tree builder left one farther (flow/spmv_engine/cts.tcl). Each
 SRAM is clocked about 50 ps ahead of the registers that drive it, for its
 input hold, and the top's registers are balanced to the partitions'
 registers (the arrival at the partition's clock pin plus the partition's own

@@ -41,45 +41,50 @@ depth the specification names; the constraints bound `rst_n` to
 copies lose their port-skew exemption. Both levels were rebuilt from an
 empty build folder on this RTL. The partition (`runs/partition_route_8.rst`)
 gives SIGNOFF PASS (setup +6.2 ps, hold +8.5 ps) on a 74.41 x 122.04 um
-outline, with its utilisation (56.4%) listed. The top on it is run P of
-`runs/top_fixes_6.rst`, not a release: SIGNOFF OPEN with nothing failing
-outside `signoff/pending`. Structure, equivalence, gate-level simulation,
-LVS, routing, power, IR and clocks (port register skew included) pass. Open:
-the raw reset gate's bound at `fetch_arvalid` (-16.4 ps, from the bound's
-reference; the path itself is 65.2 ps of its 100), two hold misses of 1.4
-and 1.2 ps, one clock buffer input at 361 ps of slew behind a leaf that
-global routing made 103 ps long, the DRC 'tool:' row and size.
+outline, with its utilisation (56.4%) listed. The top on it is run Q of
+`runs/top_fixes_7.rst`, not a release, built from its floorplan on that
+partition: SIGNOFF OPEN with nothing failing outside `signoff/pending`.
+Every clock sink now lies within 60 um of its driver (repeaters at the tree
+stage), global routing keeps the tree's cell flavours, and the ECO repairs
+hold and clock gate enables by threshold swaps. Sign-off's slack passes in
+every mode and corner but for the raw reset gate's bound at `fetch_arvalid`
+(-15.2 ps, -20.6 ps in shift, from the bound's reference; the path itself
+is 65.1 ps of its 100); electrical, hold and the clocks pass. The register
+spread is 63.6 ps; the skew through the hierarchy misses by 2.0 ps
+(102.0 ps). The DRC 'tool:' row, size and the views' test-output arcs stay
+listed. No clean-checkout `make signoff` has been run on this build.
 
-![Routed top of run P: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
+![Routed top of run Q: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
 ## Targets and results
 
 Each row names the run record or table under `runs/` that it comes from.
 Figures are from the release run at commit 26b338a (`runs/release_1_0.rst`)
 unless a row names the partition's build A at depth 8
-(`runs/partition_route_8.rst`) or the top's run P (`runs/top_fixes_6.rst`),
+(`runs/partition_route_8.rst`) or the top's run Q (`runs/top_fixes_7.rst`),
 the current build and not a release, or run N (`runs/top_fixes_5.rst`), the
-previous top. The picture above is run P's. `runs/signoff.csv` holds
-sign-off's latest records: the partition of build A and the top of run P.
+previous top but one. The picture above is run Q's. `runs/signoff.csv`
+holds sign-off's latest records: the partition of build A and the top of
+run Q.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | pull throughput at least 5,000 edges per kilocycle at depth 8 | 5,148 (depths 4 to 16) | `runs/depth_sweep.csv`, bench `test=workload` |
 | conflict-free update latency at most 14 cycles | 13, an RTL assertion in every bench run | bench |
 | partition about 22,000 cells | 19,614 logic cells (21,663 cells) at depth 8; release 22,582 at depth 14 | `runs/partition_route_8.rst`, `runs/release_1_0.rst` |
-| top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells (release), 48,527 (run P), listed | `runs/release_1_0.rst`, `runs/top_fixes_6.rst` |
+| top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells (release), 48,527 (runs P and Q), listed | `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS at depth 8: setup +6.2 ps, hold +8.5 ps (fast); release: also under the release bars, setup +2.9 ps, hold +10.8 ps | `runs/partition_route_8.rst`, `runs/release_1_0.rst` |
-| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS), shift hold -1.1 ps (FF); run P: SIGNOFF OPEN, setup -16.4 ps (one endpoint, `rst_n` to `fetch_arvalid`), hold -1.4 ps (SS) and -1.2 ps (FF), one slew pin, DRC tool row and size listed | `runs/release_1_0.rst`, `runs/top_fixes_6.rst` |
+| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS), shift hold -1.1 ps (FF); run Q: SIGNOFF OPEN, setup -15.2 ps in func and capture and -20.6 ps in shift at one endpoint (`rst_n` to `fetch_arvalid`), hold passes, DRC tool row and size listed | `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
 | partition utilisation 53% plus or minus 2 | 56.4% on the 9,081 um2 die of build A, listed (52.4% on build B, whose wider top failed placement) | `runs/partition_route_8.rst` |
-| register spread within a group 80 ps | partition 71.0 ps (build A); top 109.1 ps (release), 114.0 ps (run P), listed | `make targets-partition`, `make targets-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_6.rst`) |
-| skew through the hierarchy 100 ps | 147.0 ps (release), 116.3 ps (run P) in func and capture, listed | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_6.rst`) |
-| hold buffers under 8% of cell area | partition 5.56% (build A); top 4.91% (release, 6,105 buffers), 4.51% (run P, 5,560) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_6.rst` |
-| SLVT at most 32% of cells | partition 8.0% (build A); top 3.2% (release), 4.6% (run P) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_6.rst` |
-| scan: 8 chains per level within 10%, no unknown capture bit | partition 444 to 445 flops a chain, no unknown capture bit (build A); top segments of 1,239 flops, no unknown bit (release), all twelve starts pass (run N) | `make scan-shift-partition`, `make scan-activity-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| four-state reset: no unknown control output | both levels pass (release, and on the current RTL's synthesis) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_6.rst`) |
-| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | release: partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift); run N: partition 0.241% (pull), 0.047% (shift); top 1.470% (pull), 0.665% (shift) | `make ir-125` (`runs/release_1_0.rst`, `runs/top_fixes_5.rst`) |
-| flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run P: setup -16.5 ps (func and capture) and -8.7 ps (shift), all at `rst_n` to `fetch_arvalid`, hold -1.2 ps (fast), listed | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_6.rst`) |
+| register spread within a group 80 ps | partition 71.0 ps (build A); top 109.1 ps (release), 63.6 ps (run Q) | `make targets-partition`, `make targets-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
+| skew through the hierarchy 100 ps | 147.0 ps (release), 102.0 ps (run Q) in func and capture, listed | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
+| hold buffers under 8% of cell area | partition 5.56% (build A); top 4.91% (release, 6,105 buffers), 2.73% (run Q, 3,306) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
+| SLVT at most 32% of cells | partition 8.0% (build A); top 3.2% (release), 3.3% (run Q) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
+| scan: 8 chains per level within 10%, no unknown capture bit | partition 444 to 445 flops a chain, no unknown capture bit (build A); top segments of 1,239 to 1,240 flops, all 8 chains of 3,015 to 3,020 flops shift, every start passes and no unknown capture bit (run Q) | `make scan-shift-partition`, `make scan-activity-engine` (`runs/partition_route_8.rst`, `runs/top_fixes_7.rst`) |
+| four-state reset: no unknown control output | both levels pass (release, and on the current RTL's synthesis) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
+| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | release: partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift); run Q: partition 0.243% (pull), 0.055% (shift); top 1.730% (pull), 0.529% (shift) | `make ir-125` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
+| flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run Q: setup -18.8 ps (func and capture) and -20.6 ps (shift), all at `rst_n` to `fetch_arvalid`, hold +2.3 ps (fast), listed | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
 
 ## What is closed and what is open
 
@@ -89,21 +94,26 @@ the RTL of both levels and the self-checking bench with coverage and
 mutants in CI; the partition from RTL to GDS and its hand-off views, with
 a read-back check of the views (`make views-check-partition`).
 
-Open, each with its figure in `signoff/pending` (run P unless named):
+Open, each with its figure in `signoff/pending` (run Q unless named):
 
-- Slack: the raw reset gate's bound misses by 16.4 ps at `fetch_arvalid`
-  (func and capture, 8.7 ps in shift) although the path inside the block is
-  65.2 ps of its 100 ps, because the bound counts from the clock's mean
+- Slack: the raw reset gate's bound misses by 15.2 ps at `fetch_arvalid`
+  (func and capture, 20.6 ps in shift) although the path inside the block
+  is 65.1 ps of its 100 ps, because the bound counts from the clock's mean
   arrival and the input delay from the register that sign-off's helper
-  picks, 51 ps later; two hold misses of 1.4 and 1.2 ps. Flat timing reads
-  the same paths.
-- Clock tree: global routing made one leaf 103 ps of wire, so one clock
-  buffer input reads 361 ps of slew against 320, the register spread is
-  114.0 ps against 80 and the skew through the hierarchy 116.3 ps against
-  100. Splitting that leaf was not tried.
+  picks, 50 to 56 ps later. Flat timing reads the same path. Every other
+  setup and hold path passes.
+- Clock tree: the skew through the hierarchy is 102.0 ps against 100 in
+  func and capture. The ECO's setup step moved the top gate's ICG one
+  flavour faster after its spread step had balanced the groups, and the
+  top's registers' mean moved from 839.5 ps there to 821.7 ps, against
+  842.2 ps for the partitions'.
+- No clean-checkout `make signoff` has been run on the current scripts:
+  run Q reuses the partition's build A and the top's synthesis, and its
+  ECO's shift step was run again alone after a fix (`runs/top_fixes_7.rst`).
 - Top hand-off views: 54 clock-to-output arcs of the test outputs, whose
   buffers drive 125 um of wire that `write_timing_model` does not model
-  under load (`views_engine`, `runs/top_fixes_2.rst`; not run on run P).
+  under load (`views_engine`, `runs/top_fixes_2.rst`; 103 items pass on
+  run Q).
 - DRC: a 'tool:' row; sign-off draws the partitions' register files empty
   at the top, and `make nested-drc-engine` stands in.
 - Top size: 48,527 logic cells against the 45,000 that sign-off allows. No
