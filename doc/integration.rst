@@ -41,9 +41,10 @@ off as a whole.
   every mode, and one gated leaf's clock pin slew (71.9 ps against 60 at
   two pins), the DRC 'tool:' row and the size stay open; on run N flat
   timing and the clock targets pass as well. Run Q of runs/top_fixes_7.rst,
-  the latest top, is SIGNOFF OPEN with only the raw reset gate's bound at
-  ``fetch_arvalid`` open in slack; its register spread is 63.6 ps and its
-  skew through the hierarchy 102.0 ps. The figures below stay those of the
+  the latest top, passes sign-off's slack but for the raw reset gate's
+  bound at ``fetch_arvalid``, and misses the clock pin slew limit at four
+  registers of one leaf (81.6 ps against 60, typical); its register spread
+  is 63.6 ps and its skew through the hierarchy 102.0 ps. The figures below stay those of the
   release, except the outline, the pin positions and the bump sites, which
   are the current build's at ``UPDATE_QUEUE_DEPTH`` 8.
 

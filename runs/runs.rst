@@ -504,14 +504,14 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0 router violations
      - spread 114.0 ps; skew through the hierarchy 116.3 ps; hold buffers 4.51%; one clock buffer input at 361 ps of slew
    * - top_fixes_7, run Q
-     - top on partition build A, from the floorplan: clock reach, clock masters at global route, ECO hold and clock gate swaps; SIGNOFF OPEN
+     - top on partition build A, from the floorplan: clock reach, clock masters at global route, ECO hold and clock gate swaps; SIGNOFF FAIL (clock pin slew at 4 pins, then listed)
      - GDS
      - -15.2 at rst_n to fetch_arvalid (sign-off; -20.6 in shift)
      - -15.2 (one endpoint)
      - +2.3 fast (flat timing); sign-off hold passes
      - 0
      - 0 router violations
-     - spread 63.6 ps; skew through the hierarchy 102.0 ps; hold buffers 2.73%; SLVT 3.3%
+     - spread 63.6 ps; skew through the hierarchy 102.0 ps; clock pin slew 81.6 ps (TT) at 4 pins; hold buffers 2.73%; SLVT 3.3%
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and

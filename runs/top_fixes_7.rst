@@ -132,9 +132,19 @@ Sign-off of run Q
    slack: 51 of 54 items; open only output_setup at rst_n to fetch_arvalid:
        func/capture SS -15.2 ps (reference g_link[0].u_link/upd_value[18] at 820.0 ps, bound from the mean 769.9 ps)
        shift SS -20.6 ps (reference u_clock_control/scan_frame at 851.1 ps, mean 795.6 ps); path inside the block 65.1 ps
-   electrical 19 of 19, lvs 7 of 7, gatesim 24 of 24, ir 2 of 2, power, corners, crossings, macros, structure pass
+   clocks: 15 of 18 items; slew/func, shift, capture/TT 81.598 ps (at most 60) at u_gather/data_word[6][43]/CLK, 4 of 9,949 pins
+   electrical 19 of 19, lvs 7 of 7, gatesim 24 of 24, equiv 6 of 6, routing 6 of 6, ir 2 of 2, power, corners,
+       crossings, exceptions, constrained, sdc, macros, structure and placement pass
 
-SIGNOFF_LINES
+.. code-block:: text
+
+   SIGNOFF FAIL spmv_engine (not signed off): 26 passed; failed: clocks; open: size, drc, slack;
+       not applicable: frozen, antenna, faults, record
+   drc: 995 M4.W.3 markers (the 'tool:' row); size: 48,527 logic cells (listed)
+
+The clock pin slew item was not in the pending list when the run started;
+it is listed now. Structure, equivalence, gate-level simulation (24 of
+24), LVS, routing, power, IR, crossings and electrical pass.
 
 Our own checks on run Q:
 
@@ -156,7 +166,8 @@ Our own checks on run Q:
 - ``make reset-x``: pass on both levels' synthesis.
 - ``make views-check-engine``: 103 items pass and the 54 clock-to-output
   arcs of ``scan_frame`` and ``scan_out[*]`` fail, as listed.
-- NESTED_LINE
+- ``make nested-drc-engine``: pass, all 995 M4.W.3 markers on the supply
+  bars of 6 register files.
 
 What failed or went unchecked
 -----------------------------
@@ -167,10 +178,14 @@ What failed or went unchecked
   ``u_top_gate``'s ICG from R to L for its enable paths, and the top's
   registers ended at 821.7 ps. The partitions' clock chains were not moved
   after that.
-- The clock step of the ECO reads four register clock pins over 60 ps of
-  slew at the typical corner (81.6 ps), on one net whose driver's fastest
-  flavour does not bring them under; sign-off's clock checks are as given
-  above.
+- Sign-off's clocks check fails on four register clock pins at 81.6 ps of
+  slew against 60 at the typical corner, on the leaf
+  ``clknet_leaf_13_top_clk_regs`` (17 sinks, 51.7 um pin box, all within
+  the clock reach): global routing made its wire 26.4 ps where the tree
+  stage had estimated 8.3 ps, and the ECO's clock step found no flavour of
+  its driver that brings the pins under. The item was not in the pending
+  list when the sign-off run started, so the run's verdict is FAIL; it is
+  listed now (``spmv_engine:clocks``).
 - No clean-checkout ``make signoff``: the partition is build A, reused, the
   top's synthesis is run P's, and the stages up to the tree were not run
   again after ``hold_clock_masters`` was added to the top's setup file,

@@ -38,18 +38,22 @@ runs fail on the previous RTL); `UPDATE_QUEUE_DEPTH` defaults to 8, the
 depth the specification names; the constraints bound `rst_n` to
 `edge_tready`, `result_tvalid` and `fetch_arvalid` at 1,000 ps with the
 400 ps input delay counted in and time its hold; and the root gate enable
-copies lose their port-skew exemption. Both levels were rebuilt from an
-empty build folder on this RTL. The partition (`runs/partition_route_8.rst`)
+copies lose their port-skew exemption. Both levels were built from an
+empty build folder on this RTL for run P of `runs/top_fixes_6.rst`. The partition (`runs/partition_route_8.rst`)
 gives SIGNOFF PASS (setup +6.2 ps, hold +8.5 ps) on a 74.41 x 122.04 um
 outline, with its utilisation (56.4%) listed. The top on it is run Q of
 `runs/top_fixes_7.rst`, not a release, built from its floorplan on that
-partition: SIGNOFF OPEN with nothing failing outside `signoff/pending`.
+partition. Its sign-off run reads SIGNOFF FAIL: the clocks check fails on
+one leaf's clock pin slew, an item listed in `signoff/pending` only after
+that run had started.
 Every clock sink now lies within 60 um of its driver (repeaters at the tree
 stage), global routing keeps the tree's cell flavours, and the ECO repairs
 hold and clock gate enables by threshold swaps. Sign-off's slack passes in
 every mode and corner but for the raw reset gate's bound at `fetch_arvalid`
 (-15.2 ps, -20.6 ps in shift, from the bound's reference; the path itself
-is 65.1 ps of its 100); electrical, hold and the clocks pass. The register
+is 65.1 ps of its 100); electrical and hold pass. Four register clock
+pins on one leaf read 81.6 ps of slew against 60 (typical): routing made
+that leaf's wire 26.4 ps where the tree stage estimated 8.3 ps. The register
 spread is 63.6 ps; the skew through the hierarchy misses by 2.0 ps
 (102.0 ps). The DRC 'tool:' row, size and the views' test-output arcs stay
 listed. No clean-checkout `make signoff` has been run on this build.
@@ -75,7 +79,7 @@ run Q.
 | top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells (release), 48,527 (runs P and Q), listed | `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS at depth 8: setup +6.2 ps, hold +8.5 ps (fast); release: also under the release bars, setup +2.9 ps, hold +10.8 ps | `runs/partition_route_8.rst`, `runs/release_1_0.rst` |
-| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS), shift hold -1.1 ps (FF); run Q: SIGNOFF OPEN, setup -15.2 ps in func and capture and -20.6 ps in shift at one endpoint (`rst_n` to `fetch_arvalid`), hold passes, DRC tool row and size listed | `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
+| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS), shift hold -1.1 ps (FF); run Q: SIGNOFF FAIL (clock pin slew 81.6 ps against 60 at 4 pins, listed after the run started), setup -15.2 ps in func and capture and -20.6 ps in shift at one endpoint (`rst_n` to `fetch_arvalid`), hold passes, DRC tool row and size listed | `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
 | partition utilisation 53% plus or minus 2 | 56.4% on the 9,081 um2 die of build A, listed (52.4% on build B, whose wider top failed placement) | `runs/partition_route_8.rst` |
 | register spread within a group 80 ps | partition 71.0 ps (build A); top 109.1 ps (release), 63.6 ps (run Q) | `make targets-partition`, `make targets-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
 | skew through the hierarchy 100 ps | 147.0 ps (release), 102.0 ps (run Q) in func and capture, listed | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
@@ -102,6 +106,10 @@ Open, each with its figure in `signoff/pending` (run Q unless named):
   arrival and the input delay from the register that sign-off's helper
   picks, 50 to 56 ps later. Flat timing reads the same path. Every other
   setup and hold path passes.
+- Clock pin slew: 81.6 ps against 60 at the typical corner at four
+  registers of `clknet_leaf_13_top_clk_regs` (17 sinks in a 51.7 um box,
+  within the 60 um reach), whose routed wire came out at three times the
+  tree stage's estimate (`spmv_engine:clocks`).
 - Clock tree: the skew through the hierarchy is 102.0 ps against 100 in
   func and capture. The ECO's setup step moved the top gate's ICG one
   flavour faster after its spread step had balanced the groups, and the
