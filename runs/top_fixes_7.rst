@@ -109,7 +109,10 @@ clock modes never reached the changed lines.
 .. code-block:: text
 
    ECO spread: registers 813.6 to 877.2 ps; u_part0 862.6 ps against the top's 839.5 ps, 3 buffers moved; 10 swaps
-   ECO flow hold: 8 endpoints within 2.0 ps, 1 moves, 2 now pass, 6 still short (scan_in into u_part3)
+   ECO flow hold: 8 endpoints within 2.0 ps, 1 moves, 2 now pass, 6 still short
+       (the one move: u_gather_g_bank_3__u_bank_u_macro_clock R to L; the worst left, scan_in[6] into
+       u_part3 at -17.7 ps, is a path that sign-off's hold passes)
+   ECO flow: the first setup swap is u_clock_control/u_top_gate/u_icg R to L
    ECO flow: 231 swaps; capture: setup -18.8 ps, hold +2.1 ps fast, 28 swaps
    ECO clock: worst clock pin slew 81.6 ps typical, 4 pins over 60 ps, no driver could bring them under
    ECO shift: 18 swaps
