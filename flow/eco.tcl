@@ -169,19 +169,69 @@ proc swap_paths {margin passes} {
             }
         }
         set swapped 0
+        set root_flavour ""
         foreach inst [lsort -unique $cells] {
             set dbinst [[ord::get_db_block] findInst $inst]
             set faster [faster_master [[$dbinst getMaster] getName]]
             if {$faster ne ""} {
                 swap_master $inst $faster
                 incr swapped
+                if {[is_root_gate $inst]} {
+                    regexp {_ASAP7_75t_(R|L|SL)$} $faster -> root_flavour
+                }
             }
         }
-        puts "ECO $mode setup pass $pass: [llength $paths] endpoints within the margin, $swapped cells moved to a faster flavour"
+        set followed [follow_root_gates $root_flavour]
+        puts "ECO $mode setup pass $pass: [llength $paths] endpoints within the margin, $swapped cells moved to a faster flavour, $followed root gates followed"
         if {$swapped == 0} {
             break
         }
     }
+}
+
+# ROOT GATES
+# At the top, the five root gates (the top group's and the four partitions')
+# each drive one clock buffer, and a flavour swap moves a gate's output by
+# the same few ps whichever it is. When the setup step swaps one of them for
+# its enable path, the others follow to the same flavour, so that the top's
+# registers and the partitions' keep the balance that the spread and
+# partition steps left. On run Q of runs/top_fixes_7.rst the top group's
+# gate alone moved from R to L, the top's registers came 18 ps earlier and
+# the skew through the hierarchy grew from about 97 to 102.0 ps.
+proc is_root_gate {inst} {
+    global root_gates
+    if {$::env(LEVEL) ne "spmv_engine"} {
+        return 0
+    }
+    set dbinst [[ord::get_db_block] findInst $inst]
+    if {![string match ICG* [[$dbinst getMaster] getName]]} {
+        return 0
+    }
+    foreach pattern $root_gates {
+        if {[string match $pattern $inst]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc follow_root_gates {flavour} {
+    if {$flavour eq ""} {
+        return 0
+    }
+    set order {R 0 L 1 SL 2}
+    set followed 0
+    foreach dbinst [[ord::get_db_block] getInsts] {
+        set inst [$dbinst getName]
+        if {![is_root_gate $inst]} continue
+        set master [[$dbinst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> was]} continue
+        if {[dict get $order $was] < [dict get $order $flavour]} {
+            swap_master $inst [flavour_base $master]_ASAP7_75t_$flavour
+            incr followed
+        }
+    }
+    return $followed
 }
 
 # REGISTER SPREAD
@@ -384,6 +434,14 @@ if {$mode eq "spread"} {
 if {$mode ni {clock spread}} {
     swap_paths $eco_setup_margin 3
     eco_figures "after setup repair"
+}
+
+# The flow mode reads the spread step's constraints and corners, so the
+# partition step runs again there after the setup swaps, which can move the
+# clock of the top's registers (a root gate, a clock gate's enable path).
+if {$::env(LEVEL) eq "spmv_engine" && $mode eq "flow"} {
+    speed_partition_clocks $partition_window 2
+    eco_figures "after partition clocks"
 }
 
 # SLEW

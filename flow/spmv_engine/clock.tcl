@@ -12,6 +12,10 @@ set clock_tree_options {-distance_between_buffers 50}
 # Sinks farther than this from their driver get repeaters (cts.tcl).
 set clock_reach 60                 ;# um
 set clock_reach_group 30           ;# um across, sinks that share repeaters
+# A flip-flop whose driver reaches it only across a macro grown by this much
+# moves to a clear net of the same root (cts.tcl). It is the floorplan's
+# macro halo: two halos that meet leave a channel without cells.
+set clock_macro_halo 2.0           ;# um
 
 # GATED BRANCHES
 # Functional clock gates behind the top group's gate are balanced as in the

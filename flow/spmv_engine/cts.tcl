@@ -262,6 +262,146 @@ proc repeat_far_clock_sinks {reach group_size buffer_cell tag} {
     return $added
 }
 
+# SINKS BEHIND A MACRO
+# The tree builder clusters sinks by distance alone and does not see the
+# macros. A flip-flop is behind a macro when both L-shaped paths from its
+# driver cross a macro grown by clock_macro_halo um; two halos that meet
+# leave a channel with no cells and few free tracks, and the router goes
+# round. Each such flip-flop moves to the nearest other net that drives
+# flip-flops and no macro, has the same root and a mean clock arrival
+# within window ps of its own net's, and whose driver reaches it clear of
+# every macro within clock_sink_diameter um. A flip-flop with no such net
+# stays, and the reach rule below still applies to it. Clock gates and
+# latches stay on their nets, since the gated branches and the lockups are
+# balanced on their own. The drivers are legalised first.
+# On run Q of runs/top_fixes_7.rst clknet_leaf_13_top_clk_regs drove 13
+# registers beside its driver and 4 registers 42 um away, past a 3.9 um
+# channel between two rows of SRAMs. The router went round the SRAM (108 um
+# of wire, 26.4 ps where the tree stage estimated 8.3 ps), and the four
+# clock pins read 81.6 ps of slew at the typical corner against 60.
+proc macro_boxes {halo} {
+    set grow [ord::microns_to_dbu $halo]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+    return $boxes
+}
+
+# Whether the horizontal (or vertical) segment crosses one of the boxes.
+proc segment_blocked {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$y0 == $y1} {
+            if {$y0 > $by0 && $y0 < $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1} {
+                return 1
+            }
+        } elseif {$x0 > $bx0 && $x0 < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc path_blocked {boxes x0 y0 x1 y1} {
+    set first [expr {[segment_blocked $boxes $x0 $y0 $x1 $y0] || [segment_blocked $boxes $x1 $y0 $x1 $y1]}]
+    set second [expr {[segment_blocked $boxes $x0 $y0 $x0 $y1] || [segment_blocked $boxes $x0 $y1 $x1 $y1]}]
+    return [expr {$first && $second}]
+}
+
+# The net at the head of a clock net's chain of buffers.
+proc clock_root_net {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    stage_failed "clock net [$net getName] has a chain of more than 64 buffers"
+}
+
+proc is_flip_flop {master} {
+    set name [$master getName]
+    return [expr {![$master isBlock] && ([string match *DFF* $name] || [string match SDF* $name])}]
+}
+
+proc rehang_blocked_sinks {halo diameter window tag} {
+    set block [ord::get_db_block]
+    set boxes [macro_boxes $halo]
+    set limit [ord::microns_to_dbu $diameter]
+    # Each net's mean flip-flop clock arrival, slow corner.
+    set totals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![is_flip_flop [[$iterm getInst] getMaster]]} continue
+        dict lappend totals [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
+    }
+    # Nets that drive flip-flops and no macro, from a buffer.
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![dict exists $totals [$net getName]]} continue
+        set driver ""
+        set macros 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+                incr macros
+            }
+        }
+        if {$driver eq "" || $macros || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set arrivals [dict get $totals [$net getName]]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lassign [$driver getAvgXY] found x y
+        lappend leaves [list $net $x $y [clock_root_net $net] $mean]
+    }
+    set moved 0
+    set stayed 0
+    foreach leaf $leaves {
+        lassign $leaf net x0 y0 root mean
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_flip_flop [[$iterm getInst] getMaster]]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {![path_blocked $boxes $x0 $y0 $x $y]} continue
+            set best ""
+            set best_distance $limit
+            foreach other $leaves {
+                lassign $other other_net x1 y1 other_root other_mean
+                if {$other_net eq $net || $other_root ne $root || abs($other_mean - $mean) > $window} continue
+                set distance [expr {abs($x - $x1) + abs($y - $y1)}]
+                if {$distance <= $best_distance && ![path_blocked $boxes $x1 $y1 $x $y]} {
+                    set best $other_net
+                    set best_distance $distance
+                }
+            }
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set distance [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+            if {$best eq ""} {
+                puts [format "CLOCK behind a macro %s: %s on %s, %.1f um from its driver, no clear net within %.0f um" \
+                    $tag $name [$net getName] $distance $diameter]
+                incr stayed
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            puts [format "CLOCK behind a macro %s: %s from %s (%.1f um) to %s (%.1f um)" $tag $name [$net getName] \
+                $distance [$best getName] [ord::dbu_to_microns $best_distance]]
+            incr moved
+        }
+    }
+    puts "CLOCK behind a macro $tag: $moved flip-flops moved, $stayed left"
+    return $moved
+}
+
 # The sinks that remain farther than reach um from their driver, for the log.
 proc report_far_clock_sinks {reach} {
     set limit [ord::microns_to_dbu $reach]
@@ -290,6 +430,9 @@ proc report_far_clock_sinks {reach} {
     puts "CLOCK $count clock sinks farther than $reach um from their driver"
 }
 
+detailed_placement
+estimate_parasitics -placement
+rehang_blocked_sinks $clock_macro_halo $clock_sink_diameter $leaf_window behind
 repeat_far_clock_sinks $clock_reach $clock_reach_group $clock_buffer reach
 detailed_placement
 estimate_parasitics -placement
