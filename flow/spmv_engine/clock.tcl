@@ -16,6 +16,13 @@ set clock_reach_group 30           ;# um across, sinks that share repeaters
 # moves to a clear net of the same root (cts.tcl). It is the floorplan's
 # macro halo: two halos that meet leave a channel without cells.
 set clock_macro_halo 2.0           ;# um
+# ... and to a net whose mean clock arrival lies within this of its own
+# net's. The register tree's leaves spread over about 75 ps before the leaf
+# balance evens them (run Q of runs/top_fixes_7.rst), while the gate tree's
+# leaves, of the same root, come about 150 ps earlier. With 15 ps, the
+# tree stage of run R found no net for the four registers of
+# clknet_leaf_13_top_clk_regs.
+set clock_rehang_window 50         ;# ps, slow corner
 
 # GATED BRANCHES
 # Functional clock gates behind the top group's gate are balanced as in the

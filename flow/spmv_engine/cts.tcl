@@ -270,8 +270,10 @@ proc repeat_far_clock_sinks {reach group_size buffer_cell tag} {
 # round. Each such flip-flop moves to the nearest other net that drives
 # flip-flops and no macro, has the same root and a mean clock arrival
 # within window ps of its own net's, and whose driver reaches it clear of
-# every macro within clock_sink_diameter um. A flip-flop with no such net
-# stays, and the reach rule below still applies to it. Clock gates and
+# every macro within clock_sink_diameter um; failing that, to the nearest
+# such net at any arrival, since the leaf balance below evens the leaves.
+# A flip-flop with no such net stays, and the reach rule below still
+# applies to it. Clock gates and
 # latches stay on their nets, since the gated branches and the lockups are
 # balanced on their own. The drivers are legalised first.
 # On run Q of runs/top_fixes_7.rst clknet_leaf_13_top_clk_regs drove 13
@@ -373,15 +375,19 @@ proc rehang_blocked_sinks {halo diameter window tag} {
             lassign [$iterm getAvgXY] found x y
             if {![path_blocked $boxes $x0 $y0 $x $y]} continue
             set best ""
-            set best_distance $limit
-            foreach other $leaves {
-                lassign $other other_net x1 y1 other_root other_mean
-                if {$other_net eq $net || $other_root ne $root || abs($other_mean - $mean) > $window} continue
-                set distance [expr {abs($x - $x1) + abs($y - $y1)}]
-                if {$distance <= $best_distance && ![path_blocked $boxes $x1 $y1 $x $y]} {
-                    set best $other_net
-                    set best_distance $distance
+            foreach span [list $window inf] {
+                set best_distance $limit
+                foreach other $leaves {
+                    lassign $other other_net x1 y1 other_root other_mean
+                    if {$other_net eq $net || $other_root ne $root || abs($other_mean - $mean) > $span} continue
+                    set distance [expr {abs($x - $x1) + abs($y - $y1)}]
+                    if {$distance <= $best_distance && ![path_blocked $boxes $x1 $y1 $x $y]} {
+                        set best $other_net
+                        set best_distance $distance
+                        set best_offset [expr {$other_mean - $mean}]
+                    }
                 }
+                if {$best ne ""} break
             }
             set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
             set distance [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
@@ -393,8 +399,8 @@ proc rehang_blocked_sinks {halo diameter window tag} {
             }
             $iterm disconnect
             $iterm connect $best
-            puts [format "CLOCK behind a macro %s: %s from %s (%.1f um) to %s (%.1f um)" $tag $name [$net getName] \
-                $distance [$best getName] [ord::dbu_to_microns $best_distance]]
+            puts [format "CLOCK behind a macro %s: %s from %s (%.1f um) to %s (%.1f um, %+.1f ps)" $tag $name \
+                [$net getName] $distance [$best getName] [ord::dbu_to_microns $best_distance] $best_offset]
             incr moved
         }
     }
@@ -432,7 +438,7 @@ proc report_far_clock_sinks {reach} {
 
 detailed_placement
 estimate_parasitics -placement
-rehang_blocked_sinks $clock_macro_halo $clock_sink_diameter $leaf_window behind
+rehang_blocked_sinks $clock_macro_halo $clock_sink_diameter $clock_rehang_window behind
 repeat_far_clock_sinks $clock_reach $clock_reach_group $clock_buffer reach
 detailed_placement
 estimate_parasitics -placement
