@@ -52,6 +52,24 @@ proc restore_clock_masters {} {
     puts "CLOCK $restored clock net drivers swapped back to their masters"
 }
 
+# INCREMENTAL ROUTES
+# An incremental route reroutes the changed nets alone and can leave gcells
+# over capacity where a fresh route of the same netlist fits: in run R of
+# runs/top_fixes_8.rst the route after the last slew repair (79 buffers,
+# 76 hold buffers) stopped on GRT-0116, where both fresh routes of the stage
+# had ended without overflow. Each incremental route therefore ends without
+# stopping, and if the router reports congestion the nets are routed
+# afresh, which still stops on any overflow.
+proc end_incremental_route {report} {
+    global reports
+    file delete -force $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    if {[file exists $report] && [file size $report] > 0} {
+        puts "GLOBAL ROUTE the incremental route left congestion ([file tail $report]); routing afresh"
+        global_route -congestion_iterations 30 -congestion_report_file [file rootname $report]_fresh.rpt -verbose
+    }
+}
+
 # GLOBAL ROUTE
 # Global routing stops on any overflow (GRT-0116), so a congested block never
 # reaches the detailed router. The lower layers keep more of their tracks in
@@ -116,7 +134,7 @@ proc repair_and_reroute {} {
 }
 
 repair_and_reroute
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+end_incremental_route $reports/congestion_repair.rpt
 
 # SECOND ROUND
 # The incremental route after the repair took the top from -10.4 ps at the
@@ -129,7 +147,7 @@ if {[info exists repair_rounds] && $repair_rounds > 1} {
     refresh_port_budgets constraints/$design.flow.sdc
     report_stage global_route_second
     repair_and_reroute
-    global_route -end_incremental -congestion_report_file $reports/congestion_second.rpt
+    end_incremental_route $reports/congestion_second.rpt
 }
 
 # LAST SLEW REPAIR
@@ -149,7 +167,7 @@ if {[info exists slew_margin]} {
     }
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+    end_incremental_route $reports/congestion_slew.rpt
 }
 
 # HOLD BUFFERS WHOSE NEED HAS GONE
@@ -173,7 +191,7 @@ if {$::env(LEVEL) eq "spmv_engine" && $timing_repair} {
     global_route -start_incremental
     puts [format "HOLD TRIM: %d hold buffers taken out" [trim_hold_buffers $setup_margin $hold_margin $hold_trim_passes]]
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_trim.rpt
+    end_incremental_route $reports/congestion_trim.rpt
     estimate_parasitics -global_routing
     refresh_port_budgets constraints/$design.flow.sdc
     report_stage global_route_trim
@@ -181,7 +199,7 @@ if {$::env(LEVEL) eq "spmv_engine" && $timing_repair} {
     restore_clock_masters
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_trim_setup.rpt
+    end_incremental_route $reports/congestion_trim_setup.rpt
 }
 
 # LAST HOLD PASSES
@@ -208,7 +226,7 @@ if {$::env(LEVEL) eq "spmv_engine" && $timing_repair} {
         repair_timing -hold -hold_margin $hold_margin
         global_route -start_incremental
         detailed_placement
-        global_route -end_incremental -congestion_report_file $reports/congestion_hold_$pass.rpt
+        end_incremental_route $reports/congestion_hold_$pass.rpt
     }
 }
 if {[dict size $clock_driver_masters]} {
