@@ -57,16 +57,16 @@ proc restore_clock_masters {} {
 # over capacity where a fresh route of the same netlist fits: in run R of
 # runs/top_fixes_8.rst the route after the last slew repair (79 buffers,
 # 76 hold buffers) stopped on GRT-0116, where both fresh routes of the stage
-# had ended without overflow. Each incremental route therefore ends without
-# stopping, and if the router reports congestion the nets are routed
-# afresh, which still stops on any overflow.
+# had ended without overflow. The router writes no congestion report for an
+# incremental route, so at the top each incremental route ends without
+# stopping (GRT-0115 in the log) and the stage ends with a fresh route of
+# the whole netlist, which stops on any overflow (below). The partition's
+# incremental routes stop on overflow as before.
 proc end_incremental_route {report} {
-    global reports
-    file delete -force $report
-    global_route -end_incremental -allow_congestion -congestion_report_file $report
-    if {[file exists $report] && [file size $report] > 0} {
-        puts "GLOBAL ROUTE the incremental route left congestion ([file tail $report]); routing afresh"
-        global_route -congestion_iterations 30 -congestion_report_file [file rootname $report]_fresh.rpt -verbose
+    if {$::env(LEVEL) eq "spmv_engine"} {
+        global_route -end_incremental -allow_congestion -congestion_report_file $report
+    } else {
+        global_route -end_incremental -congestion_report_file $report
     }
 }
 
@@ -242,6 +242,13 @@ if {[info exists unbuffered_ports]} {
 estimate_parasitics -global_routing
 refresh_port_budgets constraints/$design.flow.sdc
 check_constraints
+# FRESH ROUTE AT THE TOP
+# The detailed router follows this route, which stops on any overflow.
+if {$::env(LEVEL) eq "spmv_engine"} {
+    global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_final.rpt -verbose
+    estimate_parasitics -global_routing
+    refresh_port_budgets constraints/$design.flow.sdc
+}
 report_stage global_route
 write_db $::env(OUT)/global_route.odb
 
