@@ -40,11 +40,13 @@ off as a whole.
   failing outside the pending list: slack and port register skew pass in
   every mode, and one gated leaf's clock pin slew (71.9 ps against 60 at
   two pins), the DRC 'tool:' row and the size stay open; on run N flat
-  timing and the clock targets pass as well. Run Q of runs/top_fixes_7.rst,
-  the latest top, passes sign-off's slack but for the raw reset gate's
-  bound at ``fetch_arvalid``, and misses the clock pin slew limit at four
-  registers of one leaf (81.6 ps against 60, typical); its register spread
-  is 63.6 ps and its skew through the hierarchy 102.0 ps. The figures below stay those of the
+  timing and the clock targets pass as well. Run R of runs/top_fixes_8.rst,
+  the latest top, passes sign-off's clocks check (worst clock pin slew
+  45.1 ps, typical, at the ECO) with a register spread of 74.2 ps and a
+  skew through the hierarchy of 88.7 ps, and misses the data slew limit at
+  19 pins (367.9 ps against 320, typical), setup at the raw reset gate's
+  bound (-18.2 ps) and one SRAM read path (-2.3 ps), and hold at one scan
+  input (-2.8 ps, fast). The figures below stay those of the
   release, except the outline, the pin positions and the bump sites, which
   are the current build's at ``UPDATE_QUEUE_DEPTH`` 8.
 

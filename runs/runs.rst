@@ -512,6 +512,15 @@ without macros unless the row says otherwise. Empty cells were not measured.
      - 0
      - 0 router violations
      - spread 63.6 ps; skew through the hierarchy 102.0 ps; clock pin slew 81.6 ps (TT) at 4 pins; hold buffers 2.73%; SLVT 3.3%
+   * - top_fixes_8, run R
+     - top on partition build A, from the tree on run Q's placement: flip-flops behind a macro rehung, root gates swapped together, a fresh route at the end of global route; SIGNOFF FAIL (slew at 19 pins, then listed)
+     - GDS
+     - -18.2 at rst_n to fetch_arvalid (sign-off; -11.9 in shift); -2.3 at one SRAM read path
+     - -20.5 (two endpoints)
+     - -2.8 fast (sign-off and flat timing)
+     - 0
+     - 0 router violations
+     - spread 74.2 ps; skew through the hierarchy 88.7 ps; clock pin slew 45.1 ps (TT, ECO); data slew 367.9 ps (TT) at 19 pins; hold buffers 2.90%; SLVT 3.5%
 
 Other records: mutants_1.rst to mutants_4.rst (mutants of
 the top and of the partition, and the reset and test mode exit tests), queue_model.csv (queue model), depth_sweep.csv and

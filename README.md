@@ -41,35 +41,37 @@ depth the specification names; the constraints bound `rst_n` to
 copies lose their port-skew exemption. Both levels were built from an
 empty build folder on this RTL for run P of `runs/top_fixes_6.rst`. The partition (`runs/partition_route_8.rst`)
 gives SIGNOFF PASS (setup +6.2 ps, hold +8.5 ps) on a 74.41 x 122.04 um
-outline, with its utilisation (56.4%) listed. The top on it is run Q of
-`runs/top_fixes_7.rst`, not a release, built from its floorplan on that
-partition. Its sign-off run reads SIGNOFF FAIL: the clocks check fails on
-one leaf's clock pin slew, an item listed in `signoff/pending` only after
-that run had started.
-Every clock sink now lies within 60 um of its driver (repeaters at the tree
-stage), global routing keeps the tree's cell flavours, and the ECO repairs
-hold and clock gate enables by threshold swaps. Sign-off's slack passes in
-every mode and corner but for the raw reset gate's bound at `fetch_arvalid`
-(-15.2 ps, -20.6 ps in shift, from the bound's reference; the path itself
-is 65.1 ps of its 100); electrical and hold pass. Four register clock
-pins on one leaf read 81.6 ps of slew against 60 (typical): routing made
-that leaf's wire 26.4 ps where the tree stage estimated 8.3 ps. The register
-spread is 63.6 ps; the skew through the hierarchy misses by 2.0 ps
-(102.0 ps). The DRC 'tool:' row, size and the views' test-output arcs stay
-listed. No clean-checkout `make signoff` has been run on this build.
+outline, with its utilisation (56.4%) listed. The top on it is run R of
+`runs/top_fixes_8.rst`, not a release, built from its clock tree on run Q's
+placement with the scripts of this commit. Its sign-off run reads SIGNOFF
+FAIL on the electrical check: 19 pins in `u_gather` reach 367.9 ps of slew
+against 320 (typical), an item listed only after the run. The cause is the
+global route stage's new fresh route at its end, which no repair follows;
+it replaced an incremental route that stopped on congestion with the new
+tree. The clock targets now pass: flip-flops that their leaf reached only
+across a macro move to a clear leaf at the tree stage (worst clock pin
+slew 45.1 ps against 60, typical; sign-off's clocks check passes), and the
+five root gates change flavour together in the ECO (skew through the
+hierarchy 88.7 ps, register spread 74.2 ps). Slack is open at the listed
+raw reset gate bound (-18.2 ps, -11.9 ps in shift) and, new on run R, at
+one SRAM read path (-2.3 ps) and one scan input's hold (-2.8 ps, fast). Run
+Q of `runs/top_fixes_7.rst` (scripts of commit 480f5d2) had electrical and
+hold passing, the clock pin slew failing at 81.6 ps and the skew through
+the hierarchy at 102.0 ps. The DRC 'tool:' row, size and the views'
+test-output arcs stay listed. No clean-checkout `make signoff` has been
+run on this build.
 
-![Routed top of run Q: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
+![Routed top of run R: SRAM tiers at the left, top logic above the four partitions](runs/engine_final.png)
 
 ## Targets and results
 
 Each row names the run record or table under `runs/` that it comes from.
 Figures are from the release run at commit 26b338a (`runs/release_1_0.rst`)
 unless a row names the partition's build A at depth 8
-(`runs/partition_route_8.rst`) or the top's run Q (`runs/top_fixes_7.rst`),
-the current build and not a release, or run N (`runs/top_fixes_5.rst`), the
-previous top but one. The picture above is run Q's. `runs/signoff.csv`
-holds sign-off's latest records: the partition of build A and the top of
-run Q.
+(`runs/partition_route_8.rst`), the top's run R (`runs/top_fixes_8.rst`),
+the current build and not a release, or run Q (`runs/top_fixes_7.rst`), the
+previous top. The picture above is run R's. `runs/signoff.csv` holds
+sign-off's latest records: the partition of build A and the top of run R.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -79,16 +81,16 @@ run Q.
 | top about 15,000 cells (sign-off allows 45,000) | 48,379 logic cells (release), 48,527 (runs P and Q), listed | `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
 | bench, mutants, coverage | 15 runs pass; top mutants 27 of 30 (bar 26) and 18 of 20 in the control draw, partition 28 of 30; top lines 99.9%, branches 99.7% | CI, `runs/mutants_4.rst` |
 | partition at 1 GHz in func, shift and capture | SIGNOFF PASS at depth 8: setup +6.2 ps, hold +8.5 ps (fast); release: also under the release bars, setup +2.9 ps, hold +10.8 ps | `runs/partition_route_8.rst`, `runs/release_1_0.rst` |
-| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS), shift hold -1.1 ps (FF); run Q: SIGNOFF FAIL (clock pin slew 81.6 ps against 60 at 4 pins, listed after the run started), setup -15.2 ps in func and capture and -20.6 ps in shift at one endpoint (`rst_n` to `fetch_arvalid`), hold passes, DRC tool row and size listed | `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
+| top at 1 GHz in func, shift and capture | release: SIGNOFF FAIL, setup -5.7 ps (func and capture, SS), shift hold -1.1 ps (FF); run R: SIGNOFF FAIL (slew 367.9 ps against 320 at 19 pins, listed after the run), setup -18.2 ps in func and capture and -11.9 ps in shift at `rst_n` to `fetch_arvalid`, setup -2.3 ps at one SRAM read path, hold -2.8 ps (FF) at one scan input, DRC tool row and size listed; run Q: electrical and hold passed, clock pin slew 81.6 ps failed | `runs/release_1_0.rst`, `runs/top_fixes_8.rst`, `runs/top_fixes_7.rst` |
 | partition utilisation 53% plus or minus 2 | 56.4% on the 9,081 um2 die of build A, listed (52.4% on build B, whose wider top failed placement) | `runs/partition_route_8.rst` |
-| register spread within a group 80 ps | partition 71.0 ps (build A); top 109.1 ps (release), 63.6 ps (run Q) | `make targets-partition`, `make targets-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
-| skew through the hierarchy 100 ps | 147.0 ps (release), 102.0 ps (run Q) in func and capture, listed | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
-| hold buffers under 8% of cell area | partition 5.56% (build A); top 4.91% (release, 6,105 buffers), 2.73% (run Q, 3,306) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
-| SLVT at most 32% of cells | partition 8.0% (build A); top 3.2% (release), 3.3% (run Q) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_7.rst` |
-| scan: 8 chains per level within 10%, no unknown capture bit | partition 444 to 445 flops a chain, no unknown capture bit (build A); top segments of 1,239 to 1,240 flops, all 8 chains of 3,015 to 3,020 flops shift, every start passes and no unknown capture bit (run Q) | `make scan-shift-partition`, `make scan-activity-engine` (`runs/partition_route_8.rst`, `runs/top_fixes_7.rst`) |
-| four-state reset: no unknown control output | both levels pass (release, and on the current RTL's synthesis) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
+| register spread within a group 80 ps | partition 71.0 ps (build A); top 109.1 ps (release), 74.2 ps (run R) | `make targets-partition`, `make targets-engine` (`runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_8.rst`) |
+| skew through the hierarchy 100 ps | 147.0 ps (release), 88.7 ps (run R) in func and capture | `make targets-engine` (`runs/release_1_0.rst`, `runs/top_fixes_8.rst`) |
+| hold buffers under 8% of cell area | partition 5.56% (build A); top 4.91% (release, 6,105 buffers), 2.90% (run R, 3,516) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_8.rst` |
+| SLVT at most 32% of cells | partition 8.0% (build A); top 3.2% (release), 3.5% (run R) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_8.rst` |
+| scan: 8 chains per level within 10%, no unknown capture bit | partition 444 to 445 flops a chain, no unknown capture bit (build A); top segments of 1,239 to 1,240 flops, all 8 chains of 3,015 to 3,020 flops shift, every start passes and no unknown capture bit (run R) | `make scan-shift-partition`, `make scan-activity-engine` (`runs/partition_route_8.rst`, `runs/top_fixes_8.rst`) |
+| four-state reset: no unknown control output | both levels pass (release, and on the current RTL's synthesis) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_8.rst`) |
 | static IR 0.5% in the partition, 2.5% top share, at 1.25 times | release: partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift); run Q: partition 0.243% (pull), 0.055% (shift); top 1.730% (pull), 0.529% (shift) | `make ir-125` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
-| flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run Q: setup -18.8 ps (func and capture) and -20.6 ps (shift), all at `rst_n` to `fetch_arvalid`, hold +2.3 ps (fast), listed | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
+| flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run R: setup -17.7 ps (func and capture) and -11.9 ps (shift) at `rst_n` to `fetch_arvalid`, hold -2.8 ps (fast) at one scan input, listed | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_8.rst`) |
 
 ## What is closed and what is open
 
@@ -98,30 +100,26 @@ the RTL of both levels and the self-checking bench with coverage and
 mutants in CI; the partition from RTL to GDS and its hand-off views, with
 a read-back check of the views (`make views-check-partition`).
 
-Open, each with its figure in `signoff/pending` (run Q unless named):
+Open, each with its figure in `signoff/pending` (run R unless named):
 
-- Slack: the raw reset gate's bound misses by 15.2 ps at `fetch_arvalid`
-  (func and capture, 20.6 ps in shift) although the path inside the block
-  is 65.1 ps of its 100 ps, because the bound counts from the clock's mean
-  arrival and the input delay from the register that sign-off's helper
-  picks, 50 to 56 ps later. Flat timing reads the same path. Every other
-  setup and hold path passes.
-- Clock pin slew: 81.6 ps against 60 at the typical corner at four
-  registers of `clknet_leaf_13_top_clk_regs` (17 sinks in a 51.7 um box,
-  within the 60 um reach), whose routed wire came out at three times the
-  tree stage's estimate (`spmv_engine:clocks`).
-- Clock tree: the skew through the hierarchy is 102.0 ps against 100 in
-  func and capture. The ECO's setup step moved the top gate's ICG one
-  flavour faster after its spread step had balanced the groups, and the
-  top's registers' mean moved from 839.5 ps there to 821.7 ps, against
-  842.2 ps for the partitions'.
+- Slack: the raw reset gate's bound misses by 18.2 ps at `fetch_arvalid`
+  (func and capture, 11.9 ps in shift), because the bound counts from the
+  clock's mean arrival and the input delay from the register that
+  sign-off's helper picks. On run R one SRAM read path misses setup by
+  2.3 ps and one scan input misses hold by 2.8 ps (fast): the global route
+  stage now ends with a fresh route that no repair follows. Flat timing
+  reads the same paths.
+- Electrical: 19 pins in `u_gather` reach 367.9 ps of slew against 320
+  (typical), from the same fresh route; run Q passed. Listed after run R's
+  sign-off had started, so that run reads SIGNOFF FAIL.
 - No clean-checkout `make signoff` has been run on the current scripts:
-  run Q reuses the partition's build A and the top's synthesis, and its
-  ECO's shift step was run again alone after a fix (`runs/top_fixes_7.rst`).
+  run R reuses the partition's build A and run Q's synthesis and placement,
+  and was started again three times at the tree and global route stages
+  (`runs/top_fixes_8.rst`).
 - Top hand-off views: 54 clock-to-output arcs of the test outputs, whose
   buffers drive 125 um of wire that `write_timing_model` does not model
   under load (`views_engine`, `runs/top_fixes_2.rst`; 103 items pass on
-  run Q).
+  run R).
 - DRC: a 'tool:' row; sign-off draws the partitions' register files empty
   at the top, and `make nested-drc-engine` stands in.
 - Top size: 48,527 logic cells against the 45,000 that sign-off allows. No
