@@ -9,20 +9,20 @@ spmv_engine,bench_pull_random_order_edges_per_kcycle,3081
 spmv_engine,bench_pull_start_ns,9020
 spmv_engine,bench_push_edges_per_kcycle,5762
 spmv_engine,bench_sweep_results_per_kcycle,5805
-spmv_engine,cell_area_um2,8821
+spmv_engine,cell_area_um2,8827.43
 spmv_engine,core_area_um2,91155.6
 spmv_engine,die_area_um2,92469
 spmv_engine,excepted_endpoints,20284
 spmv_engine,exceptions,28
-spmv_engine,hold_slack_ns,0.002284
-spmv_engine,max_delays_ns,3.56551
+spmv_engine,hold_slack_ns,-0.002804
+spmv_engine,max_delays_ns,3.57498
 spmv_engine,multicycles,12
 spmv_engine,period_ns,1
-spmv_engine,power_mw,248.903
-spmv_engine,setup_slack_ns,-0.020573
+spmv_engine,power_mw,248.97
+spmv_engine,setup_slack_ns,-0.018201
 spmv_engine,synth_cells,54062
 spmv_engine,timed_endpoints,74721
-spmv_engine,wire_length_um,694091
+spmv_engine,wire_length_um,698894
 spmv_partition,bench_cycles,35675
 spmv_partition,bench_pull_crowded_edges_per_kcycle,2074
 spmv_partition,bench_pull_degree4_edges_per_kcycle,5321

@@ -121,8 +121,14 @@ run, since the ECO's clock step read 45.1 ps.
        output_setup func/capture SS -18.2 ps, shift SS -11.9 ps: rst_n to fetch_arvalid (the listed bound)
        setup func/capture SS -2.3 ps: u_gather/g_bank[3].u_bank/u_macro/rd_out[17] to u_gather/lane_zero[4]
        hold func/shift/capture FF -2.8 ps (2 endpoints, -3.3 ps in all): u_fetch/arrival_vertex[0] to u_fetch/queue_length[10]/SI
-   gatesim 24 of 24, equiv 6 of 6, lvs 7 of 7, routing 6 of 6, ir 2 of 2, power, corners, crossings, constrained,
-       exceptions, sdc, macros, structure, grid and placement pass; size open (listed)
+   gatesim 24 of 24, equiv 6 of 6, lvs 7 of 7, routing 6 of 6, ir 2 of 2, mutants 2 of 2, power, corners,
+       crossings, constrained, exceptions, sdc, macros, structure, grid and placement pass
+
+.. code-block:: text
+
+   SIGNOFF FAIL spmv_engine (not signed off): 26 passed; failed: electrical; open: size, drc, slack;
+       not applicable: frozen, antenna, faults, record
+   drc: 995 M4.W.3 markers (the 'tool:' row, tried again: unchanged); size: 48,527 logic cells (listed)
 
 Our own checks on run R:
 
@@ -142,6 +148,12 @@ Our own checks on run R:
 - ``make reset-x``: pass on both levels' synthesis.
 - ``make views-check-engine``: 103 items pass and the 54 listed
   clock-to-output arcs of ``scan_frame`` and ``scan_out[*]`` fail.
+- ``make ir-125``: pass; partition 0.243% (pull) and 0.055% (shift), top
+  1.730% (pull) and 0.516% (shift), VDD, against 0.5% and 2.5%.
+- ``make nested-drc-engine``: pass, all 995 M4.W.3 markers on the supply
+  bars of 6 register files (run again after sign-off's DRC had written its
+  markers; the first call, beside the sign-off run, found no marker list
+  and failed).
 
 What failed or went unchecked
 -----------------------------

@@ -89,7 +89,7 @@ sign-off's latest records: the partition of build A and the top of run R.
 | SLVT at most 32% of cells | partition 8.0% (build A); top 3.2% (release), 3.5% (run R) | `runs/partition_route_8.rst`, `runs/release_1_0.rst`, `runs/top_fixes_8.rst` |
 | scan: 8 chains per level within 10%, no unknown capture bit | partition 444 to 445 flops a chain, no unknown capture bit (build A); top segments of 1,239 to 1,240 flops, all 8 chains of 3,015 to 3,020 flops shift, every start passes and no unknown capture bit (run R) | `make scan-shift-partition`, `make scan-activity-engine` (`runs/partition_route_8.rst`, `runs/top_fixes_8.rst`) |
 | four-state reset: no unknown control output | both levels pass (release, and on the current RTL's synthesis) | `make reset-x` (`runs/release_1_0.rst`, `runs/top_fixes_8.rst`) |
-| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | release: partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift); run Q: partition 0.243% (pull), 0.055% (shift); top 1.730% (pull), 0.529% (shift) | `make ir-125` (`runs/release_1_0.rst`, `runs/top_fixes_7.rst`) |
+| static IR 0.5% in the partition, 2.5% top share, at 1.25 times | release: partition 0.275% (pull), 0.045% (shift); top 1.463% (pull), 0.749% (shift); run R: partition 0.243% (pull), 0.055% (shift); top 1.730% (pull), 0.516% (shift) | `make ir-125` (`runs/release_1_0.rst`, `runs/top_fixes_8.rst`) |
 | flat timing across both levels | release: func -35.1 ps, capture -46.1 ps (slow), hold -1.3 ps (fast); run R: setup -17.7 ps (func and capture) and -11.9 ps (shift) at `rst_n` to `fetch_arvalid`, hold -2.8 ps (fast) at one scan input, listed | `make flat-timing` (`runs/release_1_0.rst`, `runs/top_fixes_8.rst`) |
 
 ## What is closed and what is open
